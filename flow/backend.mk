@@ -4,8 +4,9 @@ export VIEW_DIR
 export GDS_ALLOW_EMPTY := fake.*
 PYTHON_EXE ?= python3
 
-.PHONY: stitch cts route eco final gds views
+.PHONY: repair stitch cts route eco final gds views
 
+repair: $(FLOW_DIR)/4_repair.odb
 stitch: $(FLOW_DIR)/4_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb
@@ -14,7 +15,10 @@ final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # a stage runs again only when the content of its inputs changes
-$(FLOW_DIR)/4_stitch.hash: $(FLOW_DIR)/4_place.odb FORCE
+$(FLOW_DIR)/4_repair.hash: $(FLOW_DIR)/4_place.odb FORCE
+	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/repair.tcl
+
+$(FLOW_DIR)/4_stitch.hash: $(FLOW_DIR)/4_repair.odb FORCE
 	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/stitch.tcl
 
 $(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/4_stitch.odb FORCE
@@ -37,6 +41,9 @@ $(VIEW_DIR)/views.hash: $(FLOW_DIR)/6_final.gds FORCE
 	    $(FLOW_DIR)/6_final.gds $(BACKEND_COMMON) $(FLOW_SDC) flow/views.tcl
 
 # stages
+$(FLOW_DIR)/4_repair.odb: $(FLOW_DIR)/4_repair.hash
+	@$(call flow_openroad,repair,4_repair)
+
 $(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/4_stitch.hash
 	@$(call flow_openroad,stitch,4_stitch)
 

@@ -23,6 +23,13 @@ set corner_libs [dict create \
 set synchronizer_first {first_stage_reg}
 set synchronizer_second {q_reg}
 
+# setup repair on the legal placement, in ps
+# One repair to the worst slack of each endpoint group, not the total: the trial's 500 passes ended
+# in four minutes, while a repair of the total would rebuild most of the 20,000 endpoints' cones.
+set place_setup_margin 0
+set place_repair_tns 0
+set place_repair_passes 500
+
 # stitching after placement
 # Repair after stitching found 18,143 slew misses, as many as the placement stage had met, and buffered
 # 17,828 nets again. Legalizing its 39,361 buffers had not ended after an hour, so the chains are

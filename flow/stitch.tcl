@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/backend.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/4_place.odb
+read_db $build_dir/4_repair.odb
 read_timing constraints/func.sdc
 set block [ord::get_db_block]
 

@@ -1,0 +1,36 @@
+source flow/config.tcl
+source flow/common.tcl
+source flow/backend.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/4_place.odb
+read_timing constraints/func.sdc
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set block [ord::get_db_block]
+
+# setup repair on the legal placement
+# The placement stage repairs slew, load and fanout only. Setup is repaired here, before the scan
+# chains and the clock tree, at the slow corner with ideal clocks. A trial on a copy of the legal
+# placement took the worst slack from -1,325 to -689 ps in 243 s at four threads, adding 9,392
+# cells (run record Placement of the RTL with 48 slots).
+estimate_parasitics -placement
+report_stage 4_repair.before
+set start [clock seconds]
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns \
+  -max_passes $place_repair_passes
+puts "repair_timing: [expr {[clock seconds] - $start}] s"
+
+# the new and resized cells are legalized close to where repair put them
+set start [clock seconds]
+legalize
+puts "legalization: [expr {[clock seconds] - $start}] s"
+global_connect
+check_supplies $report_dir/4_repair
+
+estimate_parasitics -placement
+report_stage 4_repair
+set figures [area_figures]
+if {[dict get $figures slvt] >= $slvt_share_max * [dict get $figures cells]} {
+  error "the SLVT share is over [expr {100 * $slvt_share_max}]%"
+}
+write_db $build_dir/4_repair.odb
