@@ -35,7 +35,7 @@ include scripts/checks.mk
 ci:
 	python3 scripts/ci.py
 
-signoff: final
+signoff: gds
 	signoff run $(CONFIG) --out build/signoff/hilltop_tc
 	$(MAKE) checks
 
