@@ -30,8 +30,9 @@ foreach box $notch_blockages {
 # scan chains by location
 # Each clock domain gets its own chains. A chain runs east along the lower half of its band of flops
 # and back west along the upper half, so both of its ends lie near the scan pins on the west edge. A
-# synchronizer's second stage follows its first stage and shifts from the same net as its D input, so
-# the first stage still drives nothing but the second.
+# synchronizer's second stage follows its first stage and shifts from its output, so the first stage
+# drives nothing but the second. Shifting from the second stage's D net broke six control-domain chains,
+# where that D passes the reset gating.
 proc clock_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -131,11 +132,7 @@ dict for {source flops} $domains {
     foreach inst $order {
       set shift [$inst findITerm SI]
       $shift disconnect
-      if {[$inst getName] in $second_stages} {
-        $shift connect [[$inst findITerm D] getNet]
-      } else {
-        $shift connect $net
-      }
+      $shift connect $net
       set net [[$inst findITerm QN] getNet]
     }
     set output [$block findBTerm "scan_out\[$chain\]"]
