@@ -4,11 +4,12 @@ export VIEW_DIR
 export GDS_ALLOW_EMPTY := fake.*
 PYTHON_EXE ?= python3
 
-.PHONY: repair stitch cts route eco final gds views
+.PHONY: repair stitch cts grt route eco final gds views
 
 repair: $(FLOW_DIR)/4_repair.odb
 stitch: $(FLOW_DIR)/4_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
@@ -24,7 +25,10 @@ $(FLOW_DIR)/4_stitch.hash: $(FLOW_DIR)/4_repair.odb FORCE
 $(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/4_stitch.odb FORCE
 	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/cts.tcl
 
-$(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/4_cts.odb FORCE
+$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_cts.odb FORCE
+	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/grt.tcl
+
+$(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/5_1_grt.odb FORCE
 	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/route.tcl
 
 $(FLOW_DIR)/5_3_eco.hash: $(FLOW_DIR)/5_2_route.odb FORCE
@@ -50,8 +54,11 @@ $(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/4_stitch.hash
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
 	@$(call flow_openroad,cts,4_cts)
 
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.hash
+	@$(call flow_openroad,grt,5_1_grt)
+
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
-	@$(call flow_openroad,route,5_route)
+	@$(call flow_openroad,route,5_2_route)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.hash
 	@$(call flow_openroad,eco,5_3_eco)

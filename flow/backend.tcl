@@ -78,8 +78,13 @@ set route_repair 0
 # A repair on the routed block costs another detailed route of the whole block, about as long as the
 # first, so the stage passes the routed database on unchanged until the hold misses call for it.
 set eco_repair 0
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill goes by flavour: a gap beside SLVT cells takes SLVT filler (DPL-0050 otherwise).
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # libraries of both corners
