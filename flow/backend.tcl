@@ -78,9 +78,10 @@ set route_repair 0
 # A repair on the routed block costs another detailed route of the whole block, about as long as the
 # first, so the stage passes the routed database on unchanged until the hold misses call for it.
 set eco_repair 0
-# Fill goes by flavour: a gap beside SLVT cells takes SLVT filler (DPL-0050 otherwise).
+# Fill goes by flavour: a gap beside an SLVT cell or an RVT clock gate takes filler of that flavour
+# (DPL-0050 otherwise).
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
