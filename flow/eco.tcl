@@ -61,7 +61,7 @@ if {($setup < 0 && $repair_setup) || $hold < 0} {
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -droute_end_iter $route_iterations \
-    -bottom_routing_layer M1 -top_routing_layer $max_signal_layer -verbose 1
+    -verbose 1
 }
 
 write_db $build_dir/5_3_eco.odb

@@ -14,7 +14,7 @@ check_placement -verbose
 
 # detailed routing
 detailed_route -output_drc $report_dir/5_2_route.drc.rpt -droute_end_iter $route_iterations \
-  -bottom_routing_layer M1 -top_routing_layer $max_signal_layer -verbose 1 -drc_report_iter_step 4
+  -verbose 1 -drc_report_iter_step 4
 
 # antennas
 # Each round of diodes needs another detailed route. The kit's technology LEF gives no antenna rules,
@@ -23,7 +23,7 @@ for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round
   repair_antennas
   global_connect
   detailed_route -output_drc $report_dir/5_2_route.drc.rpt -droute_end_iter $route_iterations \
-    -bottom_routing_layer M1 -top_routing_layer $max_signal_layer -verbose 1
+    -verbose 1
 }
 check_antennas -report_file $report_dir/5_2_route.antenna.rpt
 
