@@ -45,6 +45,10 @@ Stages
      - ``flow/place.tcl``
      - ``4_place.odb``
      - repair, detailed placement, timing
+   * - ``repair``
+     - ``flow/repair.tcl``
+     - ``4_repair.odb``
+     - setup repair on the legal placement, legalization
    * - ``stitch``
      - ``flow/stitch.tcl``
      - ``4_stitch.odb``, ``scan_chains.json``
@@ -53,10 +57,14 @@ Stages
      - ``flow/cts.tcl``
      - ``4_cts.odb``
      - clock tree, macro clock pins, hold repair
+   * - ``grt``
+     - ``flow/grt.tcl``
+     - ``5_1_grt.odb``
+     - global routing, congestion report
    * - ``route``
      - ``flow/route.tcl``
-     - ``5_1_grt.odb``, ``5_2_route.odb``
-     - global routing, fill, detailed routing
+     - ``5_2_route.odb``
+     - fill, detailed routing, antenna check
    * - ``eco``
      - ``flow/eco.tcl``
      - ``5_3_eco.odb``
@@ -213,8 +221,8 @@ carry ``clk``. The flip-flops of a domain are cut into bands of equal count by
 height. A chain runs east through the lower half of its band and back west
 through the upper half, so that both of its ends lie near the scan pins on the
 west edge. A synchronizer's second stage follows its first stage and shifts
-from the net of its own D input, so the first stage still drives nothing but
-the second, and no chain ends on a first stage. The chains invert at every
+from the first stage's ``QN``, so the first stage drives nothing but the
+second, and no chain ends on a first stage. The chains invert at every
 flip-flop.
 
 Floorplan
@@ -505,6 +513,15 @@ with 1 on any failure or when it cannot run.
        flip-flop on exactly one chain, no chain ending on a synchronizer's
        first stage
 
+Setup repair
+============
+
+``flow/repair.tcl`` repairs setup on the legal placement at SS with ideal
+clocks and estimated wires, by ``repair_timing`` to the worst slack of each
+path group without a total negative slack target, and then legalizes the new
+and resized cells. The settings are ``place_setup_margin``,
+``place_repair_tns`` and ``place_repair_passes`` in ``flow/backend.tcl``.
+
 Stitching after placement
 =========================
 
@@ -546,8 +563,12 @@ Global routing runs on M2 to M7 with a layer adjustment of 0.25, the clock nets
 above the leaves on M5 to M7, and continues with the overflow that remains
 after five congestion iterations, each of which took over four minutes on the
 first tree.
-Filler and decap cells go in before detailed routing, which runs on M1 to M7 on
-8 threads. The number of detailed routing iterations is set by
+The global routes are saved in ``5_1_grt.odb``, from which the detailed
+routing stage starts. Filler and decap cells go in before detailed routing, in
+each flavour that the placement holds (LVT, SLVT, and RVT beside the clock
+gates), since the filler of one flavour cannot close a gap beside another
+(DPL-0050). Detailed routing runs on the layers of ``set_routing_layers``, M2
+to M7, on 8 threads. The number of detailed routing iterations is set by
 ``route_iterations``, and repair on the global routes by ``route_repair``.
 M8 and M9 carry only the power grid.
 
