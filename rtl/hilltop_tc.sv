@@ -148,12 +148,13 @@ module hilltop_tc
   pass_line_t [PASS_LINES-1:0] t3_line;
   line_status_t [PASS_LINES-1:0] t3_status;
   logic commit;
-  pass_line_t [PASS_LINES-1:0] result_line;
-  line_status_t [PASS_LINES-1:0] result_status;
-  pass_lanes_t result_lanes;
+  logic t3_all_hit;
+  data_command_t t3_command;
   logic [1:0] allocate;
   logic [1:0][MSHR_BITS-1:0] allocate_entry;
   logic [1:0][TAG_BITS-1:0] allocate_tag;
+  logic [1:0][SET_BITS-1:0] allocate_set;
+  logic [1:0][1:0] allocate_way;
   logic tag_idle;
   logic front_idle;
 
@@ -257,12 +258,13 @@ module hilltop_tc
     .t3_line(t3_line),
     .t3_status(t3_status),
     .commit(commit),
-    .result_line(result_line),
-    .result_status(result_status),
-    .result_lanes(result_lanes),
+    .t3_all_hit(t3_all_hit),
+    .t3_command(t3_command),
     .allocate(allocate),
     .allocate_entry(allocate_entry),
     .allocate_tag(allocate_tag),
+    .allocate_set(allocate_set),
+    .allocate_way(allocate_way),
     .invalidate(invalidate),
     .idle(tag_idle),
     .event_lookup(events.tag_lookup),
@@ -289,12 +291,13 @@ module hilltop_tc
     .t3_line(t3_line),
     .t3_status(t3_status),
     .commit(commit),
-    .result_line(result_line),
-    .result_status(result_status),
-    .result_lanes(result_lanes),
+    .t3_all_hit(t3_all_hit),
+    .t3_command(t3_command),
     .allocate(allocate),
     .allocate_entry(allocate_entry),
     .allocate_tag(allocate_tag),
+    .allocate_set(allocate_set),
+    .allocate_way(allocate_way),
     .command_valid(command_valid),
     .command(command),
     .data_stall(data_stall),

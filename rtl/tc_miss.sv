@@ -17,15 +17,16 @@ module tc_miss
   output logic [SET_BITS-1:0] fill_set,
   output logic [1:0] fill_way,
   output logic t3_free,
-  output pass_line_t [PASS_LINES-1:0] t3_line,
-  output line_status_t [PASS_LINES-1:0] t3_status,
   input logic commit,
-  input pass_line_t [PASS_LINES-1:0] result_line,
-  input line_status_t [PASS_LINES-1:0] result_status,
-  input pass_lanes_t result_lanes,
+  input pass_line_t [PASS_LINES-1:0] t3_line,
+  input line_status_t [PASS_LINES-1:0] t3_status,
+  input logic t3_all_hit,
+  input data_command_t t3_command,
   input logic [1:0] allocate,
   input logic [1:0][MSHR_BITS-1:0] allocate_entry,
   input logic [1:0][TAG_BITS-1:0] allocate_tag,
+  input logic [1:0][SET_BITS-1:0] allocate_set,
+  input logic [1:0][1:0] allocate_way,
   output logic command_valid,
   output data_command_t command,
   input logic data_stall,
@@ -60,8 +61,10 @@ module tc_miss
     return above;
   endfunction
 
-  // miss entries
+  // miss entries; an allocation is written one edge after its commit, and
+  // its entry counts as taken from the commit on
   logic [MSHRS-1:0] busy;
+  logic [MSHRS-1:0] taken;
   logic [MSHRS-1:0] issued;
   logic [MSHRS-1:0] write;
   logic [MSHRS-1:0][TAG_BITS-1:0] entry_tag;
@@ -95,8 +98,8 @@ module tc_miss
 
     always_ff @(posedge entry_clk) begin
       stored_tag <= allocate_tag[port];
-      stored_set <= result_line[port].set;
-      stored_way <= result_line[port].way;
+      stored_set <= allocate_set[port];
+      stored_way <= allocate_way[port];
     end
 
     assign entry_tag[entry] = stored_tag;
@@ -104,7 +107,8 @@ module tc_miss
     assign mshr_way[entry] = stored_way;
   end
 
-  assign entry_busy = busy;
+  assign taken = busy | write;
+  assign entry_busy = taken;
 
   // free entries for the next allocations
   logic [63:0] free_first;
@@ -112,7 +116,7 @@ module tc_miss
 
   logic [MSHRS-1:0] idle_entries;
 
-  assign idle_entries = ~busy;
+  assign idle_entries = ~taken;
   assign free_first = lowest_request(64'(idle_entries));
   assign free_second = lowest_request(64'(idle_entries) & ~free_first);
   assign entry_free[0] = |free_first;
@@ -187,37 +191,8 @@ module tc_miss
     end
   end
 
-  // T3 register
+  // T3, whose pass register is the tag stage's output
   logic t3_valid;
-  logic t3_all_hit;
-  logic result_all_hit;
-  data_command_t t3_command;
-  logic t3_clk;
-  deferred_t result_pass;
-
-  always_comb begin
-    result_all_hit = 1'b1;
-    for (int line = 0; line < PASS_LINES; line++) begin
-      result_all_hit = result_all_hit & ~result_status[line].pending;
-    end
-  end
-
-  assign result_pass.line = result_line;
-  assign result_pass.lanes = result_lanes;
-
-  tc_icg u_t3_gate (
-    .clk(clk),
-    .enable(commit | reset),
-    .test_enable(scan_en),
-    .gated_clk(t3_clk)
-  );
-
-  always_ff @(posedge t3_clk) begin
-    t3_line <= result_line;
-    t3_status <= result_status;
-    t3_all_hit <= result_all_hit;
-    t3_command <= expand_command(result_pass);
-  end
 
   // each deferred line waits for the fill of its own set and way, which one
   // miss entry at a time can hold because the line stays pinned until replay
@@ -234,7 +209,7 @@ module tc_miss
 
   always_comb begin
     for (int line = 0; line < PASS_LINES; line++) begin
-      pending_in[line] = t3_status[line].pending & busy[t3_status[line].entry] & ~entry_done[t3_status[line].entry];
+      pending_in[line] = t3_status[line].pending & taken[t3_status[line].entry] & ~entry_done[t3_status[line].entry];
     end
     for (int index = 0; index < TABLE; index++) begin
       table_ready[index] = ~|table_pending[index];
@@ -416,7 +391,7 @@ module tc_miss
     if (reset) begin
       front_idle <= 1'b0;
     end else begin
-      front_idle <= request_idle & footprint_idle & tag_idle & ~t3_valid & ~replay_valid & ~|table_valid & ~|busy;
+      front_idle <= request_idle & footprint_idle & tag_idle & ~t3_valid & ~replay_valid & ~|table_valid & ~|taken;
     end
   end
 

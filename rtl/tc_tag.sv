@@ -22,15 +22,16 @@ module tc_tag
   input logic [SET_BITS-1:0] fill_set,
   input logic [1:0] fill_way,
   input logic t3_free,
-  input pass_line_t [PASS_LINES-1:0] t3_line,
-  input line_status_t [PASS_LINES-1:0] t3_status,
   output logic commit,
-  output pass_line_t [PASS_LINES-1:0] result_line,
-  output line_status_t [PASS_LINES-1:0] result_status,
-  output pass_lanes_t result_lanes,
+  output pass_line_t [PASS_LINES-1:0] t3_line,
+  output line_status_t [PASS_LINES-1:0] t3_status,
+  output logic t3_all_hit,
+  output data_command_t t3_command,
   output logic [1:0] allocate,
   output logic [1:0][MSHR_BITS-1:0] allocate_entry,
   output logic [1:0][TAG_BITS-1:0] allocate_tag,
+  output logic [1:0][SET_BITS-1:0] allocate_set,
+  output logic [1:0][1:0] allocate_way,
   input logic invalidate,
   output logic idle,
   output logic [1:0] event_lookup,
@@ -304,7 +305,6 @@ module tc_tag
   logic [1:0][1:0][WAYS-1:0][TAG_BITS-1:0] held_next;
   logic [1:0][WAYS-1:0][TAG_BITS-1:0] held_head;
   logic [1:0][1:0] fresh_write;
-  logic [1:0][WAYS-1:0][TAG_BITS-1:0] kept;
   logic [1:0][1:0] from_read;
   logic [1:0][WAYS-1:0] match_kept;
   logic [1:0][WAYS-1:0] match_read;
@@ -474,6 +474,26 @@ module tc_tag
   assign writes_ok = ~(lookup[0] | lookup[1]) | four_free_writes;
   assign commit = head_valid & t3_free & pins_ok & entries_ok & writes_ok;
 
+  // an allocation reaches its miss entry one edge after the commit, so in the
+  // cycle between, lookups of its set take way and entry from the staging
+  // registers
+  logic [1:0][MSHR_BITS-1:0] staged_entry;
+  logic [1:0][WAYS-1:0] filling;
+  logic [1:0][WAYS-1:0][MSHR_BITS-1:0] filling_entry;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      filling[p] = query_pending[p];
+      filling_entry[p] = query_entry[p];
+      for (int unit = 0; unit < 2; unit++) begin
+        if (staged_valid[unit] && same_as_staged[unit][p]) begin
+          filling[p][staged_way[unit]] = 1'b1;
+          filling_entry[p][staged_way[unit]] = staged_entry[unit];
+        end
+      end
+    end
+  end
+
   // compare
   logic [1:0][WAYS-1:0] match;
   logic [1:0][WAYS-1:0] hit_ways;
@@ -490,7 +510,7 @@ module tc_tag
         match[p][way] = from_read[p][way / 2] ? match_read[p][way] : match_kept[p][way];
       end
       hit_ways[p] = match[p] & present[p];
-      pending_ways[p] = match[p] & ~present[p] & query_pending[p];
+      pending_ways[p] = match[p] & ~present[p] & filling[p];
       hit[p] = |hit_ways[p];
       pending[p] = lookup[p] & ~hit[p] & |pending_ways[p];
       miss[p] = lookup[p] & ~hit[p] & ~pending[p];
@@ -498,7 +518,7 @@ module tc_tag
         miss[p] = miss[p] & ~same_line;
       end
       pending_way[p] = first_way(pending_ways[p]);
-      pending_entry[p] = query_entry[p][pending_way[p]];
+      pending_entry[p] = filling_entry[p][pending_way[p]];
     end
   end
 
@@ -507,6 +527,10 @@ module tc_tag
   choice_t choice;
   logic [1:0][1:0] way;
   logic [1:0] allocate_any;
+  logic [1:0] claim;
+  logic [1:0][MSHR_BITS-1:0] claim_entry;
+  pass_line_t [PASS_LINES-1:0] result_line;
+  line_status_t [PASS_LINES-1:0] result_status;
 
   always_comb begin
     outcome.lookup = lookup;
@@ -529,10 +553,9 @@ module tc_tag
   assign way = choice.way;
   assign allocate_any = miss;
 
-  assign allocate_entry[0] = free_entry[0];
-  assign allocate_entry[1] = allocate_any[0] ? free_entry[1] : free_entry[0];
-  assign allocate = allocate_any & {2{commit}};
-  assign allocate_tag = tag;
+  assign claim_entry[0] = free_entry[0];
+  assign claim_entry[1] = allocate_any[0] ? free_entry[1] : free_entry[0];
+  assign claim = allocate_any & {2{commit}};
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -541,7 +564,7 @@ module tc_tag
       result_line[p].way = way[p];
       result_line[p].rows = current.lookup[p].rows;
       result_status[p].pending = miss[p] | (pending[p] & ~entry_done[pending_entry[p]]);
-      result_status[p].entry = pending[p] ? pending_entry[p] : allocate_entry[p];
+      result_status[p].entry = pending[p] ? pending_entry[p] : claim_entry[p];
     end
     if (same_line) begin
       result_status[1] = result_status[0];
@@ -553,7 +576,34 @@ module tc_tag
     end
   end
 
-  assign result_lanes = current.lanes;
+  // T3 pass register
+  logic result_all_hit;
+  deferred_t result_pass;
+  logic t3_clk;
+
+  always_comb begin
+    result_all_hit = 1'b1;
+    for (int line = 0; line < PASS_LINES; line++) begin
+      result_all_hit = result_all_hit & ~result_status[line].pending;
+    end
+  end
+
+  assign result_pass.line = result_line;
+  assign result_pass.lanes = current.lanes;
+
+  tc_icg u_t3_gate (
+    .clk(clk),
+    .enable(commit | reset),
+    .test_enable(scan_en),
+    .gated_clk(t3_clk)
+  );
+
+  always_ff @(posedge t3_clk) begin
+    t3_line <= result_line;
+    t3_status <= result_status;
+    t3_all_hit <= result_all_hit;
+    t3_command <= expand_command(result_pass);
+  end
 
   // staged allocations, applied to every lookup until they reach the
   // pending write table
@@ -569,6 +619,7 @@ module tc_tag
   always_ff @(posedge staged_clk) begin
     staged_outcome <= outcome;
     staged_way <= choice.victim;
+    staged_entry <= claim_entry;
     for (int p = 0; p < 2; p++) begin
       staged[p].set <= set[p];
       staged[p].tag <= tag[p];
@@ -581,7 +632,18 @@ module tc_tag
     if (reset) begin
       staged_valid <= '0;
     end else begin
-      staged_valid <= allocate;
+      staged_valid <= claim;
+    end
+  end
+
+  assign allocate = staged_valid;
+  assign allocate_entry = staged_entry;
+  assign allocate_way = staged_way;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      allocate_tag[p] = staged[p].tag;
+      allocate_set[p] = staged[p].set;
     end
   end
 
@@ -608,39 +670,54 @@ module tc_tag
   end
 
   // tags of the head lookups: a staged word, else a RAM word read at the last
-  // edge with the pending writes applied, else the held word. Words that come
-  // from registers are compared while the RAM is read, so that only the RAM
-  // words are compared late.
+  // edge with the pending writes applied, else the held word. Every register
+  // word is compared while the RAM is read and the select picks a match bit,
+  // so that only the RAM words are compared late.
+  logic [1:0][WRITES-1:0][1:0] write_match;
+  logic [1:0][1:0][1:0] update_match_tag;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int index = 0; index < WRITES; index++) begin
+          write_match[p][index][k] = write_word[index][32 * k +: TAG_BITS] == tag[p];
+        end
+        for (int unit = 0; unit < 2; unit++) begin
+          update_match_tag[p][unit][k] = update[unit].word[32 * k +: TAG_BITS] == tag[p];
+        end
+      end
       for (int half = 0; half < 2; half++) begin
         logic staged_word;
-        logic [63:0] word;
+        logic [1:0] staged_hit;
+        logic [1:0] fresh_hit;
         staged_word = 1'b0;
-        word = '0;
+        staged_hit = '0;
         for (int unit = 0; unit < 2; unit++) begin
           if (update[unit].valid && same_as_staged[unit][p] && (update[unit].half == 1'(half))) begin
             staged_word = 1'b1;
-            word = update[unit].word;
+            staged_hit = update_match_tag[p][unit];
+          end
+        end
+        fresh_hit = '0;
+        for (int index = 0; index < WRITES; index++) begin
+          if (write_valid[index] && (write_set[index] == fresh_set[p]) && (write_half[index] == 1'(half))) begin
+            fresh_hit = write_match[p][index];
           end
         end
         from_read[p][half] = head_fresh & ~fresh_write[p][half] & ~staged_word;
-        if (staged_word) begin
-          kept[p][2 * half] = word[TAG_BITS-1:0];
-          kept[p][2 * half + 1] = word[32 +: TAG_BITS];
-        end else if (head_fresh) begin
-          kept[p][2 * half] = fresh_word[p][half][TAG_BITS-1:0];
-          kept[p][2 * half + 1] = fresh_word[p][half][32 +: TAG_BITS];
-        end else begin
-          kept[p][2 * half] = held_head[p][2 * half];
-          kept[p][2 * half + 1] = held_head[p][2 * half + 1];
+        for (int k = 0; k < 2; k++) begin
+          if (staged_word) begin
+            match_kept[p][2 * half + k] = staged_hit[k];
+          end else if (head_fresh) begin
+            match_kept[p][2 * half + k] = fresh_hit[k];
+          end else begin
+            match_kept[p][2 * half + k] = held_head[p][2 * half + k] == tag[p];
+          end
         end
       end
       for (int way_index = 0; way_index < WAYS; way_index++) begin
         logic [TAG_BITS-1:0] read_tag;
         read_tag = read_data[p][way_index / 2][32 * (way_index % 2) +: TAG_BITS];
-        match_kept[p][way_index] = kept[p][way_index] == tag[p];
         match_read[p][way_index] = read_tag == tag[p];
       end
     end
@@ -855,7 +932,7 @@ module tc_tag
       event_miss <= '0;
     end else begin
       event_lookup <= lookup & {2{commit}};
-      event_miss <= allocate;
+      event_miss <= claim;
     end
   end
 

@@ -47,12 +47,13 @@ module tc_front_probe
   pass_line_t [PASS_LINES-1:0] t3_line;
   line_status_t [PASS_LINES-1:0] t3_status;
   logic commit;
-  pass_line_t [PASS_LINES-1:0] result_line;
-  line_status_t [PASS_LINES-1:0] result_status;
-  pass_lanes_t result_lanes;
+  logic t3_all_hit;
+  data_command_t t3_command;
   logic [1:0] allocate;
   logic [1:0][MSHR_BITS-1:0] allocate_entry;
   logic [1:0][TAG_BITS-1:0] allocate_tag;
+  logic [1:0][SET_BITS-1:0] allocate_set;
+  logic [1:0][1:0] allocate_way;
   logic tag_idle;
 
   tc_footprint u_footprint (.clk, .reset, .scan_en, .texture_valid, .texture_quad, .texture_slot, .texture_accept,
@@ -60,12 +61,12 @@ module tc_front_probe
   tc_tag u_tag (.clk, .reset, .scan_en, .pass_valid, .pass, .pass_ready, .first_port, .ahead_leaving, .query_set,
     .query_pinned, .query_pending, .query_entry, .entry_busy, .entry_done, .entry_free, .free_entry,
     .fill_valid(tag_fill_valid), .fill_set(tag_fill_set), .fill_way(tag_fill_way), .t3_free, .t3_line, .t3_status,
-    .commit, .result_line, .result_status, .result_lanes, .allocate, .allocate_entry, .allocate_tag, .invalidate,
+    .commit, .t3_all_hit, .t3_command, .allocate, .allocate_entry, .allocate_tag, .allocate_set, .allocate_way, .invalidate,
     .idle(tag_idle), .event_lookup, .event_miss);
   tc_miss u_miss (.clk, .reset, .scan_en, .query_set, .query_pinned, .query_pending, .query_entry, .entry_busy,
     .entry_done, .entry_free, .free_entry, .fill_valid(tag_fill_valid), .fill_set(tag_fill_set),
-    .fill_way(tag_fill_way), .t3_free, .t3_line, .t3_status, .commit, .result_line, .result_status, .result_lanes,
-    .allocate, .allocate_entry, .allocate_tag, .command_valid, .command, .data_stall, .rd_valid, .rd_ready,
+    .fill_way(tag_fill_way), .t3_free, .t3_line, .t3_status, .commit, .t3_all_hit, .t3_command,
+    .allocate, .allocate_entry, .allocate_tag, .allocate_set, .allocate_way, .command_valid, .command, .data_stall, .rd_valid, .rd_ready,
     .rd_address, .rd_id, .mshr_set, .mshr_way, .fill_done_valid, .fill_done_id, .request_idle,
     .footprint_idle, .tag_idle, .front_idle);
 endmodule
