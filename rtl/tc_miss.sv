@@ -110,19 +110,31 @@ module tc_miss
   assign taken = busy | write;
   assign entry_busy = taken;
 
-  // free entries for the next allocations
+  // free entries for the next allocations, chosen a cycle ahead; the two
+  // entries on offer may be taken at the coming edge, so they are left out of
+  // the next choice
+  logic [MSHRS-1:0] offered;
+  logic [MSHRS-1:0] idle_entries;
   logic [63:0] free_first;
   logic [63:0] free_second;
 
-  logic [MSHRS-1:0] idle_entries;
-
-  assign idle_entries = ~taken;
+  assign idle_entries = ~(taken | offered);
   assign free_first = lowest_request(64'(idle_entries));
   assign free_second = lowest_request(64'(idle_entries) & ~free_first);
-  assign entry_free[0] = |free_first;
-  assign entry_free[1] = |free_second;
-  assign free_entry[0] = 5'(one_hot_index(free_first));
-  assign free_entry[1] = 5'(one_hot_index(free_second));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offered <= '0;
+      entry_free <= '0;
+      free_entry <= '0;
+    end else begin
+      offered <= MSHRS'(free_first | free_second);
+      entry_free[0] <= |free_first;
+      entry_free[1] <= |free_second;
+      free_entry[0] <= 5'(one_hot_index(free_first));
+      free_entry[1] <= 5'(one_hot_index(free_second));
+    end
+  end
 
   // fill written: line valid
   assign fill_valid = fill_done_valid;

@@ -158,7 +158,6 @@ module tc_tag
   logic [1:0] count;
   logic head;
   logic head_valid;
-  logic head_new;
   logic fresh;
   logic fresh_slot;
   logic head_fresh;
@@ -385,7 +384,10 @@ module tc_tag
 
   assign query_set = set;
 
-  // reused lines: from T3 on the first cycle at the head, then from a copy
+  // reused lines, copied from the pass ahead as the head loads: from its
+  // outcome when it commits in that cycle, else from T3
+  pass_line_t [PASS_LINES-1:0] result_line;
+  line_status_t [PASS_LINES-1:0] result_status;
   pass_line_t [1:0] captured_line;
   line_status_t [1:0] captured_status;
   pass_line_t [1:0] reuse_line;
@@ -394,22 +396,20 @@ module tc_tag
 
   always_comb begin
     for (int line = 0; line < 2; line++) begin
-      line_status_t source_status;
-      source_status = head_new ? t3_status[current.reuse[line].source] : captured_status[line];
       reuse_line[line].valid = head_valid & current.reuse[line].valid;
-      reuse_line[line].set = head_new ? t3_line[current.reuse[line].source].set : captured_line[line].set;
-      reuse_line[line].way = head_new ? t3_line[current.reuse[line].source].way : captured_line[line].way;
+      reuse_line[line].set = captured_line[line].set;
+      reuse_line[line].way = captured_line[line].way;
       reuse_line[line].rows = current.reuse[line].rows;
-      reuse_status[line] = source_status;
-      reuse_pending[line] = reuse_line[line].valid & source_status.pending & entry_busy[source_status.entry] & ~entry_done[source_status.entry];
+      reuse_status[line] = captured_status[line];
+      reuse_pending[line] = reuse_line[line].valid & captured_status[line].pending & entry_busy[captured_status[line].entry] & ~entry_done[captured_status[line].entry];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int line = 0; line < 2; line++) begin
-      if (head_new) begin
-        captured_line[line] <= reuse_line[line];
-        captured_status[line] <= reuse_status[line];
+      if (head_load) begin
+        captured_line[line] <= commit ? result_line[head_pass.reuse[line].source] : t3_line[head_pass.reuse[line].source];
+        captured_status[line] <= commit ? result_status[head_pass.reuse[line].source] : t3_status[head_pass.reuse[line].source];
       end else if (entry_done[captured_status[line].entry]) begin
         captured_status[line].pending <= 1'b0;
       end
@@ -424,19 +424,11 @@ module tc_tag
   logic writes_ok;
   logic four_free_writes;
 
-  // the sets of the T3 lines and of the captured lines are compared first and
-  // the comparison of the reused line is picked after
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic [PASS_LINES-1:0] t3_same;
-      for (int source_line = 0; source_line < PASS_LINES; source_line++) begin
-        t3_same[source_line] = t3_line[source_line].set == set[p];
-      end
       free[p] = ~query_pinned[p];
       for (int line = 0; line < 2; line++) begin
-        logic same;
-        same = head_new ? t3_same[current.reuse[line].source] : (captured_line[line].set == set[p]);
-        if (reuse_line[line].valid && same) begin
+        if (reuse_line[line].valid && (captured_line[line].set == set[p])) begin
           free[p][reuse_line[line].way] = 1'b0;
         end
       end
@@ -501,8 +493,21 @@ module tc_tag
   logic [1:0] hit;
   logic [1:0] pending;
   logic [1:0] miss;
-  logic [1:0][1:0] pending_way;
   logic [1:0][MSHR_BITS-1:0] pending_entry;
+  logic [1:0][WAYS-1:0] first_pending;
+  logic [1:0] pending_done;
+
+  // the miss entry of each way and whether it completes now are looked up
+  // before the compare, and the compare only picks the way
+  logic [1:0][WAYS-1:0] way_done;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        way_done[p][way_index] = entry_done[filling_entry[p][way_index]];
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -517,8 +522,13 @@ module tc_tag
       if (p == 1) begin
         miss[p] = miss[p] & ~same_line;
       end
-      pending_way[p] = first_way(pending_ways[p]);
-      pending_entry[p] = filling_entry[p][pending_way[p]];
+      first_pending[p] = '0;
+      pending_entry[p] = '0;
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        first_pending[p][way_index] = pending_ways[p][way_index] & ~|(pending_ways[p] & WAYS'((1 << way_index) - 1));
+        pending_entry[p] = pending_entry[p] | (filling_entry[p][way_index] & {MSHR_BITS{first_pending[p][way_index]}});
+      end
+      pending_done[p] = |(first_pending[p] & way_done[p]);
     end
   end
 
@@ -529,8 +539,6 @@ module tc_tag
   logic [1:0] allocate_any;
   logic [1:0] claim;
   logic [1:0][MSHR_BITS-1:0] claim_entry;
-  pass_line_t [PASS_LINES-1:0] result_line;
-  line_status_t [PASS_LINES-1:0] result_status;
 
   always_comb begin
     outcome.lookup = lookup;
@@ -563,7 +571,7 @@ module tc_tag
       result_line[p].set = set[p];
       result_line[p].way = way[p];
       result_line[p].rows = current.lookup[p].rows;
-      result_status[p].pending = miss[p] | (pending[p] & ~entry_done[pending_entry[p]]);
+      result_status[p].pending = lookup[p] & ~hit[p] & ~pending_done[p];
       result_status[p].entry = pending[p] ? pending_entry[p] : claim_entry[p];
     end
     if (same_line) begin
@@ -682,8 +690,15 @@ module tc_tag
         for (int index = 0; index < WRITES; index++) begin
           write_match[p][index][k] = write_word[index][32 * k +: TAG_BITS] == tag[p];
         end
+        // the staged words are compared in parts, as they are built below
         for (int unit = 0; unit < 2; unit++) begin
-          update_match_tag[p][unit][k] = update[unit].word[32 * k +: TAG_BITS] == tag[p];
+          update_match_tag[p][unit][k] = staged_way[unit][1] ? (staged[unit].tags[2 + k] == tag[p]) : (staged[unit].tags[k] == tag[p]);
+          if (staged_same && (staged_way[1 - unit][0] == 1'(k))) begin
+            update_match_tag[p][unit][k] = staged[1 - unit].tag == tag[p];
+          end
+          if (staged_way[unit][0] == 1'(k)) begin
+            update_match_tag[p][unit][k] = staged[unit].tag == tag[p];
+          end
         end
       end
       for (int half = 0; half < 2; half++) begin
@@ -908,14 +923,12 @@ module tc_tag
     if (reset) begin
       count <= '0;
       head <= 1'b0;
-      head_new <= 1'b0;
       fresh <= 1'b0;
       fresh_slot <= 1'b0;
       head_fresh <= 1'b0;
     end else begin
       count <= count_next;
       head <= head ^ commit;
-      head_new <= commit ? (count_next != 2'd0) : (issue & ~head_valid);
       fresh <= issue;
       fresh_slot <= write_slot;
       head_fresh <= head_fresh_next;
