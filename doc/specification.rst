@@ -179,7 +179,8 @@ Pipeline
      - tag compare and way select on both ports, miss entry match, allocation,
        pins, all in one clock
    * - T3
-     - all-hit pass to the data stage, or into the deferred table, bank reads
+     - pass register and bank command, loaded in ``tc_tag`` at the commit;
+       all-hit pass to the data stage, or into the deferred table, bank reads
        issued
    * - T4, T5
      - crossbar (bank, row and column) at T4, component select at T5
@@ -235,6 +236,21 @@ keeps them out of the compare cycle. The lookup at T2 in that cycle takes the
 staged values in place of the stored ones, so every lookup sees the state that
 an immediate write would have left. The ways of the staged pseudo-LRU update are
 chosen again from the registered compare outcome.
+
+The miss entry of an allocation is written from the same staging registers, one
+edge after the commit. The entry counts as taken from the commit on, and a
+lookup of its set in the cycle between takes the pending way and the entry from
+the staging registers. The entry requests its L2 read once it is written, two
+edges after the commit. The miss unit chooses the two free entries
+that a commit may take one cycle ahead, and the two entries on offer are left
+out of the next choice, so an entry that a commit takes is never offered again
+in the cycle after.
+
+The T3 register, with the lines, their fill state, the all-hit flag and the
+bank command of the pass, sits at the output of the tag stage, so that the
+outcome of the compare does not cross into the miss unit in its own cycle. The
+lines that a new head reuses from the pass ahead are copied as the head loads,
+from that pass's outcome when it commits in the same cycle, else from T3.
 
 Each pass pins its lines at T2, and its data read at T3 unpins them. A pinned
 way is not chosen as a victim, so a fill cannot overwrite a line that a

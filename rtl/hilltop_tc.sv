@@ -145,6 +145,7 @@ module hilltop_tc
   logic [SET_BITS-1:0] tag_fill_set;
   logic [1:0] tag_fill_way;
   logic t3_free;
+  logic t3_occupied;
   pass_line_t [PASS_LINES-1:0] t3_line;
   line_status_t [PASS_LINES-1:0] t3_status;
   logic commit;
@@ -255,6 +256,7 @@ module hilltop_tc
     .fill_set(tag_fill_set),
     .fill_way(tag_fill_way),
     .t3_free(t3_free),
+    .t3_occupied(t3_occupied),
     .t3_line(t3_line),
     .t3_status(t3_status),
     .commit(commit),
@@ -288,6 +290,7 @@ module hilltop_tc
     .fill_set(tag_fill_set),
     .fill_way(tag_fill_way),
     .t3_free(t3_free),
+    .t3_occupied(t3_occupied),
     .t3_line(t3_line),
     .t3_status(t3_status),
     .commit(commit),

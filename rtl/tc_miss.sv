@@ -17,6 +17,7 @@ module tc_miss
   output logic [SET_BITS-1:0] fill_set,
   output logic [1:0] fill_way,
   output logic t3_free,
+  output logic t3_occupied,
   input logic commit,
   input pass_line_t [PASS_LINES-1:0] t3_line,
   input line_status_t [PASS_LINES-1:0] t3_status,
@@ -206,6 +207,8 @@ module tc_miss
   // T3, whose pass register is the tag stage's output
   logic t3_valid;
 
+  assign t3_occupied = t3_valid;
+
   // each deferred line waits for the fill of its own set and way, which one
   // miss entry at a time can hold because the line stays pinned until replay
   logic [TABLE-1:0] table_valid;
@@ -378,14 +381,12 @@ module tc_miss
     end
   end
 
-  // pins: lines of T3, the replay register and every deferred pass
+  // pins: lines of the replay register and every deferred pass; the tag
+  // stage adds the lines of T3
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       query_pinned[port] = '0;
       for (int line = 0; line < PASS_LINES; line++) begin
-        if (t3_valid && t3_line[line].valid && (t3_line[line].set == query_set[port])) begin
-          query_pinned[port][t3_line[line].way] = 1'b1;
-        end
         if (replay_valid && replay_line[line].valid && (replay_line[line].set == query_set[port])) begin
           query_pinned[port][replay_line[line].way] = 1'b1;
         end

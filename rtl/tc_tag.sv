@@ -22,6 +22,7 @@ module tc_tag
   input logic [SET_BITS-1:0] fill_set,
   input logic [1:0] fill_way,
   input logic t3_free,
+  input logic t3_occupied,
   output logic commit,
   output pass_line_t [PASS_LINES-1:0] t3_line,
   output line_status_t [PASS_LINES-1:0] t3_status,
@@ -384,10 +385,12 @@ module tc_tag
 
   assign query_set = set;
 
-  // reused lines, copied from the pass ahead as the head loads: from its
-  // outcome when it commits in that cycle, else from T3
+  // reused lines, from a copy of the last committed pass that is kept apart
+  // from the T3 register, whose lines load the whole deferred table
   pass_line_t [PASS_LINES-1:0] result_line;
   line_status_t [PASS_LINES-1:0] result_status;
+  pass_line_t [PASS_LINES-1:0] ahead_line;
+  line_status_t [PASS_LINES-1:0] ahead_status;
   pass_line_t [1:0] captured_line;
   line_status_t [1:0] captured_status;
   pass_line_t [1:0] reuse_line;
@@ -405,13 +408,20 @@ module tc_tag
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int line = 0; line < 2; line++) begin
-      if (head_load) begin
-        captured_line[line] <= commit ? result_line[head_pass.reuse[line].source] : t3_line[head_pass.reuse[line].source];
-        captured_status[line] <= commit ? result_status[head_pass.reuse[line].source] : t3_status[head_pass.reuse[line].source];
-      end else if (entry_done[captured_status[line].entry]) begin
-        captured_status[line].pending <= 1'b0;
+      captured_line[line] = ahead_line[current.reuse[line].source];
+      captured_status[line] = ahead_status[current.reuse[line].source];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int line = 0; line < PASS_LINES; line++) begin
+      if (commit) begin
+        ahead_line[line] <= result_line[line];
+        ahead_status[line] <= result_status[line];
+      end else if (entry_done[ahead_status[line].entry]) begin
+        ahead_status[line].pending <= 1'b0;
       end
     end
   end
@@ -427,6 +437,11 @@ module tc_tag
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       free[p] = ~query_pinned[p];
+      for (int line = 0; line < PASS_LINES; line++) begin
+        if (t3_occupied && ahead_line[line].valid && (ahead_line[line].set == set[p])) begin
+          free[p][ahead_line[line].way] = 1'b0;
+        end
+      end
       for (int line = 0; line < 2; line++) begin
         if (reuse_line[line].valid && (captured_line[line].set == set[p])) begin
           free[p][reuse_line[line].way] = 1'b0;

@@ -44,6 +44,7 @@ module tc_front_probe
   logic [SET_BITS-1:0] tag_fill_set;
   logic [1:0] tag_fill_way;
   logic t3_free;
+  logic t3_occupied;
   pass_line_t [PASS_LINES-1:0] t3_line;
   line_status_t [PASS_LINES-1:0] t3_status;
   logic commit;
@@ -60,12 +61,12 @@ module tc_front_probe
     .pass_valid, .pass, .pass_ready, .first_port, .ahead_leaving, .idle(footprint_idle));
   tc_tag u_tag (.clk, .reset, .scan_en, .pass_valid, .pass, .pass_ready, .first_port, .ahead_leaving, .query_set,
     .query_pinned, .query_pending, .query_entry, .entry_busy, .entry_done, .entry_free, .free_entry,
-    .fill_valid(tag_fill_valid), .fill_set(tag_fill_set), .fill_way(tag_fill_way), .t3_free, .t3_line, .t3_status,
+    .fill_valid(tag_fill_valid), .fill_set(tag_fill_set), .fill_way(tag_fill_way), .t3_free, .t3_occupied, .t3_line, .t3_status,
     .commit, .t3_all_hit, .t3_command, .allocate, .allocate_entry, .allocate_tag, .allocate_set, .allocate_way, .invalidate,
     .idle(tag_idle), .event_lookup, .event_miss);
   tc_miss u_miss (.clk, .reset, .scan_en, .query_set, .query_pinned, .query_pending, .query_entry, .entry_busy,
     .entry_done, .entry_free, .free_entry, .fill_valid(tag_fill_valid), .fill_set(tag_fill_set),
-    .fill_way(tag_fill_way), .t3_free, .t3_line, .t3_status, .commit, .t3_all_hit, .t3_command,
+    .fill_way(tag_fill_way), .t3_free, .t3_occupied, .t3_line, .t3_status, .commit, .t3_all_hit, .t3_command,
     .allocate, .allocate_entry, .allocate_tag, .allocate_set, .allocate_way, .command_valid, .command, .data_stall, .rd_valid, .rd_ready,
     .rd_address, .rd_id, .mshr_set, .mshr_way, .fill_done_valid, .fill_done_id, .request_idle,
     .footprint_idle, .tag_idle, .front_idle);
