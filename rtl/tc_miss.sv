@@ -162,18 +162,20 @@ module tc_miss
   logic read_load;
   logic [MSHR_BITS-1:0] grant_id;
   logic [MSHRS-1:0] read_above;
-  logic [LINE_BITS-1:0] grant_address;
+  logic [MSHRS-1:0] read_grant;
 
   assign request = busy & ~issued;
   assign grant = MSHRS'(pick_after(64'(request), 64'(read_above)));
   assign read_load = (~rd_valid | rd_ready) & |request;
   assign grant_id = 5'(one_hot_index(64'(grant)));
 
+  // the address is read from the granted entry in the cycle after the grant,
+  // which holds still because the entry stays busy until its fill
   always_comb begin
-    grant_address = '0;
+    rd_address = '0;
     for (int entry = 0; entry < MSHRS; entry++) begin
-      if (grant[entry]) begin
-        grant_address = grant_address | {entry_tag[entry], mshr_set[entry][6:1], mshr_set[entry][1] ^ mshr_set[entry][0]};
+      if (read_grant[entry]) begin
+        rd_address = rd_address | {entry_tag[entry], mshr_set[entry][6:1], mshr_set[entry][1] ^ mshr_set[entry][0]};
       end
     end
   end
@@ -184,6 +186,7 @@ module tc_miss
       issued <= '0;
       rd_valid <= 1'b0;
       rd_id <= '0;
+      read_grant <= '0;
       read_above <= ~MSHRS'(1);
     end else begin
       busy <= (busy & ~entry_done) | write;
@@ -191,6 +194,7 @@ module tc_miss
       if (read_load) begin
         rd_valid <= 1'b1;
         rd_id <= grant_id;
+        read_grant <= grant;
         read_above <= MSHRS'(above_grant(64'(grant)));
       end else if (rd_ready) begin
         rd_valid <= 1'b0;
@@ -198,11 +202,6 @@ module tc_miss
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      rd_address <= grant_address;
-    end
-  end
 
   // T3, whose pass register is the tag stage's output
   logic t3_valid;
