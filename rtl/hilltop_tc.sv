@@ -145,15 +145,17 @@ module hilltop_tc
   logic [SET_BITS-1:0] tag_fill_set;
   logic [1:0] tag_fill_way;
   logic t3_free;
+  logic t3_occupied;
   pass_line_t [PASS_LINES-1:0] t3_line;
   line_status_t [PASS_LINES-1:0] t3_status;
   logic commit;
-  pass_line_t [PASS_LINES-1:0] result_line;
-  line_status_t [PASS_LINES-1:0] result_status;
-  pass_lanes_t result_lanes;
+  logic t3_all_hit;
+  data_command_t t3_command;
   logic [1:0] allocate;
   logic [1:0][MSHR_BITS-1:0] allocate_entry;
   logic [1:0][TAG_BITS-1:0] allocate_tag;
+  logic [1:0][SET_BITS-1:0] allocate_set;
+  logic [1:0][1:0] allocate_way;
   logic tag_idle;
   logic front_idle;
 
@@ -254,15 +256,17 @@ module hilltop_tc
     .fill_set(tag_fill_set),
     .fill_way(tag_fill_way),
     .t3_free(t3_free),
+    .t3_occupied(t3_occupied),
     .t3_line(t3_line),
     .t3_status(t3_status),
     .commit(commit),
-    .result_line(result_line),
-    .result_status(result_status),
-    .result_lanes(result_lanes),
+    .t3_all_hit(t3_all_hit),
+    .t3_command(t3_command),
     .allocate(allocate),
     .allocate_entry(allocate_entry),
     .allocate_tag(allocate_tag),
+    .allocate_set(allocate_set),
+    .allocate_way(allocate_way),
     .invalidate(invalidate),
     .idle(tag_idle),
     .event_lookup(events.tag_lookup),
@@ -286,15 +290,17 @@ module hilltop_tc
     .fill_set(tag_fill_set),
     .fill_way(tag_fill_way),
     .t3_free(t3_free),
+    .t3_occupied(t3_occupied),
     .t3_line(t3_line),
     .t3_status(t3_status),
     .commit(commit),
-    .result_line(result_line),
-    .result_status(result_status),
-    .result_lanes(result_lanes),
+    .t3_all_hit(t3_all_hit),
+    .t3_command(t3_command),
     .allocate(allocate),
     .allocate_entry(allocate_entry),
     .allocate_tag(allocate_tag),
+    .allocate_set(allocate_set),
+    .allocate_way(allocate_way),
     .command_valid(command_valid),
     .command(command),
     .data_stall(data_stall),

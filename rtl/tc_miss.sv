@@ -17,15 +17,17 @@ module tc_miss
   output logic [SET_BITS-1:0] fill_set,
   output logic [1:0] fill_way,
   output logic t3_free,
-  output pass_line_t [PASS_LINES-1:0] t3_line,
-  output line_status_t [PASS_LINES-1:0] t3_status,
+  output logic t3_occupied,
   input logic commit,
-  input pass_line_t [PASS_LINES-1:0] result_line,
-  input line_status_t [PASS_LINES-1:0] result_status,
-  input pass_lanes_t result_lanes,
+  input pass_line_t [PASS_LINES-1:0] t3_line,
+  input line_status_t [PASS_LINES-1:0] t3_status,
+  input logic t3_all_hit,
+  input data_command_t t3_command,
   input logic [1:0] allocate,
   input logic [1:0][MSHR_BITS-1:0] allocate_entry,
   input logic [1:0][TAG_BITS-1:0] allocate_tag,
+  input logic [1:0][SET_BITS-1:0] allocate_set,
+  input logic [1:0][1:0] allocate_way,
   output logic command_valid,
   output data_command_t command,
   input logic data_stall,
@@ -60,8 +62,10 @@ module tc_miss
     return above;
   endfunction
 
-  // miss entries
+  // miss entries; an allocation is written one edge after its commit, and
+  // its entry counts as taken from the commit on
   logic [MSHRS-1:0] busy;
+  logic [MSHRS-1:0] taken;
   logic [MSHRS-1:0] issued;
   logic [MSHRS-1:0] write;
   logic [MSHRS-1:0][TAG_BITS-1:0] entry_tag;
@@ -95,8 +99,8 @@ module tc_miss
 
     always_ff @(posedge entry_clk) begin
       stored_tag <= allocate_tag[port];
-      stored_set <= result_line[port].set;
-      stored_way <= result_line[port].way;
+      stored_set <= allocate_set[port];
+      stored_way <= allocate_way[port];
     end
 
     assign entry_tag[entry] = stored_tag;
@@ -104,21 +108,34 @@ module tc_miss
     assign mshr_way[entry] = stored_way;
   end
 
-  assign entry_busy = busy;
+  assign taken = busy | write;
+  assign entry_busy = taken;
 
-  // free entries for the next allocations
+  // free entries for the next allocations, chosen a cycle ahead; the two
+  // entries on offer may be taken at the coming edge, so they are left out of
+  // the next choice
+  logic [MSHRS-1:0] offered;
+  logic [MSHRS-1:0] idle_entries;
   logic [63:0] free_first;
   logic [63:0] free_second;
 
-  logic [MSHRS-1:0] idle_entries;
-
-  assign idle_entries = ~busy;
+  assign idle_entries = ~(taken | offered);
   assign free_first = lowest_request(64'(idle_entries));
   assign free_second = lowest_request(64'(idle_entries) & ~free_first);
-  assign entry_free[0] = |free_first;
-  assign entry_free[1] = |free_second;
-  assign free_entry[0] = 5'(one_hot_index(free_first));
-  assign free_entry[1] = 5'(one_hot_index(free_second));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offered <= '0;
+      entry_free <= '0;
+      free_entry <= '0;
+    end else begin
+      offered <= MSHRS'(free_first | free_second);
+      entry_free[0] <= |free_first;
+      entry_free[1] <= |free_second;
+      free_entry[0] <= 5'(one_hot_index(free_first));
+      free_entry[1] <= 5'(one_hot_index(free_second));
+    end
+  end
 
   // fill written: line valid
   assign fill_valid = fill_done_valid;
@@ -145,18 +162,20 @@ module tc_miss
   logic read_load;
   logic [MSHR_BITS-1:0] grant_id;
   logic [MSHRS-1:0] read_above;
-  logic [LINE_BITS-1:0] grant_address;
+  logic [MSHRS-1:0] read_grant;
 
   assign request = busy & ~issued;
   assign grant = MSHRS'(pick_after(64'(request), 64'(read_above)));
   assign read_load = (~rd_valid | rd_ready) & |request;
   assign grant_id = 5'(one_hot_index(64'(grant)));
 
+  // the address is read from the granted entry in the cycle after the grant,
+  // which holds still because the entry stays busy until its fill
   always_comb begin
-    grant_address = '0;
+    rd_address = '0;
     for (int entry = 0; entry < MSHRS; entry++) begin
-      if (grant[entry]) begin
-        grant_address = grant_address | {entry_tag[entry], mshr_set[entry][6:1], mshr_set[entry][1] ^ mshr_set[entry][0]};
+      if (read_grant[entry]) begin
+        rd_address = rd_address | {entry_tag[entry], mshr_set[entry][6:1], mshr_set[entry][1] ^ mshr_set[entry][0]};
       end
     end
   end
@@ -167,6 +186,7 @@ module tc_miss
       issued <= '0;
       rd_valid <= 1'b0;
       rd_id <= '0;
+      read_grant <= '0;
       read_above <= ~MSHRS'(1);
     end else begin
       busy <= (busy & ~entry_done) | write;
@@ -174,6 +194,7 @@ module tc_miss
       if (read_load) begin
         rd_valid <= 1'b1;
         rd_id <= grant_id;
+        read_grant <= grant;
         read_above <= MSHRS'(above_grant(64'(grant)));
       end else if (rd_ready) begin
         rd_valid <= 1'b0;
@@ -181,43 +202,11 @@ module tc_miss
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      rd_address <= grant_address;
-    end
-  end
 
-  // T3 register
+  // T3, whose pass register is the tag stage's output
   logic t3_valid;
-  logic t3_all_hit;
-  logic result_all_hit;
-  data_command_t t3_command;
-  logic t3_clk;
-  deferred_t result_pass;
 
-  always_comb begin
-    result_all_hit = 1'b1;
-    for (int line = 0; line < PASS_LINES; line++) begin
-      result_all_hit = result_all_hit & ~result_status[line].pending;
-    end
-  end
-
-  assign result_pass.line = result_line;
-  assign result_pass.lanes = result_lanes;
-
-  tc_icg u_t3_gate (
-    .clk(clk),
-    .enable(commit | reset),
-    .test_enable(scan_en),
-    .gated_clk(t3_clk)
-  );
-
-  always_ff @(posedge t3_clk) begin
-    t3_line <= result_line;
-    t3_status <= result_status;
-    t3_all_hit <= result_all_hit;
-    t3_command <= expand_command(result_pass);
-  end
+  assign t3_occupied = t3_valid;
 
   // each deferred line waits for the fill of its own set and way, which one
   // miss entry at a time can hold because the line stays pinned until replay
@@ -234,7 +223,7 @@ module tc_miss
 
   always_comb begin
     for (int line = 0; line < PASS_LINES; line++) begin
-      pending_in[line] = t3_status[line].pending & busy[t3_status[line].entry] & ~entry_done[t3_status[line].entry];
+      pending_in[line] = t3_status[line].pending & taken[t3_status[line].entry] & ~entry_done[t3_status[line].entry];
     end
     for (int index = 0; index < TABLE; index++) begin
       table_ready[index] = ~|table_pending[index];
@@ -391,14 +380,12 @@ module tc_miss
     end
   end
 
-  // pins: lines of T3, the replay register and every deferred pass
+  // pins: lines of the replay register and every deferred pass; the tag
+  // stage adds the lines of T3
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       query_pinned[port] = '0;
       for (int line = 0; line < PASS_LINES; line++) begin
-        if (t3_valid && t3_line[line].valid && (t3_line[line].set == query_set[port])) begin
-          query_pinned[port][t3_line[line].way] = 1'b1;
-        end
         if (replay_valid && replay_line[line].valid && (replay_line[line].set == query_set[port])) begin
           query_pinned[port][replay_line[line].way] = 1'b1;
         end
@@ -416,7 +403,7 @@ module tc_miss
     if (reset) begin
       front_idle <= 1'b0;
     end else begin
-      front_idle <= request_idle & footprint_idle & tag_idle & ~t3_valid & ~replay_valid & ~|table_valid & ~|busy;
+      front_idle <= request_idle & footprint_idle & tag_idle & ~t3_valid & ~replay_valid & ~|table_valid & ~|taken;
     end
   end
 

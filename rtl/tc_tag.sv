@@ -22,15 +22,17 @@ module tc_tag
   input logic [SET_BITS-1:0] fill_set,
   input logic [1:0] fill_way,
   input logic t3_free,
-  input pass_line_t [PASS_LINES-1:0] t3_line,
-  input line_status_t [PASS_LINES-1:0] t3_status,
+  input logic t3_occupied,
   output logic commit,
-  output pass_line_t [PASS_LINES-1:0] result_line,
-  output line_status_t [PASS_LINES-1:0] result_status,
-  output pass_lanes_t result_lanes,
+  output pass_line_t [PASS_LINES-1:0] t3_line,
+  output line_status_t [PASS_LINES-1:0] t3_status,
+  output logic t3_all_hit,
+  output data_command_t t3_command,
   output logic [1:0] allocate,
   output logic [1:0][MSHR_BITS-1:0] allocate_entry,
   output logic [1:0][TAG_BITS-1:0] allocate_tag,
+  output logic [1:0][SET_BITS-1:0] allocate_set,
+  output logic [1:0][1:0] allocate_way,
   input logic invalidate,
   output logic idle,
   output logic [1:0] event_lookup,
@@ -157,7 +159,6 @@ module tc_tag
   logic [1:0] count;
   logic head;
   logic head_valid;
-  logic head_new;
   logic fresh;
   logic fresh_slot;
   logic head_fresh;
@@ -304,7 +305,6 @@ module tc_tag
   logic [1:0][1:0][WAYS-1:0][TAG_BITS-1:0] held_next;
   logic [1:0][WAYS-1:0][TAG_BITS-1:0] held_head;
   logic [1:0][1:0] fresh_write;
-  logic [1:0][WAYS-1:0][TAG_BITS-1:0] kept;
   logic [1:0][1:0] from_read;
   logic [1:0][WAYS-1:0] match_kept;
   logic [1:0][WAYS-1:0] match_read;
@@ -385,7 +385,12 @@ module tc_tag
 
   assign query_set = set;
 
-  // reused lines: from T3 on the first cycle at the head, then from a copy
+  // reused lines, from a copy of the last committed pass that is kept apart
+  // from the T3 register, whose lines load the whole deferred table
+  pass_line_t [PASS_LINES-1:0] result_line;
+  line_status_t [PASS_LINES-1:0] result_status;
+  pass_line_t [PASS_LINES-1:0] ahead_line;
+  line_status_t [PASS_LINES-1:0] ahead_status;
   pass_line_t [1:0] captured_line;
   line_status_t [1:0] captured_status;
   pass_line_t [1:0] reuse_line;
@@ -394,24 +399,29 @@ module tc_tag
 
   always_comb begin
     for (int line = 0; line < 2; line++) begin
-      line_status_t source_status;
-      source_status = head_new ? t3_status[current.reuse[line].source] : captured_status[line];
       reuse_line[line].valid = head_valid & current.reuse[line].valid;
-      reuse_line[line].set = head_new ? t3_line[current.reuse[line].source].set : captured_line[line].set;
-      reuse_line[line].way = head_new ? t3_line[current.reuse[line].source].way : captured_line[line].way;
+      reuse_line[line].set = captured_line[line].set;
+      reuse_line[line].way = captured_line[line].way;
       reuse_line[line].rows = current.reuse[line].rows;
-      reuse_status[line] = source_status;
-      reuse_pending[line] = reuse_line[line].valid & source_status.pending & entry_busy[source_status.entry] & ~entry_done[source_status.entry];
+      reuse_status[line] = captured_status[line];
+      reuse_pending[line] = reuse_line[line].valid & captured_status[line].pending & entry_busy[captured_status[line].entry] & ~entry_done[captured_status[line].entry];
+    end
+  end
+
+  always_comb begin
+    for (int line = 0; line < 2; line++) begin
+      captured_line[line] = ahead_line[current.reuse[line].source];
+      captured_status[line] = ahead_status[current.reuse[line].source];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int line = 0; line < 2; line++) begin
-      if (head_new) begin
-        captured_line[line] <= reuse_line[line];
-        captured_status[line] <= reuse_status[line];
-      end else if (entry_done[captured_status[line].entry]) begin
-        captured_status[line].pending <= 1'b0;
+    for (int line = 0; line < PASS_LINES; line++) begin
+      if (commit) begin
+        ahead_line[line] <= result_line[line];
+        ahead_status[line] <= result_status[line];
+      end else if (entry_done[ahead_status[line].entry]) begin
+        ahead_status[line].pending <= 1'b0;
       end
     end
   end
@@ -424,19 +434,16 @@ module tc_tag
   logic writes_ok;
   logic four_free_writes;
 
-  // the sets of the T3 lines and of the captured lines are compared first and
-  // the comparison of the reused line is picked after
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic [PASS_LINES-1:0] t3_same;
-      for (int source_line = 0; source_line < PASS_LINES; source_line++) begin
-        t3_same[source_line] = t3_line[source_line].set == set[p];
-      end
       free[p] = ~query_pinned[p];
+      for (int line = 0; line < PASS_LINES; line++) begin
+        if (t3_occupied && ahead_line[line].valid && (ahead_line[line].set == set[p])) begin
+          free[p][ahead_line[line].way] = 1'b0;
+        end
+      end
       for (int line = 0; line < 2; line++) begin
-        logic same;
-        same = head_new ? t3_same[current.reuse[line].source] : (captured_line[line].set == set[p]);
-        if (reuse_line[line].valid && same) begin
+        if (reuse_line[line].valid && (captured_line[line].set == set[p])) begin
           free[p][reuse_line[line].way] = 1'b0;
         end
       end
@@ -474,6 +481,26 @@ module tc_tag
   assign writes_ok = ~(lookup[0] | lookup[1]) | four_free_writes;
   assign commit = head_valid & t3_free & pins_ok & entries_ok & writes_ok;
 
+  // an allocation reaches its miss entry one edge after the commit, so in the
+  // cycle between, lookups of its set take way and entry from the staging
+  // registers
+  logic [1:0][MSHR_BITS-1:0] staged_entry;
+  logic [1:0][WAYS-1:0] filling;
+  logic [1:0][WAYS-1:0][MSHR_BITS-1:0] filling_entry;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      filling[p] = query_pending[p];
+      filling_entry[p] = query_entry[p];
+      for (int unit = 0; unit < 2; unit++) begin
+        if (staged_valid[unit] && same_as_staged[unit][p]) begin
+          filling[p][staged_way[unit]] = 1'b1;
+          filling_entry[p][staged_way[unit]] = staged_entry[unit];
+        end
+      end
+    end
+  end
+
   // compare
   logic [1:0][WAYS-1:0] match;
   logic [1:0][WAYS-1:0] hit_ways;
@@ -481,8 +508,21 @@ module tc_tag
   logic [1:0] hit;
   logic [1:0] pending;
   logic [1:0] miss;
-  logic [1:0][1:0] pending_way;
   logic [1:0][MSHR_BITS-1:0] pending_entry;
+  logic [1:0][WAYS-1:0] first_pending;
+  logic [1:0] pending_done;
+
+  // the miss entry of each way and whether it completes now are looked up
+  // before the compare, and the compare only picks the way
+  logic [1:0][WAYS-1:0] way_done;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        way_done[p][way_index] = entry_done[filling_entry[p][way_index]];
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -490,15 +530,20 @@ module tc_tag
         match[p][way] = from_read[p][way / 2] ? match_read[p][way] : match_kept[p][way];
       end
       hit_ways[p] = match[p] & present[p];
-      pending_ways[p] = match[p] & ~present[p] & query_pending[p];
+      pending_ways[p] = match[p] & ~present[p] & filling[p];
       hit[p] = |hit_ways[p];
       pending[p] = lookup[p] & ~hit[p] & |pending_ways[p];
       miss[p] = lookup[p] & ~hit[p] & ~pending[p];
       if (p == 1) begin
         miss[p] = miss[p] & ~same_line;
       end
-      pending_way[p] = first_way(pending_ways[p]);
-      pending_entry[p] = query_entry[p][pending_way[p]];
+      first_pending[p] = '0;
+      pending_entry[p] = '0;
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        first_pending[p][way_index] = pending_ways[p][way_index] & ~|(pending_ways[p] & WAYS'((1 << way_index) - 1));
+        pending_entry[p] = pending_entry[p] | (filling_entry[p][way_index] & {MSHR_BITS{first_pending[p][way_index]}});
+      end
+      pending_done[p] = |(first_pending[p] & way_done[p]);
     end
   end
 
@@ -507,6 +552,8 @@ module tc_tag
   choice_t choice;
   logic [1:0][1:0] way;
   logic [1:0] allocate_any;
+  logic [1:0] claim;
+  logic [1:0][MSHR_BITS-1:0] claim_entry;
 
   always_comb begin
     outcome.lookup = lookup;
@@ -529,10 +576,9 @@ module tc_tag
   assign way = choice.way;
   assign allocate_any = miss;
 
-  assign allocate_entry[0] = free_entry[0];
-  assign allocate_entry[1] = allocate_any[0] ? free_entry[1] : free_entry[0];
-  assign allocate = allocate_any & {2{commit}};
-  assign allocate_tag = tag;
+  assign claim_entry[0] = free_entry[0];
+  assign claim_entry[1] = allocate_any[0] ? free_entry[1] : free_entry[0];
+  assign claim = allocate_any & {2{commit}};
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -540,8 +586,8 @@ module tc_tag
       result_line[p].set = set[p];
       result_line[p].way = way[p];
       result_line[p].rows = current.lookup[p].rows;
-      result_status[p].pending = miss[p] | (pending[p] & ~entry_done[pending_entry[p]]);
-      result_status[p].entry = pending[p] ? pending_entry[p] : allocate_entry[p];
+      result_status[p].pending = lookup[p] & ~hit[p] & ~pending_done[p];
+      result_status[p].entry = pending[p] ? pending_entry[p] : claim_entry[p];
     end
     if (same_line) begin
       result_status[1] = result_status[0];
@@ -553,7 +599,34 @@ module tc_tag
     end
   end
 
-  assign result_lanes = current.lanes;
+  // T3 pass register
+  logic result_all_hit;
+  deferred_t result_pass;
+  logic t3_clk;
+
+  always_comb begin
+    result_all_hit = 1'b1;
+    for (int line = 0; line < PASS_LINES; line++) begin
+      result_all_hit = result_all_hit & ~result_status[line].pending;
+    end
+  end
+
+  assign result_pass.line = result_line;
+  assign result_pass.lanes = current.lanes;
+
+  tc_icg u_t3_gate (
+    .clk(clk),
+    .enable(commit | reset),
+    .test_enable(scan_en),
+    .gated_clk(t3_clk)
+  );
+
+  always_ff @(posedge t3_clk) begin
+    t3_line <= result_line;
+    t3_status <= result_status;
+    t3_all_hit <= result_all_hit;
+    t3_command <= expand_command(result_pass);
+  end
 
   // staged allocations, applied to every lookup until they reach the
   // pending write table
@@ -569,6 +642,7 @@ module tc_tag
   always_ff @(posedge staged_clk) begin
     staged_outcome <= outcome;
     staged_way <= choice.victim;
+    staged_entry <= claim_entry;
     for (int p = 0; p < 2; p++) begin
       staged[p].set <= set[p];
       staged[p].tag <= tag[p];
@@ -581,7 +655,18 @@ module tc_tag
     if (reset) begin
       staged_valid <= '0;
     end else begin
-      staged_valid <= allocate;
+      staged_valid <= claim;
+    end
+  end
+
+  assign allocate = staged_valid;
+  assign allocate_entry = staged_entry;
+  assign allocate_way = staged_way;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      allocate_tag[p] = staged[p].tag;
+      allocate_set[p] = staged[p].set;
     end
   end
 
@@ -608,39 +693,61 @@ module tc_tag
   end
 
   // tags of the head lookups: a staged word, else a RAM word read at the last
-  // edge with the pending writes applied, else the held word. Words that come
-  // from registers are compared while the RAM is read, so that only the RAM
-  // words are compared late.
+  // edge with the pending writes applied, else the held word. Every register
+  // word is compared while the RAM is read and the select picks a match bit,
+  // so that only the RAM words are compared late.
+  logic [1:0][WRITES-1:0][1:0] write_match;
+  logic [1:0][1:0][1:0] update_match_tag;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int index = 0; index < WRITES; index++) begin
+          write_match[p][index][k] = write_word[index][32 * k +: TAG_BITS] == tag[p];
+        end
+        // the staged words are compared in parts, as they are built below
+        for (int unit = 0; unit < 2; unit++) begin
+          update_match_tag[p][unit][k] = staged_way[unit][1] ? (staged[unit].tags[2 + k] == tag[p]) : (staged[unit].tags[k] == tag[p]);
+          if (staged_same && (staged_way[1 - unit][0] == 1'(k))) begin
+            update_match_tag[p][unit][k] = staged[1 - unit].tag == tag[p];
+          end
+          if (staged_way[unit][0] == 1'(k)) begin
+            update_match_tag[p][unit][k] = staged[unit].tag == tag[p];
+          end
+        end
+      end
       for (int half = 0; half < 2; half++) begin
         logic staged_word;
-        logic [63:0] word;
+        logic [1:0] staged_hit;
+        logic [1:0] fresh_hit;
         staged_word = 1'b0;
-        word = '0;
+        staged_hit = '0;
         for (int unit = 0; unit < 2; unit++) begin
           if (update[unit].valid && same_as_staged[unit][p] && (update[unit].half == 1'(half))) begin
             staged_word = 1'b1;
-            word = update[unit].word;
+            staged_hit = update_match_tag[p][unit];
+          end
+        end
+        fresh_hit = '0;
+        for (int index = 0; index < WRITES; index++) begin
+          if (write_valid[index] && (write_set[index] == fresh_set[p]) && (write_half[index] == 1'(half))) begin
+            fresh_hit = write_match[p][index];
           end
         end
         from_read[p][half] = head_fresh & ~fresh_write[p][half] & ~staged_word;
-        if (staged_word) begin
-          kept[p][2 * half] = word[TAG_BITS-1:0];
-          kept[p][2 * half + 1] = word[32 +: TAG_BITS];
-        end else if (head_fresh) begin
-          kept[p][2 * half] = fresh_word[p][half][TAG_BITS-1:0];
-          kept[p][2 * half + 1] = fresh_word[p][half][32 +: TAG_BITS];
-        end else begin
-          kept[p][2 * half] = held_head[p][2 * half];
-          kept[p][2 * half + 1] = held_head[p][2 * half + 1];
+        for (int k = 0; k < 2; k++) begin
+          if (staged_word) begin
+            match_kept[p][2 * half + k] = staged_hit[k];
+          end else if (head_fresh) begin
+            match_kept[p][2 * half + k] = fresh_hit[k];
+          end else begin
+            match_kept[p][2 * half + k] = held_head[p][2 * half + k] == tag[p];
+          end
         end
       end
       for (int way_index = 0; way_index < WAYS; way_index++) begin
         logic [TAG_BITS-1:0] read_tag;
         read_tag = read_data[p][way_index / 2][32 * (way_index % 2) +: TAG_BITS];
-        match_kept[p][way_index] = kept[p][way_index] == tag[p];
         match_read[p][way_index] = read_tag == tag[p];
       end
     end
@@ -831,14 +938,12 @@ module tc_tag
     if (reset) begin
       count <= '0;
       head <= 1'b0;
-      head_new <= 1'b0;
       fresh <= 1'b0;
       fresh_slot <= 1'b0;
       head_fresh <= 1'b0;
     end else begin
       count <= count_next;
       head <= head ^ commit;
-      head_new <= commit ? (count_next != 2'd0) : (issue & ~head_valid);
       fresh <= issue;
       fresh_slot <= write_slot;
       head_fresh <= head_fresh_next;
@@ -855,7 +960,7 @@ module tc_tag
       event_miss <= '0;
     end else begin
       event_lookup <= lookup & {2{commit}};
-      event_miss <= allocate;
+      event_miss <= claim;
     end
   end
 
