@@ -14,6 +14,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 # keep none of it, so the chains are stitched on the synthesized netlist and buffered once by repair.
 # The crossbar fence holds its cells at the placement density, and the placer's inflation of cells by
 # their pin count filled it past that, so the placer diverged (GPL-0324). The inflation is off.
+# Routability-driven placement inflates cells where the global router's estimate overflows. On the
+# placement of the RTL with 48 slots it cut the overflow at global routing by a fifth (runs/congestion.rst).
 set block [ord::get_db_block]
 set notch_blockages {}
 foreach blockage [$block getBlockages] {
@@ -22,7 +24,7 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
-  -timing_driven_net_reweight_overflow $timing_overflows -disable_pin_density_adjust
+  -timing_driven_net_reweight_overflow $timing_overflows -disable_pin_density_adjust -routability_driven
 foreach box $notch_blockages {
   odb::dbBlockage_create $block {*}$box
 }
