@@ -9,3 +9,9 @@ place,merged_rtl_894f101,-5623.9,-21477952.1,,,,25409,208376,repair_design inser
 place,fanout32_ee84d5a,-1776.5,-5437874.3,,,,23434,179858,fanout limit 32 before repair; 76590 buffers; every floorplan check item passes
 place,driver_buffers_536c776,-1324.7,-2343071.6,,,,22034,155503,fanout limit 32 and a BUFx4 at each weak driver of a net reaching 20 um or more; 43341 repair buffers
 place,repair_timing_trial_536c776,-689.0,-1559762.0,,,,,164895,repair_timing on a copy of the third placement in 243 s; not legalized
+repair,full_pass_fcca53e,-690.0,-1570943.5,7.3,,,22044,155481,setup repair on the legal placement in 370 s; 1888 cells to SLVT
+cts,full_pass_fcca53e,-1047.4,-2414223.2,-169.8,,,22886,157348,clk setup skew 433 ps; no setup or hold repair
+grt,full_pass_fcca53e,-1263.1,-3280156.3,-351.8,323834,,,,overflow at the crossbar's south edge over banks 3 and 7
+final,full_pass_fcca53e,-1514.3,-4169822.7,-473.3,,889773,,,two detailed-routing iterations; whole signoff run FAIL (runs/full_pass.rst)
+place,front2_routability_4cedbc6,-1010.9,-1081485.6,5.1,,,,,RTL with the front restructured and routability-driven global placement; before setup repair
+repair,front2_routability_4cedbc6,-567.3,-710156.0,5.1,,,,,setup repair on that placement in 331 s
