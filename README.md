@@ -7,11 +7,12 @@ values in a small write cache, and reads and writes the L2 over one port. It is 
 level, `hilltop_tc`, in ASAP7 at 1.0667 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros in an L-shaped
 outline.
 
-**Status: not signed off.** The RTL, testbench, model check, constraints and flow reach a legal
-placement, which misses setup by 1.3 ns. The clock tree, routing and GDS have not been reached on
-the current RTL, and no whole `signoff run` has been made. The RTL is not frozen. The figures below
-come from the RTL of commit a083bfe (identical to ee84d5a and to this commit's) and the runs
-recorded in `runs/`, each named in the table.
+**Status: not signed off.** A first full pass reached a GDS and a whole `signoff run` in both
+modes at every corner, which fails (`runs/full_pass.rst`): setup misses by 1.5 ns, hold by 0.47 ns,
+the route is not clean (global routing overflows at the crossbar), and the equivalence and structure
+checks find faults near the scan stitching. The RTL is not frozen. The figures of the full pass come
+from the RTL of a083bfe with the flow of fcca53e and its route fixes; the placement figures of the
+restructured front come from commit 4cedbc6. This README describes commit 4cedbc6 and later.
 
 ![Legal placement of hilltop_tc](runs/placement.png)
 
@@ -29,9 +30,12 @@ Data banks are blue, tag macros green, slot and feedback macros orange, pins red
 | bench, coverage, mutants | every run; 90% lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs; 100% and 100%; 29 of 30, 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the bench of 01cd74b (`runs/mutants.rst`) |
 | utilization at placement start | 48% | 48.0% over the L (core 65,300 um2) | `runs/placement.rst` |
 | outline | 1.6:1 box, notch 40% x 45% | 363.74 x 227.34 um, notch 145.58 x 102.06 um | `runs/placement.rst` |
-| setup at SS with the grade's derates | met | -1,325 ps at placement (estimated wires, no timing repair) | `runs/placement.rst` |
+| setup at SS with the grade's derates | met | -567 ps after setup repair at placement (RTL of 4cedbc6); -1,514 ps on the routed pass of a083bfe | `runs/runs.csv` rows front2_routability_4cedbc6, `runs/full_pass.rst` |
+| hold at SS | met | -473 ps, 13,145 endpoints (no hold repair) | `runs/full_pass.rst` |
+| clock skew `clk` | 80 ps | 433 ps after the tree | `runs/full_pass.rst` |
+| whole `signoff run` | SIGNOFF PASS | fails (slack, electrical, clocks, lvs, equiv, structure, crossings, rtl; power and ir could not run) | `runs/full_pass.rst` |
 | SLVT share | at most 35% | 1.5% at placement | `runs/placement.rst` |
-| hold, clock skew, transitions, trunk layers, IR drop | met | not measured on the current RTL | |
+| transitions, trunk layers, IR drop | met | 60,774 pins over 60 ps at SS; trunk layers and IR drop not measured | `runs/full_pass.rst` |
 
 The SRAM models have typical views only, so every timing figure that rests on them is an estimate.
 
@@ -50,7 +54,21 @@ Closed:
   with scan chains stitched by location, and a legal placement on which every item of the floorplan
   check passes.
 
-Open (each miss stands in `signoff/pending`):
+Open (each miss stands in `signoff/pending` or below):
+- The whole sign-off run of the first full pass fails (`runs/full_pass.rst`). Its detailed route
+  stopped after two iterations with 889,773 violations, since global routing overflows at the
+  crossbar's south edge (`runs/congestion.rst`); LVS finds 1,652 shorts. Equivalence finds 17,292
+  registers whose next state differs from the synthesized netlist, and structure a loop and two
+  drivers on `scan_out[3]`; their cause is not traced. Power and IR drop could not run because the
+  workload fails on the final netlist. Hold is not repaired (13,145 endpoints at SS); the tree's
+  `clk` skew is 433 ps. The project's own checks were not run on this final database.
+- The front units were restructured (tag stage into the miss unit, `runs/front_paths_2.rst`): the
+  joint front goes from -173 to -79 ps at synthesis, the placed worst slack after setup repair from
+  -690 to -567 ps. The 5% target (-47 ps) is not met, so the RTL is not frozen and the outline is
+  not yet fixed. The workload reads 0.882 quads per clock on this RTL.
+- A clock tree with gates moved to their registers, a trunk along the bend and delay trimming was
+  tried on the pass's stitched database and brought the spread of register arrivals to 84 ps, but
+  its script has not run end to end and is not in the flow; hold repair did not finish in three hours.
 - Setup at placement misses by 1,325 ps. The worst path, from the tag stage's pending writes into
   the miss unit's T3 command, has 34 gates and 41 repair buffers on long wires, because the cells
   are drawn toward the west arm (`runs/placement.rst`). The buffer chains that repair built at
@@ -61,8 +79,6 @@ Open (each miss stands in `signoff/pending`):
   placement took the worst slack to -689 ps in 243 s, without legalizing (`runs/placement.rst`).
 - The design has twice the planned cell count (`hilltop_tc:size`); placement adds 52,235 buffers
   for the 60 ps data transition limit.
-- Not reached on the current RTL: the clock tree, routing, GDS and the whole sign-off run (gate-level
-  simulation, equivalence, crossings, DRC, LVS, power, IR drop). RTL freeze waits for placed timing.
 - A first pass through the back end, on the earlier RTL of commit 2b65044 and without setup or hold
   repair, reached the clock tree and global routing (`runs/backend_first_pass.rst`). Its tree has
   382 ps of `clk` skew against 80 ps, because the clock gates get a tree of their own above the
@@ -72,9 +88,8 @@ Open (each miss stands in `signoff/pending`):
   6.3%, utilization 61.9% with no cell outside the L, no control output unknown after reset, and
   every scan chain shifting, pass; the grade report (setup, hold, transitions, trunk layers) and the
   skew check fail. Each check was seen failing on a bad input (`tests/cases/README.rst`).
-- The scan chains that global placement stitches break at six control-domain synchronizers, whose
-  second stage takes its D through the reset gating; the stitch stage after placement joins them
-  from the first stage instead, and its chains shift. The floorplan check in CI does not see this.
+- The scan chains that global placement stitches now shift each synchronizer's second stage from
+  its first stage, as the stitch stage does; the shift simulation has not been run on them.
 - The stream in which every quad misses a new line runs at 0.58 quads per clock (bench case
   replay_single_data_cycle, printed for information).
 - The locked limits set `cells` to 100,000 while the requirements plan about 50,000; the
@@ -98,7 +113,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make model` | both Murphi models |
 | `make global-place` | synthesis to global placement in `build/flow` |
 | `make place` | repair and legal placement, with the floorplan check by `make check-floorplan` |
-| `make stitch`, `make cts`, `make route`, `make final`, `make gds`, `make views` | later stages; stitch and cts ran on an earlier RTL, the rest not through |
+| `make repair`, `make stitch`, `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views` | later stages, run through to the GDS once (`runs/full_pass.rst`) |
 | `scripts/unit_timing.sh UNIT`, `scripts/unit_timing_back.sh UNIT` | one unit synthesized alone and timed without wires |
 | `make checks` | the project's own checks on the final layout |
 | `make signoff` | the whole flow and `signoff run`, then the project's checks |
