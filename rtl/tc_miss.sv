@@ -142,17 +142,41 @@ module tc_miss
   assign fill_set = mshr_set[fill_done_id];
   assign fill_way = mshr_way[fill_done_id];
 
-  // lines of the looked-up sets that wait for a fill
+  // lines that wait for a fill in the sets that T2 holds in the next cycle,
+  // with the entries as they will be after this edge: the completions of
+  // this cycle are removed and the allocations written at it are added
+  logic [MSHRS-1:0] staying;
+  logic [1:0][WAYS-1:0] pending_next;
+  logic [1:0][WAYS-1:0][MSHR_BITS-1:0] entry_next;
+
+  assign staying = busy & ~entry_done;
+
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      query_pending[port] = '0;
-      query_entry[port] = '0;
+      pending_next[port] = '0;
+      entry_next[port] = '0;
       for (int entry = 0; entry < MSHRS; entry++) begin
-        if (busy[entry] && (mshr_set[entry] == query_set[port])) begin
-          query_pending[port][mshr_way[entry]] = 1'b1;
-          query_entry[port][mshr_way[entry]] = query_entry[port][mshr_way[entry]] | 5'(entry);
+        if (staying[entry] && (mshr_set[entry] == query_set[port])) begin
+          pending_next[port][mshr_way[entry]] = 1'b1;
+          entry_next[port][mshr_way[entry]] = entry_next[port][mshr_way[entry]] | 5'(entry);
         end
       end
+      for (int unit = 0; unit < 2; unit++) begin
+        if (allocate[unit] && (allocate_set[unit] == query_set[port])) begin
+          pending_next[port][allocate_way[unit]] = 1'b1;
+          entry_next[port][allocate_way[unit]] = entry_next[port][allocate_way[unit]] | allocate_entry[unit];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      query_pending <= '0;
+      query_entry <= '0;
+    end else begin
+      query_pending <= pending_next;
+      query_entry <= entry_next;
     end
   end
 
@@ -380,21 +404,33 @@ module tc_miss
     end
   end
 
-  // pins: lines of the replay register and every deferred pass; the tag
-  // stage adds the lines of T3
+  // pins of the sets that T2 holds in the next cycle: lines of the replay
+  // register and of every deferred pass. The tag stage adds the pass at T3
+  // and a pass that enters the table at this edge, and an unpin is seen a
+  // cycle late.
+  logic [1:0][WAYS-1:0] pinned_next;
+
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      query_pinned[port] = '0;
+      pinned_next[port] = '0;
       for (int line = 0; line < PASS_LINES; line++) begin
         if (replay_valid && replay_line[line].valid && (replay_line[line].set == query_set[port])) begin
-          query_pinned[port][replay_line[line].way] = 1'b1;
+          pinned_next[port][replay_line[line].way] = 1'b1;
         end
         for (int index = 0; index < TABLE; index++) begin
           if (table_valid[index] && |table_pass[index].line[line].rows && (table_pass[index].line[line].set == query_set[port])) begin
-            query_pinned[port][table_pass[index].line[line].way] = 1'b1;
+            pinned_next[port][table_pass[index].line[line].way] = 1'b1;
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      query_pinned <= '0;
+    end else begin
+      query_pinned <= pinned_next;
     end
   end
 

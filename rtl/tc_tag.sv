@@ -383,8 +383,6 @@ module tc_tag
     end
   end
 
-  assign query_set = set;
-
   // reused lines, from a copy of the last committed pass that is kept apart
   // from the T3 register, whose lines load the whole deferred table
   pass_line_t [PASS_LINES-1:0] result_line;
@@ -426,12 +424,27 @@ module tc_tag
     end
   end
 
+  // lines of a pass that left T3 at the last edge, which the pin lookup made
+  // before that edge did not see in the deferred table
+  pass_line_t [PASS_LINES-1:0] entered_line;
+  logic entered_valid;
+
+  always_ff @(posedge clk) begin
+    entered_line <= ahead_line;
+    if (reset) begin
+      entered_valid <= 1'b0;
+    end else begin
+      entered_valid <= t3_occupied & ~t3_all_hit;
+    end
+  end
+
   // ways that may be taken: not pinned and not reused by this pass
   logic [1:0][WAYS-1:0] free;
   logic same_set;
   logic pins_ok;
   logic entries_ok;
   logic writes_ok;
+  logic query_ready;
   logic four_free_writes;
 
   always_comb begin
@@ -440,6 +453,9 @@ module tc_tag
       for (int line = 0; line < PASS_LINES; line++) begin
         if (t3_occupied && ahead_line[line].valid && (ahead_line[line].set == set[p])) begin
           free[p][ahead_line[line].way] = 1'b0;
+        end
+        if (entered_valid && entered_line[line].valid && (entered_line[line].set == set[p])) begin
+          free[p][entered_line[line].way] = 1'b0;
         end
       end
       for (int line = 0; line < 2; line++) begin
@@ -479,7 +495,30 @@ module tc_tag
   end
 
   assign writes_ok = ~(lookup[0] | lookup[1]) | four_free_writes;
-  assign commit = head_valid & t3_free & pins_ok & entries_ok & writes_ok;
+  assign commit = head_valid & query_ready & t3_free & pins_ok & entries_ok & writes_ok;
+
+  // The miss unit registers the pins and miss entries of the sets that T2
+  // will hold, looked up one cycle ahead. The lookup takes the next head's
+  // sets unless the head is known to stay, from the conditions of the commit
+  // that are ready early. A head that stays after a lookup of the next sets
+  // looks up its own sets again and cannot commit until they are back.
+  logic query_again;
+
+  assign query_again = head_valid & ~(query_ready & t3_free & entries_ok & writes_ok);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      query_set[p] = query_again ? set[p] : head_pass.lookup[p].set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      query_ready <= 1'b1;
+    end else begin
+      query_ready <= ~head_valid | query_again | head_load;
+    end
+  end
 
   // an allocation reaches its miss entry one edge after the commit, so in the
   // cycle between, lookups of its set take way and entry from the staging
