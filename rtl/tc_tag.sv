@@ -438,6 +438,55 @@ module tc_tag
     end
   end
 
+  // set compares of the pass ahead, of the entered pass and of the two
+  // lookups, made one cycle ahead from the sets that they will hold
+  logic [PASS_LINES-1:0][1:0] ahead_match;
+  logic [PASS_LINES-1:0][1:0] entered_match;
+  logic [1:0][1:0] reuse_match;
+  logic sets_equal;
+  logic tags_equal;
+  logic [PASS_LINES-1:0][1:0] ahead_to_head;
+  logic [1:0][1:0] current_to_head;
+  logic [PASS_LINES-1:0][1:0] ahead_match_next;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int line = 0; line < PASS_LINES; line++) begin
+        ahead_to_head[line][p] = ahead_line[line].set == head_pass.lookup[p].set;
+      end
+      for (int unit = 0; unit < 2; unit++) begin
+        current_to_head[unit][p] = current.lookup[unit].set == head_pass.lookup[p].set;
+      end
+      for (int line = 0; line < PASS_LINES; line++) begin
+        if (commit) begin
+          ahead_match_next[line][p] = (line < 2) ? current_to_head[line % 2][p] : ahead_to_head[current.reuse[line % 2].source][p];
+        end else if (head_load) begin
+          ahead_match_next[line][p] = ahead_to_head[line][p];
+        end else begin
+          ahead_match_next[line][p] = ahead_match[line][p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_match <= ahead_match_next;
+    for (int p = 0; p < 2; p++) begin
+      for (int line = 0; line < PASS_LINES; line++) begin
+        entered_match[line][p] <= head_load ? ahead_to_head[line][p] : ahead_match[line][p];
+      end
+    end
+    if (head_load) begin
+      for (int line = 0; line < 2; line++) begin
+        for (int p = 0; p < 2; p++) begin
+          reuse_match[line][p] <= ahead_match_next[head_pass.reuse[line].source][p];
+        end
+      end
+      sets_equal <= head_pass.lookup[0].set == head_pass.lookup[1].set;
+      tags_equal <= head_pass.lookup[0].tag == head_pass.lookup[1].tag;
+    end
+  end
+
   // ways that may be taken: not pinned and not reused by this pass
   logic [1:0][WAYS-1:0] free;
   logic same_set;
@@ -451,29 +500,29 @@ module tc_tag
     for (int p = 0; p < 2; p++) begin
       free[p] = ~query_pinned[p];
       for (int line = 0; line < PASS_LINES; line++) begin
-        if (t3_occupied && ahead_line[line].valid && (ahead_line[line].set == set[p])) begin
+        if (t3_occupied && ahead_line[line].valid && ahead_match[line][p]) begin
           free[p][ahead_line[line].way] = 1'b0;
         end
-        if (entered_valid && entered_line[line].valid && (entered_line[line].set == set[p])) begin
+        if (entered_valid && entered_line[line].valid && entered_match[line][p]) begin
           free[p][entered_line[line].way] = 1'b0;
         end
       end
       for (int line = 0; line < 2; line++) begin
-        if (reuse_line[line].valid && (captured_line[line].set == set[p])) begin
+        if (reuse_line[line].valid && reuse_match[line][p]) begin
           free[p][reuse_line[line].way] = 1'b0;
         end
       end
     end
   end
 
-  assign same_set = lookup[0] & lookup[1] & (set[0] == set[1]);
+  assign same_set = lookup[0] & lookup[1] & sets_equal;
 
   // two texel lines of one quad can be one line when a row of blocks is
   // wider than the pitch; port B then takes port A's outcome, so the line is
   // allocated and read from the L2 once
   logic same_line;
 
-  assign same_line = same_set & (tag[0] == tag[1]);
+  assign same_line = same_set & tags_equal;
 
   // a lookup waits while its set might have no way to give, whatever it finds
   always_comb begin
