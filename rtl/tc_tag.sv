@@ -444,7 +444,6 @@ module tc_tag
   logic [PASS_LINES-1:0][1:0] entered_match;
   logic [1:0][1:0] reuse_match;
   logic sets_equal;
-  logic tags_equal;
   logic [PASS_LINES-1:0][1:0] ahead_to_head;
   logic [1:0][1:0] current_to_head;
   logic [PASS_LINES-1:0][1:0] ahead_match_next;
@@ -483,7 +482,6 @@ module tc_tag
         end
       end
       sets_equal <= head_pass.lookup[0].set == head_pass.lookup[1].set;
-      tags_equal <= head_pass.lookup[0].tag == head_pass.lookup[1].tag;
     end
   end
 
@@ -522,7 +520,7 @@ module tc_tag
   // allocated and read from the L2 once
   logic same_line;
 
-  assign same_line = same_set & tags_equal;
+  assign same_line = same_set & (tag[0] == tag[1]);
 
   // a lookup waits while its set might have no way to give, whatever it finds
   always_comb begin
@@ -902,40 +900,50 @@ module tc_tag
     assign write_word[index] = stored_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_valid <= '0;
-      write_done <= '0;
-    end else begin
-      for (int index = 0; index < WRITES; index++) begin
-        logic [1:0] done;
-        for (int p = 0; p < 2; p++) begin
-          done[p] = write_done[index][p] | (drain[p][0] & drain_pick[p][0][index]) | (drain[p][1] & drain_pick[p][1][index]);
-        end
-        if (update_target[0][index] || update_target[1][index]) begin
-          write_valid[index] <= 1'b1;
-          write_done[index] <= '0;
-        end else begin
-          write_valid[index] <= write_valid[index] & ~&done;
-          write_done[index] <= done;
-        end
+  logic [WRITES-1:0] write_valid_next;
+  logic [WRITES-1:0][1:0] write_done_next;
+
+  always_comb begin
+    for (int index = 0; index < WRITES; index++) begin
+      logic [1:0] done;
+      for (int p = 0; p < 2; p++) begin
+        done[p] = write_done[index][p] | (drain[p][0] & drain_pick[p][0][index]) | (drain[p][1] & drain_pick[p][1][index]);
+      end
+      if (reset) begin
+        write_valid_next[index] = 1'b0;
+        write_done_next[index] = '0;
+      end else if (update_target[0][index] || update_target[1][index]) begin
+        write_valid_next[index] = 1'b1;
+        write_done_next[index] = '0;
+      end else begin
+        write_valid_next[index] = write_valid[index] & ~&done;
+        write_done_next[index] = done;
       end
     end
   end
 
-  // the first lookup of a pass goes to the port with no writes waiting
+  always_ff @(posedge clk) begin
+    write_valid <= write_valid_next;
+    write_done <= write_done_next;
+  end
+
+  // the first lookup of a pass goes to the port with no writes waiting; it
+  // is registered from the next write state because the footprint's port
+  // select and the tag RAM address follow it in the same cycle
   logic [1:0] writes_waiting;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       writes_waiting[p] = 1'b0;
       for (int index = 0; index < WRITES; index++) begin
-        writes_waiting[p] = writes_waiting[p] | (write_valid[index] & ~write_done[index][p]);
+        writes_waiting[p] = writes_waiting[p] | (write_valid_next[index] & ~write_done_next[index][p]);
       end
     end
   end
 
-  assign first_port = writes_waiting[0] & ~writes_waiting[1];
+  always_ff @(posedge clk) begin
+    first_port <= writes_waiting[0] & ~writes_waiting[1];
+  end
 
   // held tags, corrected by every new tag word of their set
   for (genvar index = 0; index < 2; index++) begin : hold
