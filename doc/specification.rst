@@ -174,10 +174,10 @@ Pipeline
      - request register
    * - T1
      - line addresses, distinct lines, pass split, slot allocation, tag RAM and
-       feedback tag reads issued
+       feedback tag reads issued, pins and miss entries of the next T2 sets
+       looked up
    * - T2
-     - tag compare and way select on both ports, miss entry match, allocation,
-       pins, all in one clock
+     - tag compare and way select on both ports, allocation, all in one clock
    * - T3
      - pass register and bank command, loaded in ``tc_tag`` at the commit;
        all-hit pass to the data stage, or into the deferred table, bank reads
@@ -260,6 +260,37 @@ those held tags (or the tags are read again) before it is evaluated again, so a
 refilled way cannot match a stale tag. Replays do not pass through the tag
 stage, so a lookup waiting for a free way cannot block the replays that unpin
 the set.
+
+The pins of the deferred passes and the replay register, and the busy miss
+entries of a set, are looked up in the miss unit one cycle before T2 uses them
+and held in registers there. The lookup takes the sets of the pass that loads
+the head copy at the coming edge, or the present T2 sets when the head is known
+to stay because T3 is not free, the miss entries that it needs are not offered
+or fewer than four tag write entries are free. A head that stays after a lookup
+of the next sets (it found no free way) looks up its own sets in the next cycle
+and can commit one cycle after that. The table gives the cycle in which each
+change of this state is seen at T2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change at an edge
+     - First seen at T2
+   * - allocation written to its miss entry
+     - in the cycle after the edge, because the lookup adds the allocations
+       that the staging registers write at that edge
+   * - fill completed, entry freed
+     - in the cycle after the edge, because the lookup leaves out the entries
+       that complete in its own cycle
+   * - pass entering the deferred table from T3
+     - in the cycle after the edge, from a copy of that pass's lines that the
+       tag stage keeps for one cycle
+   * - replay read, its lines unpinned
+     - one cycle later, in the second cycle after the edge
+
+A pending line is therefore matched to its miss entry in the same cycle as if
+it were looked up at T2, and a late unpin can delay a lookup but never frees a
+pinned way.
 
 A pass with any missing line is deferred whole, with one wait bit per line. As
 it enters the deferred table, a line waits only if its miss entry is still busy
@@ -778,6 +809,7 @@ of this specification:
   and port B treats port A's victim as pinned
 - tag writes to the set of a lookup waiting at T2 are applied to its held tags
   before it is evaluated again
+- the unpin of a replay's data read is seen at T2 one cycle late
 - replays never pass through the tag stage, and a replay that has waited 16
   cycles goes ahead of the next all-hit pass
 - a fill row that has waited 8 cycles takes its bank
