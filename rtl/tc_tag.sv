@@ -89,17 +89,6 @@ module tc_tag
     return result;
   endfunction
 
-  function automatic logic [1:0] first_way(input logic [3:0] ways);
-    logic [1:0] way;
-    way = 2'd0;
-    for (int index = WAYS - 1; index >= 0; index--) begin
-      if (ways[index]) begin
-        way = 2'(index);
-      end
-    end
-    return way;
-  endfunction
-
   // compare outcome of both ports, from which the victims and ways follow
   typedef struct packed {
     logic [1:0] lookup;
@@ -117,37 +106,42 @@ module tc_tag
   } choice_t;
 
   // victims: port A avoids a way that port B hits, port B avoids what port A
-  // hits or takes
+  // hits or takes; the first hit and pending ways are one-hot, so that the
+  // late compare only gates precomputed victims
   function automatic choice_t choose(input outcome_t outcome);
     choice_t choice;
     logic [1:0] hit;
     logic [1:0] pending;
+    logic [1:0][WAYS-1:0] hit_first;
+    logic [1:0][WAYS-1:0] pending_first;
     logic [1:0][1:0] hit_way;
     logic [1:0][1:0] pending_way;
+    logic [1:0] after_a;
+    logic port_a_hits;
+    logic port_b_hits;
+    logic after_port_a;
     for (int p = 0; p < 2; p++) begin
       hit[p] = |outcome.hit_ways[p];
       pending[p] = outcome.lookup[p] & ~hit[p] & |outcome.pending_ways[p];
-      hit_way[p] = first_way(outcome.hit_ways[p]);
-      pending_way[p] = first_way(outcome.pending_ways[p]);
+      for (int way_index = 0; way_index < WAYS; way_index++) begin
+        hit_first[p][way_index] = outcome.hit_ways[p][way_index] & ~|(outcome.hit_ways[p] & WAYS'((1 << way_index) - 1));
+        pending_first[p][way_index] = outcome.pending_ways[p][way_index] & ~|(outcome.pending_ways[p] & WAYS'((1 << way_index) - 1));
+      end
+      hit_way[p] = {hit_first[p][2] | hit_first[p][3], hit_first[p][1] | hit_first[p][3]};
+      pending_way[p] = {pending_first[p][2] | pending_first[p][3], pending_first[p][1] | pending_first[p][3]};
     end
-    choice.victim[0] = outcome.victim_a[4];
-    if (outcome.same_set && hit[1]) begin
-      choice.victim[0] = outcome.victim_a[hit_way[1]];
-    end
-    choice.victim[1] = outcome.victim_b[4];
-    if (outcome.same_set && hit[0]) begin
-      choice.victim[1] = outcome.victim_b[hit_way[0]];
-    end else if (outcome.same_set && outcome.lookup[0] && !pending[0]) begin
-      choice.victim[1] = outcome.victim_b[outcome.victim_a[4]];
+    after_a = outcome.victim_b[outcome.victim_a[4]];
+    port_b_hits = outcome.same_set & hit[1];
+    port_a_hits = outcome.same_set & hit[0];
+    after_port_a = outcome.same_set & outcome.lookup[0] & ~hit[0] & ~pending[0];
+    choice.victim[0] = port_b_hits ? '0 : outcome.victim_a[4];
+    choice.victim[1] = port_a_hits ? '0 : (after_port_a ? after_a : outcome.victim_b[4]);
+    for (int way_index = 0; way_index < WAYS; way_index++) begin
+      choice.victim[0] = choice.victim[0] | (outcome.victim_a[way_index] & {2{outcome.same_set & hit_first[1][way_index]}});
+      choice.victim[1] = choice.victim[1] | (outcome.victim_b[way_index] & {2{outcome.same_set & hit_first[0][way_index]}});
     end
     for (int p = 0; p < 2; p++) begin
-      if (hit[p]) begin
-        choice.way[p] = hit_way[p];
-      end else if (pending[p]) begin
-        choice.way[p] = pending_way[p];
-      end else begin
-        choice.way[p] = choice.victim[p];
-      end
+      choice.way[p] = hit[p] ? hit_way[p] : (pending[p] ? pending_way[p] : choice.victim[p]);
     end
     if (outcome.same_line) begin
       choice.way[1] = choice.way[0];
