@@ -70,6 +70,9 @@ var
   valid: array [Way] of boolean;
   lru: Way;
   pins: array [Way] of 0..2 * SLOTS;
+  -- t2 takes its pins from a lookup made a cycle ahead, so a replay's unpin
+  -- reaches it a cycle late
+  unpinned: array [Way] of boolean;
   content: array [Way] of Line;
   entry: array [Entry] of MissEntry;
   deferred: array [Slot] of Deferred;
@@ -210,7 +213,7 @@ begin
       if allocated[i] & ok then
         if port_of(p.access[i].source) = port then
           for w: Way do
-            excluded[w] := pins[w] > 0;
+            excluded[w] := pins[w] > 0 | unpinned[w];
           end;
           for j: Index do
             if j != i & j < p.count then
@@ -449,6 +452,9 @@ begin
   end;
 
   -- data stage
+  for w: Way do
+    unpinned[w] := false;
+  end;
   if t3_reads & !t3_defers then
     read_data(t3.slot, t3.count, t3.access);
     return_quad(t3.slot);
@@ -459,6 +465,11 @@ begin
     data_used[t3.slot] := true;
   end;
   if replays then
+    for i: Index do
+      if i < deferred[replay].count then
+        unpinned[deferred[replay].access[i].way] := true;
+      end;
+    end;
     read_data(replay, deferred[replay].count, deferred[replay].access);
     return_quad(replay);
     clear_deferred(replay);
@@ -579,6 +590,7 @@ startstate
   for w: Way do
     valid[w] := false;
     pins[w] := 0;
+    unpinned[w] := false;
     undefine content[w];
   end;
   lru := 0;
