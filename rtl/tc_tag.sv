@@ -462,6 +462,20 @@ module tc_tag
     end
   end
 
+  // sets of the lines that the next head reuses, selected before the compare
+  // because the pass and the commit come late
+  logic [1:0][SET_BITS-1:0] reused_set_commit;
+  logic [1:0][SET_BITS-1:0] reused_set_stay;
+
+  always_comb begin
+    for (int line = 0; line < 2; line++) begin
+      logic [1:0] source;
+      source = head_pass.reuse[line].source;
+      reused_set_commit[line] = source[1] ? ahead_line[current.reuse[source[0]].source].set : current.lookup[source[0]].set;
+      reused_set_stay[line] = ahead_line[source].set;
+    end
+  end
+
   always_ff @(posedge clk) begin
     ahead_match <= ahead_match_next;
     for (int p = 0; p < 2; p++) begin
@@ -472,7 +486,7 @@ module tc_tag
     if (head_load) begin
       for (int line = 0; line < 2; line++) begin
         for (int p = 0; p < 2; p++) begin
-          reuse_match[line][p] <= ahead_match_next[head_pass.reuse[line].source][p];
+          reuse_match[line][p] <= (commit ? reused_set_commit[line] : reused_set_stay[line]) == head_pass.lookup[p].set;
         end
       end
       sets_equal <= head_pass.lookup[0].set == head_pass.lookup[1].set;
