@@ -230,7 +230,6 @@ module hilltop_tc
     .pass(pass),
     .pass_ready(pass_ready),
     .first_port(first_port),
-    .ahead_leaving(ahead_leaving),
     .idle(footprint_idle)
   );
 

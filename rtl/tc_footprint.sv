@@ -13,7 +13,6 @@ module tc_footprint
   output pass_t pass,
   input logic pass_ready,
   input logic first_port,
-  input logic ahead_leaving,
   output logic idle
 );
 
@@ -259,7 +258,6 @@ module tc_footprint
   // the pass ahead of this quad's first pass is the one issued at the load;
   // a quad loads beside an issue only when that issue is its predecessor's
   // last pass, which takes every remaining line
-  logic ahead_valid;
   logic [CANDIDATES-1:0] ahead_member;
   logic [CANDIDATES-1:0][1:0] ahead_source;
   logic [CANDIDATES-1:0] issued_member;
@@ -307,15 +305,16 @@ module tc_footprint
   logic [CANDIDATES-1:0] reuse;
   logic [CANDIDATES-1:0][1:0] source;
 
+  // A quad that loads into an empty T1 takes lines from the last issued pass
+  // only while the tag queue is full. That pass is then behind the head and
+  // cannot commit at this edge, which is known without the commit itself.
   always_ff @(posedge clk) begin
     if (reset) begin
       reuse <= '0;
     end else if (issue) begin
       reuse <= earlier_reuse & {CANDIDATES{load}};
     end else if (load) begin
-      reuse <= earlier_reuse & {CANDIDATES{ahead_valid & ~ahead_leaving}};
-    end else if (ahead_leaving) begin
-      reuse <= '0;
+      reuse <= earlier_reuse & {CANDIDATES{~pass_ready}};
     end
   end
 
@@ -475,13 +474,9 @@ module tc_footprint
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ahead_valid <= 1'b0;
       ahead_member <= '0;
     end else if (issue) begin
-      ahead_valid <= 1'b1;
       ahead_member <= issued_member;
-    end else if (ahead_leaving) begin
-      ahead_valid <= 1'b0;
     end
   end
 
