@@ -122,8 +122,9 @@ module hilltop_tc
   write_back_t wb;
 
   // front internals
+  logic request_load;
+  texture_quad_t request_next;
   logic texture_valid;
-  texture_quad_t texture_quad;
   logic [SLOT_BITS-1:0] texture_slot;
   logic texture_accept;
   logic request_idle;
@@ -208,8 +209,9 @@ module hilltop_tc
     .feedback_valid(feedback_valid),
     .feedback_ready(feedback_ready),
     .feedback_quad(feedback_quad),
+    .request_load(request_load),
+    .request_next(request_next),
     .texture_valid(texture_valid),
-    .texture_quad(texture_quad),
     .texture_slot(texture_slot),
     .texture_accept(texture_accept),
     .idle(request_idle),
@@ -222,8 +224,9 @@ module hilltop_tc
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .request_load(request_load),
+    .request_next(request_next),
     .texture_valid(texture_valid),
-    .texture_quad(texture_quad),
     .texture_slot(texture_slot),
     .texture_accept(texture_accept),
     .pass_valid(pass_valid),

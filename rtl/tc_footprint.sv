@@ -5,8 +5,9 @@ module tc_footprint
   input logic clk,
   input logic reset,
   input logic scan_en,
+  input logic request_load,
+  input texture_quad_t request_next,
   input logic texture_valid,
-  input texture_quad_t texture_quad,
   input logic [SLOT_BITS-1:0] texture_slot,
   output logic texture_accept,
   output logic pass_valid,
@@ -31,6 +32,51 @@ module tc_footprint
     return mask;
   endfunction
 
+  // Copy of the texture fields of the request register, loaded with it. The
+  // tiles of both texel offsets are formed on the way in, so that T0 starts
+  // from them and the copy sits beside the footprint logic.
+  logic [PIXELS-1:0][1:0][11:0] next_tile_x;
+  logic [PIXELS-1:0][1:0][11:0] next_tile_y;
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      next_tile_x[pixel][0] = request_next.u[pixel][13:2];
+      next_tile_x[pixel][1] = request_next.u[pixel][13:2] + 12'(&request_next.u[pixel][1:0]);
+      next_tile_y[pixel][0] = request_next.v[pixel][13:2];
+      next_tile_y[pixel][1] = request_next.v[pixel][13:2] + 12'(&request_next.v[pixel][1:0]);
+    end
+  end
+
+  logic t0_clk;
+  logic [BASE_BITS-1:0] t0_base;
+  logic [3:0] t0_pitch;
+  logic [PIXELS-1:0] t0_mask;
+  logic [PIXELS-1:0][1:0] t0_u_low;
+  logic [PIXELS-1:0][1:0] t0_v_low;
+  logic [PIXELS-1:0][2:0] t0_comp;
+  logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
+  logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
+
+  tc_icg u_t0_gate (
+    .clk(clk),
+    .enable(request_load | reset),
+    .test_enable(scan_en),
+    .gated_clk(t0_clk)
+  );
+
+  always_ff @(posedge t0_clk) begin
+    t0_base <= request_next.base;
+    t0_pitch <= request_next.pitch;
+    t0_mask <= request_next.mask;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      t0_u_low[pixel] <= request_next.u[pixel][1:0];
+      t0_v_low[pixel] <= request_next.v[pixel][1:0];
+    end
+    t0_comp <= request_next.comp;
+    t0_tile_x <= next_tile_x;
+    t0_tile_y <= next_tile_y;
+  end
+
   // tiles of each pixel's footprint, texel offset 0 and 1
   logic [PIXELS-1:0][1:0][11:0] tile_x;
   logic [PIXELS-1:0][1:0][11:0] tile_y;
@@ -38,16 +84,15 @@ module tc_footprint
   logic [PIXELS-1:0] wrap_x;
   logic [PIXELS-1:0] wrap_y;
 
+  assign tile_x = t0_tile_x;
+  assign tile_y = t0_tile_y;
+
   always_comb begin
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      wrap_x[pixel] = &texture_quad.u[pixel][1:0];
-      wrap_y[pixel] = &texture_quad.v[pixel][1:0];
-      tile_x[pixel][0] = texture_quad.u[pixel][13:2];
-      tile_x[pixel][1] = texture_quad.u[pixel][13:2] + 12'(wrap_x[pixel]);
-      tile_y[pixel][0] = texture_quad.v[pixel][13:2];
-      tile_y[pixel][1] = texture_quad.v[pixel][13:2] + 12'(wrap_y[pixel]);
-      row_of[pixel][0] = texture_quad.v[pixel][1:0];
-      row_of[pixel][1] = texture_quad.v[pixel][1:0] + 2'd1;
+      wrap_x[pixel] = &t0_u_low[pixel];
+      wrap_y[pixel] = &t0_v_low[pixel];
+      row_of[pixel][0] = t0_v_low[pixel];
+      row_of[pixel][1] = t0_v_low[pixel] + 2'd1;
     end
   end
 
@@ -86,7 +131,7 @@ module tc_footprint
       pixel = candidate / 4;
       column = 2 * pixel + candidate % 2;
       line_row = 2 * pixel + (candidate % 4) / 2;
-      active[candidate] = texture_quad.mask[pixel];
+      active[candidate] = t0_mask[pixel];
       row[candidate] = row_of[pixel][(candidate % 4) / 2];
       group[candidate] = tile_x[pixel][candidate % 2][0] ^ tile_y[pixel][(candidate % 4) / 2][0];
       for (int other = 0; other < CANDIDATES; other++) begin
@@ -102,7 +147,7 @@ module tc_footprint
   always_comb begin
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       for (int offset = 0; offset < 2; offset++) begin
-        row_block[pixel][offset] = block_sum(texture_quad.base, BASE_BITS'(tile_y[pixel][offset][11:3]) << texture_quad.pitch);
+        row_block[pixel][offset] = block_sum(t0_base, BASE_BITS'(tile_y[pixel][offset][11:3]) << t0_pitch);
       end
     end
   end
@@ -238,7 +283,7 @@ module tc_footprint
   logic earlier_texture;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] earlier_line;
 
-  assign earlier_texture = (texture_quad.base == t1_base) & (texture_quad.pitch == t1_pitch);
+  assign earlier_texture = (t0_base == t1_base) & (t0_pitch == t1_pitch);
 
   always_comb begin
     for (int first = 0; first < 2 * PIXELS; first++) begin
@@ -280,15 +325,13 @@ module tc_footprint
   );
 
   always_ff @(posedge t1_clk) begin
-    t1_base <= texture_quad.base;
-    t1_pitch <= texture_quad.pitch;
+    t1_base <= t0_base;
+    t1_pitch <= t0_pitch;
     t1_slot <= texture_slot;
-    t1_mask <= texture_quad.mask;
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      t1_u_low[pixel] <= texture_quad.u[pixel][1:0];
-      t1_v_low[pixel] <= texture_quad.v[pixel][1:0];
-    end
-    t1_comp <= texture_quad.comp;
+    t1_mask <= t0_mask;
+    t1_u_low <= t0_u_low;
+    t1_v_low <= t0_v_low;
+    t1_comp <= t0_comp;
     t1_tile_x <= tile_x;
     t1_tile_y <= tile_y;
     t1_row_block <= row_block;

@@ -29,8 +29,9 @@ module tc_req_in
   output logic feedback_valid,
   input logic feedback_ready,
   output feedback_quad_t feedback_quad,
+  output logic request_load,
+  output texture_quad_t request_next,
   output logic texture_valid,
-  output texture_quad_t texture_quad,
   output logic [SLOT_BITS-1:0] texture_slot,
   input logic texture_accept,
   output logic idle,
@@ -82,12 +83,6 @@ module tc_req_in
   assign active = |main_quad.mask;
   assign feedback_free = ~feedback_valid | feedback_ready;
   assign texture_valid = main_valid & slot_known & active & ~main_quad.feedback;
-  assign texture_quad.base = main_quad.base;
-  assign texture_quad.pitch = main_quad.pitch;
-  assign texture_quad.mask = main_quad.mask;
-  assign texture_quad.u = main_quad.u;
-  assign texture_quad.v = main_quad.v;
-  assign texture_quad.comp = main_quad.comp;
   assign texture_slot = slot;
 
   always_comb begin
@@ -138,8 +133,20 @@ module tc_req_in
     .gated_clk(skid_clk)
   );
 
+  // the footprint stage keeps its own copy of the texture fields
+  quad_t next_quad;
+
+  assign next_quad = skid_valid ? skid_quad : incoming;
+  assign request_load = main_load;
+  assign request_next.base = next_quad.base;
+  assign request_next.pitch = next_quad.pitch;
+  assign request_next.mask = next_quad.mask;
+  assign request_next.u = next_quad.u;
+  assign request_next.v = next_quad.v;
+  assign request_next.comp = next_quad.comp;
+
   always_ff @(posedge main_clk) begin
-    main_quad <= skid_valid ? skid_quad : incoming;
+    main_quad <= next_quad;
   end
 
   always_ff @(posedge skid_clk) begin
