@@ -212,29 +212,6 @@ module tc_footprint
     return below;
   endfunction
 
-  function automatic logic [1:0] saturating_sum(input logic [1:0] first, input logic [1:0] second);
-    if (|first & |second) begin
-      return (first[1] | second[1]) ? 2'd3 : 2'd2;
-    end
-    return first | second;
-  endfunction
-
-  // three or more lines, counted in groups of four with a saturating sum
-  function automatic logic three_or_more(input logic [CANDIDATES-1:0] lines);
-    logic [CANDIDATES/4-1:0][1:0] group_count;
-    logic [1:0] low;
-    logic [1:0] high;
-    for (int quarter = 0; quarter < CANDIDATES / 4; quarter++) begin
-      logic [3:0] bits;
-      bits = lines[4 * quarter +: 4];
-      group_count[quarter][1] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
-      group_count[quarter][0] = ^bits | (&bits);
-    end
-    low = saturating_sum(group_count[0], group_count[1]);
-    high = saturating_sum(group_count[2], group_count[3]);
-    return (low == 2'd3) | (high == 2'd3) | (low[1] & |high) | (high[1] & |low);
-  endfunction
-
   // lines free of bank conflicts with every earlier remaining line
   function automatic logic [CANDIDATES-1:0] compatible_lines(input logic [CANDIDATES-1:0] lines, input logic [PAIRS-1:0] conflicts);
     logic [CANDIDATES-1:0] result;
@@ -253,7 +230,6 @@ module tc_footprint
 
   // T1 register
   logic [CANDIDATES-1:0] remaining;
-  logic [CANDIDATES-1:0] compatible;
   logic load;
   logic issue;
   logic last;
@@ -343,23 +319,14 @@ module tc_footprint
   end
 
   // lines that reuse a line of the pass ahead, only on a quad's first pass
-  // because the lines of one quad are distinct; kept as they stand at the
-  // next issue, so that the pass split starts from registers
-  logic [CANDIDATES-1:0] reuse;
+  // because the lines of one quad are distinct
+  logic [CANDIDATES-1:0] reuse_load;
   logic [CANDIDATES-1:0][1:0] source;
 
   // A quad that loads into an empty T1 takes lines from the last issued pass
   // only while the tag queue is full. That pass is then behind the head and
   // cannot commit at this edge, which is known without the commit itself.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      reuse <= '0;
-    end else if (issue) begin
-      reuse <= earlier_reuse & {CANDIDATES{load}};
-    end else if (load) begin
-      reuse <= earlier_reuse & {CANDIDATES{~pass_ready}};
-    end
-  end
+  assign reuse_load = earlier_reuse & {CANDIDATES{issue | ~pass_ready}};
 
   // the pass ahead has been recorded by the time this quad's first pass issues
   always_comb begin
@@ -368,21 +335,35 @@ module tc_footprint
     end
   end
 
-  // pass split: the first two lines needing a lookup and the first two reused
-  logic [CANDIDATES-1:0] lookups;
-  logic [CANDIDATES-1:0] reuses;
-  logic [CANDIDATES-1:0] lookup_one;
-  logic [CANDIDATES-1:0] lookup_two;
-  logic [CANDIDATES-1:0] reuse_one;
-  logic [CANDIDATES-1:0] reuse_two;
-  logic [CANDIDATES-1:0] first_lookup;
-  logic [CANDIDATES-1:0] second_lookup;
-  logic [CANDIDATES-1:0] first_reuse;
-  logic [CANDIDATES-1:0] second_reuse;
+  function automatic logic [1:0][CANDIDATES-1:0] first_two(input logic [CANDIDATES-1:0] lines);
+    logic [CANDIDATES-1:0][1:0] below;
+    logic [1:0][CANDIDATES-1:0] picked;
+    below = count_below(lines);
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      picked[0][candidate] = lines[candidate] & ~below[candidate][0];
+      picked[1][candidate] = lines[candidate] & below[candidate][0] & ~below[candidate][1];
+    end
+    return picked;
+  endfunction
+
+  // The pass is split one clock ahead into one-hot picks of the first two
+  // lookups and the first two reused lines, at the load from the new quad's
+  // compatible lines and at an issue from the lines left compatible, so that
+  // the pass leaves from registers.
+  logic [1:0][CANDIDATES-1:0] lookup_pick;
+  logic [1:0][CANDIDATES-1:0] reuse_pick;
+  logic [1:0] lookup_valid;
+  logic [1:0] reuse_valid;
+  logic [1:0][CANDIDATES-1:0] load_lookups;
+  logic [1:0][CANDIDATES-1:0] load_reuses;
+  logic [1:0][CANDIDATES-1:0] next_lookups;
   logic [CANDIDATES-1:0] selected;
   logic [CANDIDATES-1:0] remaining_next;
   logic [CANDIDATES-1:0] compatible_next;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] blocking;
+
+  assign selected = lookup_pick[0] | lookup_pick[1] | reuse_pick[0] | reuse_pick[1];
+  assign remaining_next = remaining & ~selected;
 
   // remaining earlier lines that conflict with each line, known before the
   // split so that only the lines taken now are removed from them
@@ -396,35 +377,15 @@ module tc_footprint
     end
   end
 
-  assign lookups = compatible & ~reuse;
-  assign reuses = compatible & reuse;
+  assign load_lookups = first_two(first_compatible & ~reuse_load);
+  assign load_reuses = first_two(first_compatible & reuse_load);
+  assign next_lookups = first_two(compatible_next);
 
-  always_comb begin
-    logic [CANDIDATES-1:0][1:0] lookups_below;
-    logic [CANDIDATES-1:0][1:0] reuses_below;
-    lookups_below = count_below(lookups);
-    reuses_below = count_below(reuses);
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      lookup_one[candidate] = lookups_below[candidate][0];
-      lookup_two[candidate] = lookups_below[candidate][1];
-      reuse_one[candidate] = reuses_below[candidate][0];
-      reuse_two[candidate] = reuses_below[candidate][1];
-    end
-  end
+  // last pass: the picks take every remaining line
+  assign last = ~|remaining_next;
 
-  assign first_lookup = lookups & ~lookup_one;
-  assign second_lookup = lookups & lookup_one & ~lookup_two;
-  assign first_reuse = reuses & ~reuse_one;
-  assign second_reuse = reuses & reuse_one & ~reuse_two;
-  assign selected = first_lookup | second_lookup | first_reuse | second_reuse;
-  assign remaining_next = remaining & ~selected;
-
-  // last pass: every remaining line is compatible and at most two of each kind
-  assign last = (remaining == compatible) & ~three_or_more(lookups) & ~three_or_more(reuses);
-
-  // issue; a quad loads beside an issue only at its predecessor's last pass,
-  // after which nothing remains, so the issue selects the next state and the
-  // load only adds the new quad's lines
+  // a quad loads beside an issue only at its predecessor's last pass, after
+  // which nothing remains, so the load sets the whole next state
   assign issue = pass_valid & pass_ready;
   assign texture_accept = ~pass_valid | (pass_ready & last);
 
@@ -432,28 +393,37 @@ module tc_footprint
     if (reset) begin
       pass_valid <= 1'b0;
       remaining <= '0;
-      compatible <= '0;
-    end else if (issue) begin
-      pass_valid <= ~last | (load & |distinct);
-      remaining <= remaining_next | (distinct & {CANDIDATES{load}});
-      compatible <= compatible_next | (first_compatible & {CANDIDATES{load}});
+      lookup_pick <= '0;
+      reuse_pick <= '0;
+      lookup_valid <= '0;
+      reuse_valid <= '0;
     end else if (load) begin
       pass_valid <= |distinct;
       remaining <= distinct;
-      compatible <= first_compatible;
+      lookup_pick <= load_lookups;
+      reuse_pick <= load_reuses;
+      lookup_valid <= {|load_lookups[1], |load_lookups[0]};
+      reuse_valid <= {|load_reuses[1], |load_reuses[0]};
+    end else if (issue) begin
+      pass_valid <= ~last;
+      remaining <= remaining_next;
+      lookup_pick <= next_lookups;
+      reuse_pick <= '0;
+      lookup_valid <= {|next_lookups[1], |next_lookups[0]};
+      reuse_valid <= '0;
     end
   end
 
   // lines of the pass: port A and B lookups, then the reused lines
   logic [1:0][CANDIDATES-1:0] port_pick;
-  logic [1:0][CANDIDATES-1:0] reuse_pick;
+  logic [1:0] port_valid;
   logic [PASS_LINES-1:0][CANDIDATES-1:0] line_pick;
   logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
 
-  assign port_pick[0] = first_port ? second_lookup : first_lookup;
-  assign port_pick[1] = first_port ? first_lookup : second_lookup;
-  assign reuse_pick[0] = first_reuse;
-  assign reuse_pick[1] = second_reuse;
+  assign port_pick[0] = first_port ? lookup_pick[1] : lookup_pick[0];
+  assign port_pick[1] = first_port ? lookup_pick[0] : lookup_pick[1];
+  assign port_valid[0] = first_port ? lookup_valid[1] : lookup_valid[0];
+  assign port_valid[1] = first_port ? lookup_valid[0] : lookup_valid[1];
   assign line_pick = {reuse_pick, port_pick};
 
   always_comb begin
@@ -465,7 +435,7 @@ module tc_footprint
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       pass.lookup[port] = '0;
-      pass.lookup[port].valid = |port_pick[port];
+      pass.lookup[port].valid = port_valid[port];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (port_pick[port][candidate]) begin
           pass.lookup[port].tag = pass.lookup[port].tag | block[candidate][BASE_BITS-1:1];
@@ -476,7 +446,7 @@ module tc_footprint
     end
     for (int line = 0; line < 2; line++) begin
       pass.reuse[line] = '0;
-      pass.reuse[line].valid = |reuse_pick[line];
+      pass.reuse[line].valid = reuse_valid[line];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (reuse_pick[line][candidate]) begin
           pass.reuse[line].source = pass.reuse[line].source | source[candidate];
