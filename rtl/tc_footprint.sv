@@ -140,15 +140,17 @@ module tc_footprint
     end
   end
 
-  // block number of each tile row, base plus row times pitch; the tile column
-  // is added at T1 beside the pass split
-  logic [PIXELS-1:0][1:0][BASE_BITS-1:0] row_block;
+  // block number of each line, base plus tile row times pitch plus tile
+  // column, in carry-save form ahead of one carry chain
+  logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
 
   always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      for (int offset = 0; offset < 2; offset++) begin
-        row_block[pixel][offset] = block_sum(t0_base, BASE_BITS'(tile_y[pixel][offset][11:3]) << t0_pitch);
-      end
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      logic [BASE_BITS-1:0] row_part;
+      logic [BASE_BITS-1:0] column_part;
+      row_part = BASE_BITS'(tile_y[candidate / 4][(candidate % 4) / 2][11:3]) << t0_pitch;
+      column_part = BASE_BITS'(tile_x[candidate / 4][candidate % 2][11:3]);
+      block[candidate] = block_sum(t0_base ^ row_part ^ column_part, ((t0_base & row_part) | (t0_base & column_part) | (row_part & column_part)) << 1);
     end
   end
 
@@ -243,7 +245,7 @@ module tc_footprint
   logic [PIXELS-1:0][2:0] t1_comp;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_y;
-  logic [PIXELS-1:0][1:0][BASE_BITS-1:0] t1_row_block;
+  logic [CANDIDATES-1:0][BASE_BITS-1:0] t1_block;
   logic [CANDIDATES-1:0] t1_distinct;
   logic [CANDIDATES-1:0][3:0] t1_rows;
   logic [CANDIDATES-1:0][3:0] t1_first_of;
@@ -310,7 +312,7 @@ module tc_footprint
     t1_comp <= t0_comp;
     t1_tile_x <= tile_x;
     t1_tile_y <= tile_y;
-    t1_row_block <= row_block;
+    t1_block <= block;
     t1_distinct <= distinct;
     t1_rows <= rows;
     t1_first_of <= first_of;
@@ -418,7 +420,6 @@ module tc_footprint
   logic [1:0][CANDIDATES-1:0] port_pick;
   logic [1:0] port_valid;
   logic [PASS_LINES-1:0][CANDIDATES-1:0] line_pick;
-  logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
 
   assign port_pick[0] = first_port ? lookup_pick[1] : lookup_pick[0];
   assign port_pick[1] = first_port ? lookup_pick[0] : lookup_pick[1];
@@ -427,19 +428,13 @@ module tc_footprint
   assign line_pick = {reuse_pick, port_pick};
 
   always_comb begin
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      block[candidate] = block_sum(t1_row_block[candidate / 4][(candidate % 4) / 2], BASE_BITS'(t1_tile_x[candidate / 4][candidate % 2][11:3]));
-    end
-  end
-
-  always_comb begin
     for (int port = 0; port < 2; port++) begin
       pass.lookup[port] = '0;
       pass.lookup[port].valid = port_valid[port];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (port_pick[port][candidate]) begin
-          pass.lookup[port].tag = pass.lookup[port].tag | block[candidate][BASE_BITS-1:1];
-          pass.lookup[port].set = pass.lookup[port].set | {block[candidate][0], t1_tile_y[candidate / 4][(candidate % 4) / 2][2], t1_tile_x[candidate / 4][candidate % 2][2], t1_tile_y[candidate / 4][(candidate % 4) / 2][1], t1_tile_x[candidate / 4][candidate % 2][1], t1_tile_y[candidate / 4][(candidate % 4) / 2][0], t1_tile_x[candidate / 4][candidate % 2][0] ^ t1_tile_y[candidate / 4][(candidate % 4) / 2][0]};
+          pass.lookup[port].tag = pass.lookup[port].tag | t1_block[candidate][BASE_BITS-1:1];
+          pass.lookup[port].set = pass.lookup[port].set | {t1_block[candidate][0], t1_tile_y[candidate / 4][(candidate % 4) / 2][2], t1_tile_x[candidate / 4][candidate % 2][2], t1_tile_y[candidate / 4][(candidate % 4) / 2][1], t1_tile_x[candidate / 4][candidate % 2][1], t1_tile_y[candidate / 4][(candidate % 4) / 2][0], t1_tile_x[candidate / 4][candidate % 2][0] ^ t1_tile_y[candidate / 4][(candidate % 4) / 2][0]};
           pass.lookup[port].rows = pass.lookup[port].rows | t1_rows[candidate];
         end
       end
