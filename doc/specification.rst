@@ -171,10 +171,12 @@ Pipeline
    * - Stage
      - Work
    * - T0
-     - request register
+     - request register, with the footprint stage's copy of the texture fields
+       and the tiles of both texel offsets
    * - T1
-     - line addresses, distinct lines, pass split, slot allocation, tag RAM and
-       feedback tag reads issued
+     - line addresses, distinct lines and the split of a quad's first pass,
+       slot allocation, pass issued from registers, tag RAM and feedback tag
+       reads issued, split of the quad's next pass
    * - T2
      - tag compare and way select on both ports, miss entry match, allocation,
        pins, all in one clock
@@ -198,6 +200,24 @@ distinct banks, of which at most two need a tag lookup (port A and port B). The
 footprint stage compares each line with the lines of the pass one cycle ahead
 and reuses that result, so a sweep of adjacent quads needs about one lookup per
 new line. A reused miss result is checked against the miss entries again.
+
+A quad that enters T1 beside its predecessor's last pass is compared with that
+pass. A quad that enters an empty T1 is compared with the last pass issued, and
+reuses its lines only while the tag stage holds two passes. That pass is then
+not at the head of the queue and cannot commit in the same clock, so the
+decision needs nothing from the compare at T2. Otherwise the lines are looked
+up again.
+
+The footprint stage keeps its own copy of the texture fields of the request
+register, loaded with it, and the tiles of both texel offsets of each pixel are
+formed as the quad enters. From this copy it finds the distinct lines, their
+bank conflicts and the block number of each line, and splits the quad's first
+pass, so that all of these are in the T1 registers when the quad reaches T1. A
+split is held as one-hot picks of the first two lookups and the first two
+reused lines. Each later pass of the quad is split in the clock before it
+issues, from the lines that remain, so a pass leaves T1 from registers and only
+the order of its two lookups is chosen in the cycle. The last pass of a quad is
+the one whose picks take every remaining line.
 
 One pass enters T2 per clock. A quad whose footprints touch at most two lines
 needs at most two lookups, and it forms a single pass when its rows fall in
