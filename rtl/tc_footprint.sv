@@ -214,21 +214,36 @@ module tc_footprint
     return below;
   endfunction
 
-  // lines free of bank conflicts with every earlier remaining line
-  function automatic logic [CANDIDATES-1:0] compatible_lines(input logic [CANDIDATES-1:0] lines, input logic [PAIRS-1:0] conflicts);
-    logic [CANDIDATES-1:0] result;
+  // lines of a vector, as {two or more, one or more}, summed as a tree
+  function automatic logic [1:0] count_lines(input logic [CANDIDATES-1:0] lines);
+    logic [7:0][1:0] pair_count;
+    logic [3:0][1:0] quad_count;
+    logic [1:0][1:0] half_count;
+    for (int index = 0; index < 8; index++) begin
+      pair_count[index] = {lines[2 * index] & lines[2 * index + 1], lines[2 * index] | lines[2 * index + 1]};
+    end
+    for (int index = 0; index < 4; index++) begin
+      quad_count[index] = count_sum(pair_count[2 * index], pair_count[2 * index + 1]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      half_count[index] = count_sum(quad_count[2 * index], quad_count[2 * index + 1]);
+    end
+    return count_sum(half_count[0], half_count[1]);
+  endfunction
+
+  // distinct lines free of bank conflicts with every earlier line; any active
+  // texel of an earlier line stands for that line, since all its texels have
+  // its rows and group, so the check does not wait for the distinct lines
+  always_comb begin
     for (int later = 0; later < CANDIDATES; later++) begin
-      result[later] = lines[later];
+      first_compatible[later] = distinct[later];
       for (int earlier = 0; earlier < later; earlier++) begin
-        if (lines[earlier] && conflicts[pair_index(later, earlier)]) begin
-          result[later] = 1'b0;
+        if (active[earlier] && conflict[pair_index(later, earlier)]) begin
+          first_compatible[later] = 1'b0;
         end
       end
     end
-    return result;
-  endfunction
-
-  assign first_compatible = compatible_lines(distinct, conflict);
+  end
 
   // T1 register
   logic [CANDIDATES-1:0] remaining;
@@ -404,8 +419,8 @@ module tc_footprint
       remaining <= distinct;
       lookup_pick <= load_lookups;
       reuse_pick <= load_reuses;
-      lookup_valid <= {|load_lookups[1], |load_lookups[0]};
-      reuse_valid <= {|load_reuses[1], |load_reuses[0]};
+      lookup_valid <= count_lines(first_compatible & ~reuse_load);
+      reuse_valid <= count_lines(first_compatible & reuse_load);
     end else if (issue) begin
       pass_valid <= ~last;
       remaining <= remaining_next;
