@@ -231,19 +231,21 @@ module tc_footprint
     return count_sum(half_count[0], half_count[1]);
   endfunction
 
-  // distinct lines free of bank conflicts with every earlier line; any active
-  // texel of an earlier line stands for that line, since all its texels have
-  // its rows and group, so the check does not wait for the distinct lines
-  always_comb begin
+  // lines free of bank conflicts with every earlier remaining line
+  function automatic logic [CANDIDATES-1:0] compatible_lines(input logic [CANDIDATES-1:0] lines, input logic [PAIRS-1:0] conflicts);
+    logic [CANDIDATES-1:0] result;
     for (int later = 0; later < CANDIDATES; later++) begin
-      first_compatible[later] = distinct[later];
+      result[later] = lines[later];
       for (int earlier = 0; earlier < later; earlier++) begin
-        if (active[earlier] && conflict[pair_index(later, earlier)]) begin
-          first_compatible[later] = 1'b0;
+        if (lines[earlier] && conflicts[pair_index(later, earlier)]) begin
+          result[later] = 1'b0;
         end
       end
     end
-  end
+    return result;
+  endfunction
+
+  assign first_compatible = compatible_lines(distinct, conflict);
 
   // T1 register
   logic [CANDIDATES-1:0] remaining;
@@ -293,9 +295,8 @@ module tc_footprint
     end
   end
 
-  // the pass ahead of this quad's first pass is the one issued at the load;
-  // a quad loads beside an issue only when that issue is its predecessor's
-  // last pass, which takes every remaining line
+  // while T1 is busy, a quad loads only beside its predecessor's last pass,
+  // which takes every remaining line and is the pass ahead of its first pass
   logic [CANDIDATES-1:0] ahead_member;
   logic [CANDIDATES-1:0][1:0] ahead_source;
   logic [CANDIDATES-1:0] issued_member;
@@ -305,7 +306,7 @@ module tc_footprint
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      earlier_reuse[candidate] = |(earlier_line[candidate] & (issue ? remaining : ahead_member));
+      earlier_reuse[candidate] = |(earlier_line[candidate] & (pass_valid ? remaining : ahead_member));
       earlier_index[candidate] = 4'(one_hot_index(64'(earlier_line[candidate])));
     end
   end
@@ -337,13 +338,13 @@ module tc_footprint
 
   // lines that reuse a line of the pass ahead, only on a quad's first pass
   // because the lines of one quad are distinct
-  logic [CANDIDATES-1:0] reuse_load;
+  logic reuse_allowed;
   logic [CANDIDATES-1:0][1:0] source;
 
   // A quad that loads into an empty T1 takes lines from the last issued pass
   // only while the tag queue is full. That pass is then behind the head and
   // cannot commit at this edge, which is known without the commit itself.
-  assign reuse_load = earlier_reuse & {CANDIDATES{issue | ~pass_ready}};
+  assign reuse_allowed = pass_valid | ~pass_ready;
 
   // the pass ahead has been recorded by the time this quad's first pass issues
   always_comb begin
@@ -394,8 +395,10 @@ module tc_footprint
     end
   end
 
-  assign load_lookups = first_two(first_compatible & ~reuse_load);
-  assign load_reuses = first_two(first_compatible & reuse_load);
+  // a loading quad is split both with and without reused lines, so that the
+  // tag queue's state only selects a split
+  assign load_lookups = reuse_allowed ? first_two(first_compatible & ~earlier_reuse) : first_two(first_compatible);
+  assign load_reuses = reuse_allowed ? first_two(first_compatible & earlier_reuse) : '0;
   assign next_lookups = first_two(compatible_next);
 
   // last pass: the picks take every remaining line
@@ -419,8 +422,8 @@ module tc_footprint
       remaining <= distinct;
       lookup_pick <= load_lookups;
       reuse_pick <= load_reuses;
-      lookup_valid <= count_lines(first_compatible & ~reuse_load);
-      reuse_valid <= count_lines(first_compatible & reuse_load);
+      lookup_valid <= reuse_allowed ? count_lines(first_compatible & ~earlier_reuse) : count_lines(first_compatible);
+      reuse_valid <= reuse_allowed ? count_lines(first_compatible & earlier_reuse) : '0;
     end else if (issue) begin
       pass_valid <= ~last;
       remaining <= remaining_next;
