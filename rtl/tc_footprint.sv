@@ -5,15 +5,15 @@ module tc_footprint
   input logic clk,
   input logic reset,
   input logic scan_en,
+  input logic request_load,
+  input texture_quad_t request_next,
   input logic texture_valid,
-  input texture_quad_t texture_quad,
   input logic [SLOT_BITS-1:0] texture_slot,
   output logic texture_accept,
   output logic pass_valid,
   output pass_t pass,
   input logic pass_ready,
   input logic first_port,
-  input logic ahead_leaving,
   output logic idle
 );
 
@@ -32,6 +32,51 @@ module tc_footprint
     return mask;
   endfunction
 
+  // Copy of the texture fields of the request register, loaded with it. The
+  // tiles of both texel offsets are formed on the way in, so that T0 starts
+  // from them and the copy sits beside the footprint logic.
+  logic [PIXELS-1:0][1:0][11:0] next_tile_x;
+  logic [PIXELS-1:0][1:0][11:0] next_tile_y;
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      next_tile_x[pixel][0] = request_next.u[pixel][13:2];
+      next_tile_x[pixel][1] = request_next.u[pixel][13:2] + 12'(&request_next.u[pixel][1:0]);
+      next_tile_y[pixel][0] = request_next.v[pixel][13:2];
+      next_tile_y[pixel][1] = request_next.v[pixel][13:2] + 12'(&request_next.v[pixel][1:0]);
+    end
+  end
+
+  logic t0_clk;
+  logic [BASE_BITS-1:0] t0_base;
+  logic [3:0] t0_pitch;
+  logic [PIXELS-1:0] t0_mask;
+  logic [PIXELS-1:0][1:0] t0_u_low;
+  logic [PIXELS-1:0][1:0] t0_v_low;
+  logic [PIXELS-1:0][2:0] t0_comp;
+  logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
+  logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
+
+  tc_icg u_t0_gate (
+    .clk(clk),
+    .enable(request_load | reset),
+    .test_enable(scan_en),
+    .gated_clk(t0_clk)
+  );
+
+  always_ff @(posedge t0_clk) begin
+    t0_base <= request_next.base;
+    t0_pitch <= request_next.pitch;
+    t0_mask <= request_next.mask;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      t0_u_low[pixel] <= request_next.u[pixel][1:0];
+      t0_v_low[pixel] <= request_next.v[pixel][1:0];
+    end
+    t0_comp <= request_next.comp;
+    t0_tile_x <= next_tile_x;
+    t0_tile_y <= next_tile_y;
+  end
+
   // tiles of each pixel's footprint, texel offset 0 and 1
   logic [PIXELS-1:0][1:0][11:0] tile_x;
   logic [PIXELS-1:0][1:0][11:0] tile_y;
@@ -39,16 +84,15 @@ module tc_footprint
   logic [PIXELS-1:0] wrap_x;
   logic [PIXELS-1:0] wrap_y;
 
+  assign tile_x = t0_tile_x;
+  assign tile_y = t0_tile_y;
+
   always_comb begin
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      wrap_x[pixel] = &texture_quad.u[pixel][1:0];
-      wrap_y[pixel] = &texture_quad.v[pixel][1:0];
-      tile_x[pixel][0] = texture_quad.u[pixel][13:2];
-      tile_x[pixel][1] = texture_quad.u[pixel][13:2] + 12'(wrap_x[pixel]);
-      tile_y[pixel][0] = texture_quad.v[pixel][13:2];
-      tile_y[pixel][1] = texture_quad.v[pixel][13:2] + 12'(wrap_y[pixel]);
-      row_of[pixel][0] = texture_quad.v[pixel][1:0];
-      row_of[pixel][1] = texture_quad.v[pixel][1:0] + 2'd1;
+      wrap_x[pixel] = &t0_u_low[pixel];
+      wrap_y[pixel] = &t0_v_low[pixel];
+      row_of[pixel][0] = t0_v_low[pixel];
+      row_of[pixel][1] = t0_v_low[pixel] + 2'd1;
     end
   end
 
@@ -87,7 +131,7 @@ module tc_footprint
       pixel = candidate / 4;
       column = 2 * pixel + candidate % 2;
       line_row = 2 * pixel + (candidate % 4) / 2;
-      active[candidate] = texture_quad.mask[pixel];
+      active[candidate] = t0_mask[pixel];
       row[candidate] = row_of[pixel][(candidate % 4) / 2];
       group[candidate] = tile_x[pixel][candidate % 2][0] ^ tile_y[pixel][(candidate % 4) / 2][0];
       for (int other = 0; other < CANDIDATES; other++) begin
@@ -96,15 +140,17 @@ module tc_footprint
     end
   end
 
-  // block number of each tile row, base plus row times pitch; the tile column
-  // is added at T1 beside the pass split
-  logic [PIXELS-1:0][1:0][BASE_BITS-1:0] row_block;
+  // block number of each line, base plus tile row times pitch plus tile
+  // column, in carry-save form ahead of one carry chain
+  logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
 
   always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      for (int offset = 0; offset < 2; offset++) begin
-        row_block[pixel][offset] = block_sum(texture_quad.base, BASE_BITS'(tile_y[pixel][offset][11:3]) << texture_quad.pitch);
-      end
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      logic [BASE_BITS-1:0] row_part;
+      logic [BASE_BITS-1:0] column_part;
+      row_part = BASE_BITS'(tile_y[candidate / 4][(candidate % 4) / 2][11:3]) << t0_pitch;
+      column_part = BASE_BITS'(tile_x[candidate / 4][candidate % 2][11:3]);
+      block[candidate] = block_sum(t0_base ^ row_part ^ column_part, ((t0_base & row_part) | (t0_base & column_part) | (row_part & column_part)) << 1);
     end
   end
 
@@ -168,27 +214,21 @@ module tc_footprint
     return below;
   endfunction
 
-  function automatic logic [1:0] saturating_sum(input logic [1:0] first, input logic [1:0] second);
-    if (|first & |second) begin
-      return (first[1] | second[1]) ? 2'd3 : 2'd2;
+  // lines of a vector, as {two or more, one or more}, summed as a tree
+  function automatic logic [1:0] count_lines(input logic [CANDIDATES-1:0] lines);
+    logic [7:0][1:0] pair_count;
+    logic [3:0][1:0] quad_count;
+    logic [1:0][1:0] half_count;
+    for (int index = 0; index < 8; index++) begin
+      pair_count[index] = {lines[2 * index] & lines[2 * index + 1], lines[2 * index] | lines[2 * index + 1]};
     end
-    return first | second;
-  endfunction
-
-  // three or more lines, counted in groups of four with a saturating sum
-  function automatic logic three_or_more(input logic [CANDIDATES-1:0] lines);
-    logic [CANDIDATES/4-1:0][1:0] group_count;
-    logic [1:0] low;
-    logic [1:0] high;
-    for (int quarter = 0; quarter < CANDIDATES / 4; quarter++) begin
-      logic [3:0] bits;
-      bits = lines[4 * quarter +: 4];
-      group_count[quarter][1] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
-      group_count[quarter][0] = ^bits | (&bits);
+    for (int index = 0; index < 4; index++) begin
+      quad_count[index] = count_sum(pair_count[2 * index], pair_count[2 * index + 1]);
     end
-    low = saturating_sum(group_count[0], group_count[1]);
-    high = saturating_sum(group_count[2], group_count[3]);
-    return (low == 2'd3) | (high == 2'd3) | (low[1] & |high) | (high[1] & |low);
+    for (int index = 0; index < 2; index++) begin
+      half_count[index] = count_sum(quad_count[2 * index], quad_count[2 * index + 1]);
+    end
+    return count_sum(half_count[0], half_count[1]);
   endfunction
 
   // lines free of bank conflicts with every earlier remaining line
@@ -209,7 +249,6 @@ module tc_footprint
 
   // T1 register
   logic [CANDIDATES-1:0] remaining;
-  logic [CANDIDATES-1:0] compatible;
   logic load;
   logic issue;
   logic last;
@@ -223,7 +262,7 @@ module tc_footprint
   logic [PIXELS-1:0][2:0] t1_comp;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_y;
-  logic [PIXELS-1:0][1:0][BASE_BITS-1:0] t1_row_block;
+  logic [CANDIDATES-1:0][BASE_BITS-1:0] t1_block;
   logic [CANDIDATES-1:0] t1_distinct;
   logic [CANDIDATES-1:0][3:0] t1_rows;
   logic [CANDIDATES-1:0][3:0] t1_first_of;
@@ -239,7 +278,7 @@ module tc_footprint
   logic earlier_texture;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] earlier_line;
 
-  assign earlier_texture = (texture_quad.base == t1_base) & (texture_quad.pitch == t1_pitch);
+  assign earlier_texture = (t0_base == t1_base) & (t0_pitch == t1_pitch);
 
   always_comb begin
     for (int first = 0; first < 2 * PIXELS; first++) begin
@@ -256,10 +295,8 @@ module tc_footprint
     end
   end
 
-  // the pass ahead of this quad's first pass is the one issued at the load;
-  // a quad loads beside an issue only when that issue is its predecessor's
-  // last pass, which takes every remaining line
-  logic ahead_valid;
+  // while T1 is busy, a quad loads only beside its predecessor's last pass,
+  // which takes every remaining line and is the pass ahead of its first pass
   logic [CANDIDATES-1:0] ahead_member;
   logic [CANDIDATES-1:0][1:0] ahead_source;
   logic [CANDIDATES-1:0] issued_member;
@@ -269,7 +306,7 @@ module tc_footprint
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      earlier_reuse[candidate] = |(earlier_line[candidate] & (issue ? remaining : ahead_member));
+      earlier_reuse[candidate] = |(earlier_line[candidate] & (pass_valid ? remaining : ahead_member));
       earlier_index[candidate] = 4'(one_hot_index(64'(earlier_line[candidate])));
     end
   end
@@ -282,18 +319,16 @@ module tc_footprint
   );
 
   always_ff @(posedge t1_clk) begin
-    t1_base <= texture_quad.base;
-    t1_pitch <= texture_quad.pitch;
+    t1_base <= t0_base;
+    t1_pitch <= t0_pitch;
     t1_slot <= texture_slot;
-    t1_mask <= texture_quad.mask;
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      t1_u_low[pixel] <= texture_quad.u[pixel][1:0];
-      t1_v_low[pixel] <= texture_quad.v[pixel][1:0];
-    end
-    t1_comp <= texture_quad.comp;
+    t1_mask <= t0_mask;
+    t1_u_low <= t0_u_low;
+    t1_v_low <= t0_v_low;
+    t1_comp <= t0_comp;
     t1_tile_x <= tile_x;
     t1_tile_y <= tile_y;
-    t1_row_block <= row_block;
+    t1_block <= block;
     t1_distinct <= distinct;
     t1_rows <= rows;
     t1_first_of <= first_of;
@@ -302,22 +337,14 @@ module tc_footprint
   end
 
   // lines that reuse a line of the pass ahead, only on a quad's first pass
-  // because the lines of one quad are distinct; kept as they stand at the
-  // next issue, so that the pass split starts from registers
-  logic [CANDIDATES-1:0] reuse;
+  // because the lines of one quad are distinct
+  logic reuse_allowed;
   logic [CANDIDATES-1:0][1:0] source;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      reuse <= '0;
-    end else if (issue) begin
-      reuse <= earlier_reuse & {CANDIDATES{load}};
-    end else if (load) begin
-      reuse <= earlier_reuse & {CANDIDATES{ahead_valid & ~ahead_leaving}};
-    end else if (ahead_leaving) begin
-      reuse <= '0;
-    end
-  end
+  // A quad that loads into an empty T1 takes lines from the last issued pass
+  // only while the tag queue is full. That pass is then behind the head and
+  // cannot commit at this edge, which is known without the commit itself.
+  assign reuse_allowed = pass_valid | ~pass_ready;
 
   // the pass ahead has been recorded by the time this quad's first pass issues
   always_comb begin
@@ -326,21 +353,35 @@ module tc_footprint
     end
   end
 
-  // pass split: the first two lines needing a lookup and the first two reused
-  logic [CANDIDATES-1:0] lookups;
-  logic [CANDIDATES-1:0] reuses;
-  logic [CANDIDATES-1:0] lookup_one;
-  logic [CANDIDATES-1:0] lookup_two;
-  logic [CANDIDATES-1:0] reuse_one;
-  logic [CANDIDATES-1:0] reuse_two;
-  logic [CANDIDATES-1:0] first_lookup;
-  logic [CANDIDATES-1:0] second_lookup;
-  logic [CANDIDATES-1:0] first_reuse;
-  logic [CANDIDATES-1:0] second_reuse;
+  function automatic logic [1:0][CANDIDATES-1:0] first_two(input logic [CANDIDATES-1:0] lines);
+    logic [CANDIDATES-1:0][1:0] below;
+    logic [1:0][CANDIDATES-1:0] picked;
+    below = count_below(lines);
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      picked[0][candidate] = lines[candidate] & ~below[candidate][0];
+      picked[1][candidate] = lines[candidate] & below[candidate][0] & ~below[candidate][1];
+    end
+    return picked;
+  endfunction
+
+  // The pass is split one clock ahead into one-hot picks of the first two
+  // lookups and the first two reused lines, at the load from the new quad's
+  // compatible lines and at an issue from the lines left compatible, so that
+  // the pass leaves from registers.
+  logic [1:0][CANDIDATES-1:0] lookup_pick;
+  logic [1:0][CANDIDATES-1:0] reuse_pick;
+  logic [1:0] lookup_valid;
+  logic [1:0] reuse_valid;
+  logic [1:0][CANDIDATES-1:0] load_lookups;
+  logic [1:0][CANDIDATES-1:0] load_reuses;
+  logic [1:0][CANDIDATES-1:0] next_lookups;
   logic [CANDIDATES-1:0] selected;
   logic [CANDIDATES-1:0] remaining_next;
   logic [CANDIDATES-1:0] compatible_next;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] blocking;
+
+  assign selected = lookup_pick[0] | lookup_pick[1] | reuse_pick[0] | reuse_pick[1];
+  assign remaining_next = remaining & ~selected;
 
   // remaining earlier lines that conflict with each line, known before the
   // split so that only the lines taken now are removed from them
@@ -354,35 +395,17 @@ module tc_footprint
     end
   end
 
-  assign lookups = compatible & ~reuse;
-  assign reuses = compatible & reuse;
+  // a loading quad is split both with and without reused lines, so that the
+  // tag queue's state only selects a split
+  assign load_lookups = reuse_allowed ? first_two(first_compatible & ~earlier_reuse) : first_two(first_compatible);
+  assign load_reuses = reuse_allowed ? first_two(first_compatible & earlier_reuse) : '0;
+  assign next_lookups = first_two(compatible_next);
 
-  always_comb begin
-    logic [CANDIDATES-1:0][1:0] lookups_below;
-    logic [CANDIDATES-1:0][1:0] reuses_below;
-    lookups_below = count_below(lookups);
-    reuses_below = count_below(reuses);
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      lookup_one[candidate] = lookups_below[candidate][0];
-      lookup_two[candidate] = lookups_below[candidate][1];
-      reuse_one[candidate] = reuses_below[candidate][0];
-      reuse_two[candidate] = reuses_below[candidate][1];
-    end
-  end
+  // last pass: the picks take every remaining line
+  assign last = ~|remaining_next;
 
-  assign first_lookup = lookups & ~lookup_one;
-  assign second_lookup = lookups & lookup_one & ~lookup_two;
-  assign first_reuse = reuses & ~reuse_one;
-  assign second_reuse = reuses & reuse_one & ~reuse_two;
-  assign selected = first_lookup | second_lookup | first_reuse | second_reuse;
-  assign remaining_next = remaining & ~selected;
-
-  // last pass: every remaining line is compatible and at most two of each kind
-  assign last = (remaining == compatible) & ~three_or_more(lookups) & ~three_or_more(reuses);
-
-  // issue; a quad loads beside an issue only at its predecessor's last pass,
-  // after which nothing remains, so the issue selects the next state and the
-  // load only adds the new quad's lines
+  // a quad loads beside an issue only at its predecessor's last pass, after
+  // which nothing remains, so the load sets the whole next state
   assign issue = pass_valid & pass_ready;
   assign texture_accept = ~pass_valid | (pass_ready & last);
 
@@ -390,51 +413,53 @@ module tc_footprint
     if (reset) begin
       pass_valid <= 1'b0;
       remaining <= '0;
-      compatible <= '0;
-    end else if (issue) begin
-      pass_valid <= ~last | (load & |distinct);
-      remaining <= remaining_next | (distinct & {CANDIDATES{load}});
-      compatible <= compatible_next | (first_compatible & {CANDIDATES{load}});
+      lookup_pick <= '0;
+      reuse_pick <= '0;
+      lookup_valid <= '0;
+      reuse_valid <= '0;
     end else if (load) begin
       pass_valid <= |distinct;
       remaining <= distinct;
-      compatible <= first_compatible;
+      lookup_pick <= load_lookups;
+      reuse_pick <= load_reuses;
+      lookup_valid <= reuse_allowed ? count_lines(first_compatible & ~earlier_reuse) : count_lines(first_compatible);
+      reuse_valid <= reuse_allowed ? count_lines(first_compatible & earlier_reuse) : '0;
+    end else if (issue) begin
+      pass_valid <= ~last;
+      remaining <= remaining_next;
+      lookup_pick <= next_lookups;
+      reuse_pick <= '0;
+      lookup_valid <= {|next_lookups[1], |next_lookups[0]};
+      reuse_valid <= '0;
     end
   end
 
   // lines of the pass: port A and B lookups, then the reused lines
   logic [1:0][CANDIDATES-1:0] port_pick;
-  logic [1:0][CANDIDATES-1:0] reuse_pick;
+  logic [1:0] port_valid;
   logic [PASS_LINES-1:0][CANDIDATES-1:0] line_pick;
-  logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
 
-  assign port_pick[0] = first_port ? second_lookup : first_lookup;
-  assign port_pick[1] = first_port ? first_lookup : second_lookup;
-  assign reuse_pick[0] = first_reuse;
-  assign reuse_pick[1] = second_reuse;
+  assign port_pick[0] = first_port ? lookup_pick[1] : lookup_pick[0];
+  assign port_pick[1] = first_port ? lookup_pick[0] : lookup_pick[1];
+  assign port_valid[0] = first_port ? lookup_valid[1] : lookup_valid[0];
+  assign port_valid[1] = first_port ? lookup_valid[0] : lookup_valid[1];
   assign line_pick = {reuse_pick, port_pick};
-
-  always_comb begin
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      block[candidate] = block_sum(t1_row_block[candidate / 4][(candidate % 4) / 2], BASE_BITS'(t1_tile_x[candidate / 4][candidate % 2][11:3]));
-    end
-  end
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       pass.lookup[port] = '0;
-      pass.lookup[port].valid = |port_pick[port];
+      pass.lookup[port].valid = port_valid[port];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (port_pick[port][candidate]) begin
-          pass.lookup[port].tag = pass.lookup[port].tag | block[candidate][BASE_BITS-1:1];
-          pass.lookup[port].set = pass.lookup[port].set | {block[candidate][0], t1_tile_y[candidate / 4][(candidate % 4) / 2][2], t1_tile_x[candidate / 4][candidate % 2][2], t1_tile_y[candidate / 4][(candidate % 4) / 2][1], t1_tile_x[candidate / 4][candidate % 2][1], t1_tile_y[candidate / 4][(candidate % 4) / 2][0], t1_tile_x[candidate / 4][candidate % 2][0] ^ t1_tile_y[candidate / 4][(candidate % 4) / 2][0]};
+          pass.lookup[port].tag = pass.lookup[port].tag | t1_block[candidate][BASE_BITS-1:1];
+          pass.lookup[port].set = pass.lookup[port].set | {t1_block[candidate][0], t1_tile_y[candidate / 4][(candidate % 4) / 2][2], t1_tile_x[candidate / 4][candidate % 2][2], t1_tile_y[candidate / 4][(candidate % 4) / 2][1], t1_tile_x[candidate / 4][candidate % 2][1], t1_tile_y[candidate / 4][(candidate % 4) / 2][0], t1_tile_x[candidate / 4][candidate % 2][0] ^ t1_tile_y[candidate / 4][(candidate % 4) / 2][0]};
           pass.lookup[port].rows = pass.lookup[port].rows | t1_rows[candidate];
         end
       end
     end
     for (int line = 0; line < 2; line++) begin
       pass.reuse[line] = '0;
-      pass.reuse[line].valid = |reuse_pick[line];
+      pass.reuse[line].valid = reuse_valid[line];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (reuse_pick[line][candidate]) begin
           pass.reuse[line].source = pass.reuse[line].source | source[candidate];
@@ -475,13 +500,9 @@ module tc_footprint
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ahead_valid <= 1'b0;
       ahead_member <= '0;
     end else if (issue) begin
-      ahead_valid <= 1'b1;
       ahead_member <= issued_member;
-    end else if (ahead_leaving) begin
-      ahead_valid <= 1'b0;
     end
   end
 
