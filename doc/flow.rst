@@ -49,14 +49,14 @@ Stages
      - ``flow/repair.tcl``
      - ``4_repair.odb``
      - setup repair on the legal placement, legalization
-   * - ``stitch``
-     - ``flow/stitch.tcl``
-     - ``4_stitch.odb``, ``scan_chains.json``
-     - scan chains again from the legal positions, chain list
    * - ``cts``
      - ``flow/cts.tcl``
      - ``4_cts.odb``
      - clock tree, macro clock pins, hold repair
+   * - ``stitch``
+     - ``flow/stitch.tcl``
+     - ``4_stitch.odb``, ``scan_chains.json``
+     - scan chains again from the legal positions and the tree's leaves, chain list
    * - ``grt``
      - ``flow/grt.tcl``
      - ``5_1_grt.odb``
@@ -214,13 +214,19 @@ joined to ``scan_en``. Until the chains are stitched, SI takes the flip-flop's
 own QN, which loads that net as the chain will. The floorplan is sized from the
 cell area of this netlist.
 
-The chains are stitched in the placement stage after global placement, before
-repair, from the global placement's locations. ``scan_in[15]`` and
+The chains are first stitched in the placement stage after global placement,
+before repair, from the global placement's locations, so that repair and the
+tree see nets loaded as the final chains will load them. They are cut loose and
+stitched again once the clock tree is built. ``scan_in[15]`` and
 ``scan_out[15]`` carry the chain of ``ctl_clk`` and the other fifteen chains
-carry ``clk``. The flip-flops of a domain are cut into bands of equal count by
-height. A chain runs east through the lower half of its band and back west
-through the upper half, so that both of its ends lie near the scan pins on the
-west edge. A synchronizer's second stage follows its first stage and shifts
+carry ``clk``. The flip-flops of a domain are grouped by the leaf clock net that
+they hang on, and the groups are cut into bands of nearly equal count by the
+height of their centre. A chain runs east through the groups of the lower half
+of its band and back west through those of the upper half, so that both of its
+ends lie near the scan pins on the west edge. A shift path inside a group has
+its clock path in common up to the leaf buffer, so the difference between the
+early and late derates falls only on the leaf wire, and hold needs buffers only
+where a chain passes from one group to the next. A synchronizer's second stage follows its first stage and shifts
 from the first stage's ``QN``, so the first stage drives nothing but the
 second, and no chain ends on a first stage. The chains invert at every
 flip-flop.

@@ -19,13 +19,13 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/4_repair.hash: $(FLOW_DIR)/4_place.odb FORCE
 	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/repair.tcl
 
-$(FLOW_DIR)/4_stitch.hash: $(FLOW_DIR)/4_repair.odb FORCE
+$(FLOW_DIR)/4_stitch.hash: $(FLOW_DIR)/4_cts.odb FORCE
 	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/stitch.tcl
 
-$(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/4_stitch.odb FORCE
+$(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/4_repair.odb FORCE
 	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/cts.tcl
 
-$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_cts.odb FORCE
+$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_stitch.odb FORCE
 	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/grt.tcl
 
 $(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/5_1_grt.odb FORCE

@@ -6,7 +6,7 @@ source flow/clock_figures.tcl
 set_thread_count $thread_count
 set stage_start [clock seconds]
 
-read_db $build_dir/4_stitch.odb
+read_db $build_dir/4_repair.odb
 read_corner_libraries
 set_wire_model
 read_constraints constraints/func.sdc

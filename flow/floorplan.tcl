@@ -147,8 +147,11 @@ if {$bank_top + $macro_halo > $inner_y} {
 }
 
 # crossbar region at the bend, north of the banks and west of the notch
-# The region holds the crossbar's cells at the placement density and is no smaller than planned. It is
-# square where the west slot row still fits above it, and flatter otherwise.
+# The region holds the crossbar's cells at a fill of its own and is no smaller than planned. It is
+# square where the west slot row still fits above it, and flatter otherwise. Sized at the placement
+# density, it was 86% full once repair's buffers had joined it, and the tree's cells then found no room
+# in it (DPL-0017, run r4_df75369).
+set crossbar_fill 0.45
 set crossbar_cells {}
 set fenced 0.0
 foreach inst [$block getInsts] {
@@ -158,7 +161,7 @@ foreach inst [$block getInsts] {
     set fenced [expr {$fenced + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-set region_area [expr {max($crossbar_area, $fenced / $place_density)}]
+set region_area [expr {max($crossbar_area, $fenced / $crossbar_fill)}]
 set slot_height [microns [[[dict get $slots 0] getMaster] getHeight]]
 set crossbar_bottom [expr {$bank_top + $macro_halo}]
 set crossbar_height [expr {min(sqrt($region_area), $core_top - $slot_height - 2 * $macro_halo - $crossbar_bottom)}]

@@ -3,14 +3,14 @@ source flow/common.tcl
 source flow/backend.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/4_repair.odb
-read_timing constraints/func.sdc
+read_db $build_dir/4_cts.odb
+read_built_timing constraints/func.sdc
 set block [ord::get_db_block]
 
-# clock port behind a clock pin, through buffers and clock gates
+# clock port behind a clock pin, through the tree's buffers and clock gates
 proc clock_source {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -122,36 +122,102 @@ foreach inst $flops {
   }
 }
 
-# stitching by location
-# The flip-flops of a domain are cut into bands by height, one band a chain. A chain runs east along
-# the lower half of its band and back west along the upper half, so both ends lie near the scan pins
-# on the west edge. A synchronizer's second stage follows its first stage and shifts from it, so the
-# first stage drives nothing but the second stage and no chain ends on a first stage.
+# stitching by location and leaf
+# The chains are stitched once the tree is built, so that each shift path can stay under one leaf
+# buffer, where the common clock path removes the derates' difference. Across two leaves that
+# difference alone missed hold by up to 100 ps at the slow corner (11,179 shift inputs on run
+# r4_df75369, stitched before the tree). Stitched by leaf on the same tree, 6,780 endpoints missed hold
+# with scan_en free, against 16,419, for 93,417 um of chain wire against 42,921. The leaf groups of a
+# domain are cut into bands by height, one band a chain. A chain runs east along the groups of the
+# lower half of its band and back west along the upper half, so both ends lie near the scan pins on
+# the west edge. A synchronizer's second stage
+# follows its first stage and shifts from it, so the first stage drives nothing but the second stage
+# and no chain ends on a first stage.
 set chains {}
 set scan_report [open $report_dir/4_stitch.scan.rpt w]
 dict for {source members} $domains {
   lassign [dict get $scan_domains $source] first_chain last_chain
   set count [expr {$last_chain - $first_chain + 1}]
-  set placed {}
+  set leaves {}
   foreach inst $members {
     if {[$inst getName] ni $seconds} {
-      lassign [$inst getLocation] x y
-      lappend placed [list $inst $x $y]
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
   }
-  set placed [lsort -integer -index 2 $placed]
-  set size [expr {int(ceil([llength $placed] / double($count)))}]
+  set groups {}
+  set total 0
+  dict for {leaf cells} $leaves {
+    set sum_x 0
+    set sum_y 0
+    set placed {}
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend placed [list $inst $x $y]
+    }
+    set size [llength $cells]
+    lappend groups [list $placed [expr {$sum_x / $size}] [expr {$sum_y / $size}] $size]
+    incr total $size
+  }
+  set groups [lsort -integer -index 2 $groups]
+  if {[llength $groups] < $count} {
+    error "$source has [llength $groups] leaf groups for $count chains"
+  }
+  set target [expr {double($total) / $count}]
+  set bands {}
+  set band {}
+  set filled 0
+  set remaining [llength $groups]
+  foreach group $groups {
+    lappend band $group
+    incr filled [lindex $group 3]
+    incr remaining -1
+    set open_chains [expr {$count - [llength $bands] - 1}]
+    if {$open_chains > 0 && ($filled >= $target * ([llength $bands] + 1) || $remaining == $open_chains)} {
+      lappend bands $band
+      set band {}
+    }
+  }
+  lappend bands $band
+
   for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
-    set offset [expr {($chain - $first_chain) * $size}]
-    set band [lrange $placed $offset [expr {$offset + $size - 1}]]
+    set band [lindex $bands [expr {$chain - $first_chain}]]
     set half [expr {[llength $band] / 2}]
     set order {}
-    foreach entry [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 1 [lrange $band $half end]]] {
-      set inst [lindex $entry 0]
-      lappend order $inst
-      if {[dict exists $followers [$inst getName]]} {
-        lappend order [dict get $followers [$inst getName]]
+    unset -nocomplain last_x last_y
+    foreach {groups_of_half direction} [list [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] -increasing \
+      [lsort -integer -decreasing -index 1 [lrange $band $half end]] -decreasing] {
+      foreach group $groups_of_half {
+        # inside a group, each next flip-flop is the nearest one left
+        set left [lsort -integer $direction -index 1 [lindex $group 0]]
+        if {[info exists last_x]} {
+          set x0 $last_x
+          set y0 $last_y
+        } else {
+          lassign [lindex $left 0] first x0 y0
+        }
+        while {[llength $left]} {
+          set best 0
+          set best_distance -1
+          set index 0
+          foreach entry $left {
+            set distance [expr {abs([lindex $entry 1] - $x0) + abs([lindex $entry 2] - $y0)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+              set best $index
+              set best_distance $distance
+            }
+            incr index
+          }
+          lassign [lindex $left $best] inst x0 y0
+          set left [lreplace $left $best $best]
+          lappend order $inst
+          if {[dict exists $followers [$inst getName]]} {
+            lappend order [dict get $followers [$inst getName]]
+          }
+        }
+        set last_x $x0
+        set last_y $y0
       }
     }
     if {![llength $order]} {
@@ -229,5 +295,11 @@ if {$stitch_repair} {
 }
 check_placement -verbose
 check_supplies $report_dir/4_stitch
+
+# hold on the new shift paths
+free_scan_enable
+estimate_parasitics -placement
+puts "hold endpoints failing with scan_en free: [sta::endpoint_violation_count min]"
+set_case_analysis 0 [get_ports $scan_enable_port]
 
 write_db $build_dir/4_stitch.odb
