@@ -171,6 +171,8 @@ module hilltop_tc
   logic [MSHRS-1:0][1:0] mshr_way;
   logic fill_done_valid;
   logic [MSHR_BITS-1:0] fill_done_id;
+  logic [SET_BITS-1:0] fill_done_set;
+  logic [1:0] fill_done_way;
   logic xbar_valid;
   xbar_command_t xbar_command;
   logic [BANKS-1:0][127:0] bank_data;
@@ -312,6 +314,8 @@ module hilltop_tc
     .mshr_way(mshr_way),
     .fill_done_valid(fill_done_valid),
     .fill_done_id(fill_done_id),
+    .fill_done_set(fill_done_set),
+    .fill_done_way(fill_done_way),
     .request_idle(request_idle),
     .footprint_idle(footprint_idle),
     .tag_idle(tag_idle),
@@ -334,6 +338,8 @@ module hilltop_tc
     .mshr_way(mshr_way),
     .fill_done_valid(fill_done_valid),
     .fill_done_id(fill_done_id),
+    .fill_done_set(fill_done_set),
+    .fill_done_way(fill_done_way),
     .xbar_valid(xbar_valid),
     .xbar_command(xbar_command),
     .bank_data(bank_data)

@@ -15,6 +15,8 @@ module tc_data
   input logic [MSHRS-1:0][1:0] mshr_way,
   output logic fill_done_valid,
   output logic [MSHR_BITS-1:0] fill_done_id,
+  output logic [SET_BITS-1:0] fill_done_set,
+  output logic [1:0] fill_done_way,
   output logic xbar_valid,
   output xbar_command_t xbar_command,
   output logic [BANKS-1:0][127:0] bank_data
@@ -49,8 +51,32 @@ module tc_data
     end
   end
 
+  // set and way are read from the miss entry by the registered fill id in the
+  // cycle after the fill arrives, so that the port drives no lookup. The
+  // entry writes no row in that cycle.
+  logic [FILLS-1:0] looking_up;
+  logic [MSHR_BITS-1:0] lookup_id;
+  logic [SET_BITS-1:0] lookup_set;
+  logic [1:0] lookup_way;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      looking_up <= '0;
+    end else begin
+      looking_up <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_id <= fill_id;
+  end
+
+  assign lookup_set = mshr_set[lookup_id];
+  assign lookup_way = mshr_way[lookup_id];
+
   for (genvar entry = 0; entry < FILLS; entry++) begin : buffer
     logic entry_clk;
+    logic line_clk;
     logic [MSHR_BITS-1:0] id;
     logic [SET_BITS-1:0] set;
     logic [1:0] way;
@@ -65,9 +91,19 @@ module tc_data
 
     always_ff @(posedge entry_clk) begin
       id <= fill_id;
-      set <= mshr_set[fill_id];
-      way <= mshr_way[fill_id];
       data <= fill_data;
+    end
+
+    tc_icg u_line_gate (
+      .clk(clk),
+      .enable(looking_up[entry] | reset),
+      .test_enable(scan_en),
+      .gated_clk(line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      set <= lookup_set;
+      way <= lookup_way;
     end
 
     assign entry_id[entry] = id;
@@ -97,7 +133,7 @@ module tc_data
     for (int entry = 0; entry < FILLS; entry++) begin
       aged[entry] = entry_age[entry] == AGED;
       for (int bank = 0; bank < BANKS; bank++) begin
-        request[entry][bank] = entry_valid[entry] & (entry_set[entry][0] == bank[2]) & ~entry_written[entry][bank % 4];
+        request[entry][bank] = entry_valid[entry] & ~looking_up[entry] & (entry_set[entry][0] == bank[2]) & ~entry_written[entry][bank % 4];
       end
     end
   end
@@ -158,6 +194,8 @@ module tc_data
   logic [FILLS-1:0] complete;
   logic [FILLS-1:0] report;
   logic [MSHR_BITS-1:0] report_id;
+  logic [SET_BITS-1:0] report_set;
+  logic [1:0] report_way;
   logic stall_next;
 
   always_comb begin
@@ -181,11 +219,15 @@ module tc_data
   always_comb begin
     report = '0;
     report_id = entry_id[0];
+    report_set = entry_set[0];
+    report_way = entry_way[0];
     for (int entry = FILLS - 1; entry >= 0; entry--) begin
       if (complete[entry] && (waiting[entry] || waiting == '0)) begin
         report = '0;
         report[entry] = 1'b1;
         report_id = entry_id[entry];
+        report_set = entry_set[entry];
+        report_way = entry_way[entry];
       end
     end
   end
@@ -220,13 +262,15 @@ module tc_data
 
   always_ff @(posedge clk) begin
     fill_done_id <= report_id;
+    fill_done_set <= report_set;
+    fill_done_way <= report_way;
     for (int entry = 0; entry < FILLS; entry++) begin
       if (allocate[entry]) begin
         entry_written[entry] <= '0;
         entry_age[entry] <= '0;
       end else begin
         entry_written[entry] <= written_next[entry];
-        if (!aged[entry]) begin
+        if (!aged[entry] && !looking_up[entry]) begin
           entry_age[entry] <= entry_age[entry] + 3'd1;
         end
       end

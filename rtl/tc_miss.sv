@@ -39,6 +39,8 @@ module tc_miss
   output logic [MSHRS-1:0][1:0] mshr_way,
   input logic fill_done_valid,
   input logic [MSHR_BITS-1:0] fill_done_id,
+  input logic [SET_BITS-1:0] fill_done_set,
+  input logic [1:0] fill_done_way,
   input logic request_idle,
   input logic footprint_idle,
   input logic tag_idle,
@@ -47,19 +49,31 @@ module tc_miss
 
   localparam int TABLE = SLOTS;
 
-  // round-robin grant: the first request above the last grant, else the
-  // first; the positions above the last grant are kept as a mask
-  function automatic logic [63:0] pick_after(input logic [63:0] request, input logic [63:0] above);
-    return lowest_request((|(request & above)) ? (request & above) : request);
-  endfunction
-
-  function automatic logic [63:0] above_grant(input logic [63:0] grant);
+  // positions above the lowest request, a prefix OR of log depth
+  function automatic logic [63:0] above_lowest(input logic [63:0] request);
     logic [63:0] above;
-    above = grant << 1;
+    above = request << 1;
     for (int shift = 1; shift < 64; shift = shift * 2) begin
       above = above | (above << shift);
     end
     return above;
+  endfunction
+
+  // positions above at least two requests
+  function automatic logic [63:0] above_second(input logic [63:0] request);
+    logic [63:0] one;
+    logic [63:0] two;
+    one = request << 1;
+    two = '0;
+    for (int shift = 1; shift < 64; shift = shift * 2) begin
+      two = two | (two << shift) | (one & (one << shift));
+      one = one | (one << shift);
+    end
+    return two;
+  endfunction
+
+  function automatic logic [4:0] entry_index(input logic [MSHRS-1:0] one_hot);
+    return 5'(one_hot_index(64'(one_hot)));
   endfunction
 
   // miss entries; an allocation is written one edge after its commit, and
@@ -111,36 +125,99 @@ module tc_miss
   assign taken = busy | write;
   assign entry_busy = taken;
 
-  // free entries for the next allocations, chosen a cycle ahead; the two
+  // free entries for the next allocations, chosen a cycle ahead. The two
   // entries on offer may be taken at the coming edge, so they are left out of
-  // the next choice
+  // the choice. The two offered a cycle before are written now if a commit
+  // took them, so they rank after every other idle entry and only the last
+  // select of the choice waits for the allocation.
   logic [MSHRS-1:0] offered;
+  logic [MSHRS-1:0] last_offered;
+  logic [1:0] last_free;
+  logic [1:0][MSHR_BITS-1:0] last_entry;
   logic [MSHRS-1:0] idle_entries;
-  logic [63:0] free_first;
-  logic [63:0] free_second;
+  logic [MSHRS-1:0] idle_first;
+  logic [MSHRS-1:0] idle_second;
+  logic [1:0][MSHRS-1:0] last_one_hot;
+  logic [1:0] kept;
+  logic [1:0][MSHRS-1:0] choice;
+  logic [1:0] choice_valid;
+  logic [1:0][MSHR_BITS-1:0] choice_entry;
 
-  assign idle_entries = ~(taken | offered);
-  assign free_first = lowest_request(64'(idle_entries));
-  assign free_second = lowest_request(64'(idle_entries) & ~free_first);
+  assign idle_entries = ~(busy | offered | last_offered);
+  assign idle_first = idle_entries & ~MSHRS'(above_lowest(64'(idle_entries)));
+  assign idle_second = idle_entries & MSHRS'(above_lowest(64'(idle_entries)) & ~above_second(64'(idle_entries)));
+
+  always_comb begin
+    for (int unit = 0; unit < 2; unit++) begin
+      last_one_hot[unit] = MSHRS'(1) << last_entry[unit];
+      kept[unit] = last_free[unit];
+      for (int port = 0; port < 2; port++) begin
+        if (allocate[port] && (allocate_entry[port] == last_entry[unit])) begin
+          kept[unit] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    choice = '0;
+    choice_valid = '0;
+    choice_entry = '0;
+    if (|idle_second) begin
+      choice = {idle_second, idle_first};
+      choice_valid = 2'b11;
+      choice_entry = {entry_index(idle_second), entry_index(idle_first)};
+    end else if (|idle_first) begin
+      choice[0] = idle_first;
+      choice_valid[0] = 1'b1;
+      choice_entry[0] = entry_index(idle_first);
+      if (kept[0]) begin
+        choice[1] = last_one_hot[0];
+        choice_valid[1] = 1'b1;
+        choice_entry[1] = last_entry[0];
+      end else if (kept[1]) begin
+        choice[1] = last_one_hot[1];
+        choice_valid[1] = 1'b1;
+        choice_entry[1] = last_entry[1];
+      end
+    end else if (kept[0]) begin
+      choice[0] = last_one_hot[0];
+      choice_valid[0] = 1'b1;
+      choice_entry[0] = last_entry[0];
+      if (kept[1]) begin
+        choice[1] = last_one_hot[1];
+        choice_valid[1] = 1'b1;
+        choice_entry[1] = last_entry[1];
+      end
+    end else if (kept[1]) begin
+      choice[0] = last_one_hot[1];
+      choice_valid[0] = 1'b1;
+      choice_entry[0] = last_entry[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       offered <= '0;
+      last_offered <= '0;
+      last_free <= '0;
+      last_entry <= '0;
       entry_free <= '0;
       free_entry <= '0;
     end else begin
-      offered <= MSHRS'(free_first | free_second);
-      entry_free[0] <= |free_first;
-      entry_free[1] <= |free_second;
-      free_entry[0] <= 5'(one_hot_index(free_first));
-      free_entry[1] <= 5'(one_hot_index(free_second));
+      offered <= choice[0] | choice[1];
+      last_offered <= offered;
+      last_free <= entry_free;
+      last_entry <= free_entry;
+      entry_free <= choice_valid;
+      free_entry <= choice_entry;
     end
   end
 
-  // fill written: line valid
+  // fill written: line valid, with set and way from the fill buffer
   assign fill_valid = fill_done_valid;
-  assign fill_set = mshr_set[fill_done_id];
-  assign fill_way = mshr_way[fill_done_id];
+  assign fill_set = fill_done_set;
+  assign fill_way = fill_done_way;
 
   // lines of the looked-up sets that wait for a fill
   always_comb begin
@@ -156,18 +233,27 @@ module tc_miss
     end
   end
 
-  // L2 reads in turn
+  // L2 reads in turn: the first request above the last grant, else the
+  // first. Both candidates are found at once and the choice only selects.
   logic [MSHRS-1:0] request;
+  logic [MSHRS-1:0] request_upper;
+  logic [MSHRS-1:0] upper_above;
+  logic [MSHRS-1:0] all_above;
   logic [MSHRS-1:0] grant;
-  logic read_load;
+  logic [MSHRS-1:0] grant_above;
   logic [MSHR_BITS-1:0] grant_id;
+  logic read_load;
   logic [MSHRS-1:0] read_above;
   logic [MSHRS-1:0] read_grant;
 
   assign request = busy & ~issued;
-  assign grant = MSHRS'(pick_after(64'(request), 64'(read_above)));
+  assign request_upper = request & read_above;
+  assign upper_above = MSHRS'(above_lowest(64'(request_upper)));
+  assign all_above = MSHRS'(above_lowest(64'(request)));
+  assign grant = (|request_upper) ? (request_upper & ~upper_above) : (request & ~all_above);
+  assign grant_above = (|request_upper) ? upper_above : all_above;
+  assign grant_id = (|request_upper) ? entry_index(request_upper & ~upper_above) : entry_index(request & ~all_above);
   assign read_load = (~rd_valid | rd_ready) & |request;
-  assign grant_id = 5'(one_hot_index(64'(grant)));
 
   // the address is read from the granted entry in the cycle after the grant,
   // which holds still because the entry stays busy until its fill
@@ -195,7 +281,7 @@ module tc_miss
         rd_valid <= 1'b1;
         rd_id <= grant_id;
         read_grant <= grant;
-        read_above <= MSHRS'(above_grant(64'(grant)));
+        read_above <= grant_above;
       end else if (rd_ready) begin
         rd_valid <= 1'b0;
       end
@@ -216,17 +302,25 @@ module tc_miss
   stored_pass_t [TABLE-1:0] table_pass;
   stored_pass_t t3_stored;
   logic [TABLE-1:0] insert_target;
-  logic [TABLE-1:0] table_free;
   logic table_has_free;
   logic insert;
   logic [PASS_LINES-1:0] pending_in;
+  logic [PASS_LINES-1:0] t3_filled;
+  logic [PASS_LINES-1:0] t3_fill;
+  logic [TABLE-1:0][PASS_LINES-1:0] table_fill;
 
+  // a line of T3 stops waiting once the fill of its set and way is written,
+  // in the cycle of its entry or any cycle since its commit. This is the
+  // entry's own completion, because the pinned line has exactly one busy entry.
   always_comb begin
     for (int line = 0; line < PASS_LINES; line++) begin
-      pending_in[line] = t3_status[line].pending & taken[t3_status[line].entry] & ~entry_done[t3_status[line].entry];
+      t3_fill[line] = fill_valid & (t3_line[line].set == fill_set) & (t3_line[line].way == fill_way);
+      pending_in[line] = t3_status[line].pending & ~t3_filled[line] & ~t3_fill[line];
     end
     for (int index = 0; index < TABLE; index++) begin
-      table_ready[index] = ~|table_pending[index];
+      for (int line = 0; line < PASS_LINES; line++) begin
+        table_fill[index][line] = fill_valid & (table_pass[index].line[line].set == fill_set) & (table_pass[index].line[line].way == fill_way);
+      end
     end
   end
 
@@ -245,21 +339,25 @@ module tc_miss
     end
   end
 
-  logic [TABLE-1:0] free_below;
+  // insert target, chosen a cycle ahead: kept while unused, else the first
+  // free entry besides it, else the entry that the replay empties at this edge
+  logic [TABLE-1:0] target_candidates;
+  logic [TABLE-1:0] candidates_below;
+  logic [TABLE-1:0] target_next;
+  logic target_keep;
 
-  assign table_free = ~table_valid;
+  assign target_candidates = ~table_valid & ~insert_target;
 
   tc_priority #(
     .WIDTH(TABLE)
   ) u_insert_priority (
-    .request(table_free),
-    .below(free_below)
+    .request(target_candidates),
+    .below(candidates_below)
   );
 
-  assign insert_target = table_free & ~free_below;
-
-  assign table_has_free = ~&table_valid;
+  assign table_has_free = |insert_target;
   assign insert = t3_valid & ~t3_all_hit & table_has_free;
+  assign target_keep = table_has_free & ~insert;
 
   for (genvar index = 0; index < TABLE; index++) begin : deferred
     logic entry_clk;
@@ -280,17 +378,40 @@ module tc_miss
     assign table_pass[index] = stored_pass;
   end
 
-  // replay choice, one cycle ahead of the replay register
+  // replay choice, one cycle ahead of the replay register, over the ready
+  // entries registered at the last edge: the first above the last pick, else
+  // the first
   logic pick_valid;
   logic [TABLE-1:0] picked;
   logic [TABLE-1:0] pick_above;
   logic [TABLE-1:0] replay_request;
+  logic [TABLE-1:0] replay_upper;
+  logic [TABLE-1:0] replay_upper_below;
+  logic [TABLE-1:0] request_below;
   logic [TABLE-1:0] replay_grant;
+  logic [TABLE-1:0] replay_above;
   logic pick_load;
   logic replay_load;
 
-  assign replay_request = table_valid & table_ready & ~picked;
-  assign replay_grant = TABLE'(pick_after(64'(replay_request), 64'(pick_above)));
+  assign replay_request = table_ready & ~picked;
+  assign replay_upper = replay_request & pick_above;
+
+  tc_priority #(
+    .WIDTH(TABLE)
+  ) u_upper_priority (
+    .request(replay_upper),
+    .below(replay_upper_below)
+  );
+
+  tc_priority #(
+    .WIDTH(TABLE)
+  ) u_replay_priority (
+    .request(replay_request),
+    .below(request_below)
+  );
+
+  assign replay_grant = (|replay_upper) ? (replay_upper & ~replay_upper_below) : (replay_request & ~request_below);
+  assign replay_above = (|replay_upper) ? replay_upper_below : request_below;
   assign pick_load = ~pick_valid | replay_load;
 
   // replay register
@@ -311,6 +432,16 @@ module tc_miss
   assign t3_leave = t3_valid & (t3_all_hit ? (~use_replay & ~data_stall) : table_has_free);
   assign t3_free = ~t3_valid | t3_leave;
   assign replay_load = (~replay_valid | replay_leave) & pick_valid;
+
+  always_comb begin
+    if (target_keep) begin
+      target_next = insert_target;
+    end else if (|target_candidates) begin
+      target_next = target_candidates & ~candidates_below;
+    end else begin
+      target_next = picked & {TABLE{replay_load}};
+    end
+  end
 
   always_comb begin
     replay_pass = '0;
@@ -335,12 +466,16 @@ module tc_miss
     replay_command <= expand_command(restore_pass(replay_pass));
   end
 
-  // table and T3 state
+  // table and T3 state; an entry is ready for the replay choice from the edge
+  // at which its last wait bit clears
   always_ff @(posedge clk) begin
     if (reset) begin
       t3_valid <= 1'b0;
+      t3_filled <= '0;
       table_valid <= '0;
       table_pending <= '0;
+      table_ready <= '0;
+      insert_target <= '0;
       pick_valid <= 1'b0;
       picked <= '0;
       pick_above <= ~TABLE'(1);
@@ -348,24 +483,24 @@ module tc_miss
       replay_age <= '0;
     end else begin
       t3_valid <= commit | (t3_valid & ~t3_leave);
+      t3_filled <= (t3_valid & ~t3_leave) ? (t3_filled | t3_fill) : '0;
+      insert_target <= target_next;
       for (int index = 0; index < TABLE; index++) begin
         if (insert && insert_target[index]) begin
           table_valid[index] <= 1'b1;
           table_pending[index] <= pending_in;
+          table_ready[index] <= ~|pending_in;
         end else begin
           table_valid[index] <= table_valid[index] & ~(replay_load & picked[index]);
-          for (int line = 0; line < PASS_LINES; line++) begin
-            if (fill_valid && (table_pass[index].line[line].set == fill_set) && (table_pass[index].line[line].way == fill_way)) begin
-              table_pending[index][line] <= 1'b0;
-            end
-          end
+          table_pending[index] <= table_pending[index] & ~table_fill[index];
+          table_ready[index] <= table_valid[index] & ~(replay_load & picked[index]) & ~|(table_pending[index] & ~table_fill[index]);
         end
       end
       if (pick_load) begin
         pick_valid <= |replay_request;
         picked <= replay_grant;
         if (|replay_request) begin
-          pick_above <= TABLE'(above_grant(64'(replay_grant)));
+          pick_above <= replay_above;
         end
       end
       if (replay_load) begin
