@@ -80,7 +80,6 @@ module tc_miss
   // its entry counts as taken from the commit on
   logic [MSHRS-1:0] busy;
   logic [MSHRS-1:0] taken;
-  logic [MSHRS-1:0] issued;
   logic [MSHRS-1:0] write;
   logic [MSHRS-1:0][TAG_BITS-1:0] entry_tag;
 
@@ -233,27 +232,29 @@ module tc_miss
     end
   end
 
-  // L2 reads in turn: the first request above the last grant, else the
-  // first. Both candidates are found at once and the choice only selects.
-  logic [MSHRS-1:0] request;
-  logic [MSHRS-1:0] request_upper;
-  logic [MSHRS-1:0] upper_above;
-  logic [MSHRS-1:0] all_above;
-  logic [MSHRS-1:0] grant;
-  logic [MSHRS-1:0] grant_above;
-  logic [MSHR_BITS-1:0] grant_id;
+  // L2 reads in allocation order, from a queue of entry numbers written with
+  // the allocations, so that the read port reads one register of the queue
+  logic [MSHRS-1:0][MSHR_BITS-1:0] read_queue;
+  logic [MSHR_BITS-1:0] read_head;
+  logic [MSHR_BITS-1:0] read_tail;
+  logic [MSHR_BITS:0] read_count;
+  logic [MSHR_BITS-1:0] head_entry;
   logic read_load;
-  logic [MSHRS-1:0] read_above;
   logic [MSHRS-1:0] read_grant;
+  logic [1:0] push;
+  logic [1:0][MSHR_BITS-1:0] push_entry;
 
-  assign request = busy & ~issued;
-  assign request_upper = request & read_above;
-  assign upper_above = MSHRS'(above_lowest(64'(request_upper)));
-  assign all_above = MSHRS'(above_lowest(64'(request)));
-  assign grant = (|request_upper) ? (request_upper & ~upper_above) : (request & ~all_above);
-  assign grant_above = (|request_upper) ? upper_above : all_above;
-  assign grant_id = (|request_upper) ? entry_index(request_upper & ~upper_above) : entry_index(request & ~all_above);
-  assign read_load = (~rd_valid | rd_ready) & |request;
+  assign head_entry = read_queue[read_head];
+  assign read_load = (~rd_valid | rd_ready) & |read_count;
+
+  always_comb begin
+    push = allocate;
+    push_entry = allocate_entry;
+    if (!allocate[0]) begin
+      push = {1'b0, allocate[1]};
+      push_entry[0] = allocate_entry[1];
+    end
+  end
 
   // the address is read from the granted entry in the cycle after the grant,
   // which holds still because the entry stays busy until its fill
@@ -267,27 +268,37 @@ module tc_miss
   end
 
   always_ff @(posedge clk) begin
+    if (push[0]) begin
+      read_queue[read_tail] <= push_entry[0];
+    end
+    if (push[1]) begin
+      read_queue[read_tail + 5'd1] <= push_entry[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       busy <= '0;
-      issued <= '0;
+      read_head <= '0;
+      read_tail <= '0;
+      read_count <= '0;
       rd_valid <= 1'b0;
       rd_id <= '0;
       read_grant <= '0;
-      read_above <= ~MSHRS'(1);
     end else begin
       busy <= (busy & ~entry_done) | write;
-      issued <= (issued | (grant & {MSHRS{read_load}})) & ~write;
+      read_tail <= read_tail + 5'(push[0]) + 5'(push[1]);
+      read_count <= read_count + 6'(push[0]) + 6'(push[1]) - 6'(read_load);
       if (read_load) begin
+        read_head <= read_head + 5'd1;
         rd_valid <= 1'b1;
-        rd_id <= grant_id;
-        read_grant <= grant;
-        read_above <= grant_above;
+        rd_id <= head_entry;
+        read_grant <= MSHRS'(1) << head_entry;
       end else if (rd_ready) begin
         rd_valid <= 1'b0;
       end
     end
   end
-
 
   // T3, whose pass register is the tag stage's output
   logic t3_valid;
