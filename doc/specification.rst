@@ -241,10 +241,13 @@ The miss entry of an allocation is written from the same staging registers, one
 edge after the commit. The entry counts as taken from the commit on, and a
 lookup of its set in the cycle between takes the pending way and the entry from
 the staging registers. The entry requests its L2 read once it is written, two
-edges after the commit. The miss unit chooses the two free entries
+edges after the commit, and reads are issued one per clock in the order in
+which their entries were written. The miss unit chooses the two free entries
 that a commit may take one cycle ahead, and the two entries on offer are left
 out of the next choice, so an entry that a commit takes is never offered again
-in the cycle after.
+in the cycle after. The two entries offered in the cycle before come last in
+that choice, because the allocation of the same cycle shows whether a commit
+took them.
 
 The T3 register, with the lines, their fill state, the all-hit flag and the
 bank command of the pass, sits at the output of the tag stage, so that the
@@ -303,13 +306,16 @@ An entry has 111 bits, 7,104 flip-flops for the 64 entries.
 
 The fill buffer has three entries, which are the registers of the ``l2_fill_``
 port. ``l2_fill_ready`` comes from a flip-flop and is 1 while an entry is
-free. A fill is written row by row into banks that the data stage leaves idle. A row
-that has waited 8 cycles takes its bank and stalls the data stage for that
-cycle. Once all four rows are written, the line becomes valid and its miss
-entry frees. A deferred pass whose mask has cleared replays at T3 in a cycle in
-which the pass at T3 reads no bank (a pass entering the table, a feedback quad
-or a bubble), so each pass uses the data stage once. A replay that has waited 16
-cycles goes ahead of the next all-hit pass.
+free. The set and way of a fill are read from its miss entry in the cycle after
+the fill is taken, and the fill buffer keeps them until the fill completes. A
+fill is written row by row into banks that the data stage leaves idle, from the
+second cycle after it is taken. A row that has waited 8 cycles from then takes
+its bank and stalls the data stage for that cycle. Once all four rows are
+written, the line becomes valid and its miss entry frees. A deferred pass
+whose mask has cleared replays at T3 in a cycle in which the pass at T3 reads no
+bank (a pass entering the table, a feedback quad or a bubble), so each pass uses
+the data stage once. A replay that has waited 16 cycles goes ahead of the next
+all-hit pass.
 
 Feedback
 ========

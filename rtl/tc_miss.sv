@@ -49,31 +49,32 @@ module tc_miss
 
   localparam int TABLE = SLOTS;
 
-  // positions above the lowest request, a prefix OR of log depth
-  function automatic logic [63:0] above_lowest(input logic [63:0] request);
-    logic [63:0] above;
-    above = request << 1;
-    for (int shift = 1; shift < 64; shift = shift * 2) begin
-      above = above | (above << shift);
-    end
-    return above;
-  endfunction
+  // first and last idle entry and whether there are two, each by a tree of
+  // depth five, so that no choice waits for another
+  typedef struct packed {
+    logic one;
+    logic two;
+    logic [MSHR_BITS-1:0] first;
+    logic [MSHR_BITS-1:0] last;
+  } idle_count_t;
 
-  // positions above at least two requests
-  function automatic logic [63:0] above_second(input logic [63:0] request);
-    logic [63:0] one;
-    logic [63:0] two;
-    one = request << 1;
-    two = '0;
-    for (int shift = 1; shift < 64; shift = shift * 2) begin
-      two = two | (two << shift) | (one & (one << shift));
-      one = one | (one << shift);
+  function automatic idle_count_t count_idle(input logic [MSHRS-1:0] idle);
+    idle_count_t [MSHRS-1:0] node;
+    for (int entry = 0; entry < MSHRS; entry++) begin
+      node[entry].one = idle[entry];
+      node[entry].two = 1'b0;
+      node[entry].first = 5'(entry);
+      node[entry].last = 5'(entry);
     end
-    return two;
-  endfunction
-
-  function automatic logic [4:0] entry_index(input logic [MSHRS-1:0] one_hot);
-    return 5'(one_hot_index(64'(one_hot)));
+    for (int width = MSHRS / 2; width >= 1; width = width / 2) begin
+      for (int index = 0; index < width; index++) begin
+        node[index].two = node[2 * index].two | node[2 * index + 1].two | (node[2 * index].one & node[2 * index + 1].one);
+        node[index].first = node[2 * index].one ? node[2 * index].first : node[2 * index + 1].first;
+        node[index].last = node[2 * index + 1].one ? node[2 * index + 1].last : node[2 * index].last;
+        node[index].one = node[2 * index].one | node[2 * index + 1].one;
+      end
+    end
+    return node[0];
   endfunction
 
   // miss entries; an allocation is written one edge after its commit, and
@@ -133,22 +134,15 @@ module tc_miss
   logic [MSHRS-1:0] last_offered;
   logic [1:0] last_free;
   logic [1:0][MSHR_BITS-1:0] last_entry;
-  logic [MSHRS-1:0] idle_entries;
-  logic [MSHRS-1:0] idle_first;
-  logic [MSHRS-1:0] idle_second;
-  logic [1:0][MSHRS-1:0] last_one_hot;
+  idle_count_t idle;
   logic [1:0] kept;
-  logic [1:0][MSHRS-1:0] choice;
   logic [1:0] choice_valid;
   logic [1:0][MSHR_BITS-1:0] choice_entry;
 
-  assign idle_entries = ~(busy | offered | last_offered);
-  assign idle_first = idle_entries & ~MSHRS'(above_lowest(64'(idle_entries)));
-  assign idle_second = idle_entries & MSHRS'(above_lowest(64'(idle_entries)) & ~above_second(64'(idle_entries)));
+  assign idle = count_idle(~(busy | offered | last_offered));
 
   always_comb begin
     for (int unit = 0; unit < 2; unit++) begin
-      last_one_hot[unit] = MSHRS'(1) << last_entry[unit];
       kept[unit] = last_free[unit];
       for (int port = 0; port < 2; port++) begin
         if (allocate[port] && (allocate_entry[port] == last_entry[unit])) begin
@@ -159,39 +153,17 @@ module tc_miss
   end
 
   always_comb begin
-    choice = '0;
     choice_valid = '0;
     choice_entry = '0;
-    if (|idle_second) begin
-      choice = {idle_second, idle_first};
+    if (idle.two) begin
       choice_valid = 2'b11;
-      choice_entry = {entry_index(idle_second), entry_index(idle_first)};
-    end else if (|idle_first) begin
-      choice[0] = idle_first;
-      choice_valid[0] = 1'b1;
-      choice_entry[0] = entry_index(idle_first);
-      if (kept[0]) begin
-        choice[1] = last_one_hot[0];
-        choice_valid[1] = 1'b1;
-        choice_entry[1] = last_entry[0];
-      end else if (kept[1]) begin
-        choice[1] = last_one_hot[1];
-        choice_valid[1] = 1'b1;
-        choice_entry[1] = last_entry[1];
-      end
-    end else if (kept[0]) begin
-      choice[0] = last_one_hot[0];
-      choice_valid[0] = 1'b1;
-      choice_entry[0] = last_entry[0];
-      if (kept[1]) begin
-        choice[1] = last_one_hot[1];
-        choice_valid[1] = 1'b1;
-        choice_entry[1] = last_entry[1];
-      end
-    end else if (kept[1]) begin
-      choice[0] = last_one_hot[1];
-      choice_valid[0] = 1'b1;
-      choice_entry[0] = last_entry[1];
+      choice_entry = {idle.last, idle.first};
+    end else if (idle.one) begin
+      choice_valid = {|kept, 1'b1};
+      choice_entry = {kept[0] ? last_entry[0] : last_entry[1], idle.first};
+    end else begin
+      choice_valid = {&kept, |kept};
+      choice_entry = {last_entry[1], kept[0] ? last_entry[0] : last_entry[1]};
     end
   end
 
@@ -204,7 +176,7 @@ module tc_miss
       entry_free <= '0;
       free_entry <= '0;
     end else begin
-      offered <= choice[0] | choice[1];
+      offered <= (MSHRS'(choice_valid[0]) << choice_entry[0]) | (MSHRS'(choice_valid[1]) << choice_entry[1]);
       last_offered <= offered;
       last_free <= entry_free;
       last_entry <= free_entry;
