@@ -323,7 +323,9 @@ module tc_miss
   end
 
   // insert target, chosen a cycle ahead: kept while unused, else the first
-  // free entry besides it, else the entry that the replay empties at this edge
+  // free entry besides it, else the entry that the replay empties at this
+  // edge. Whether there is one is registered apart, so that no OR over the
+  // table reaches the T3 handshake.
   logic [TABLE-1:0] target_candidates;
   logic [TABLE-1:0] candidates_below;
   logic [TABLE-1:0] target_next;
@@ -338,7 +340,6 @@ module tc_miss
     .below(candidates_below)
   );
 
-  assign table_has_free = |insert_target;
   assign insert = t3_valid & ~t3_all_hit & table_has_free;
   assign target_keep = table_has_free & ~insert;
 
@@ -459,6 +460,7 @@ module tc_miss
       table_pending <= '0;
       table_ready <= '0;
       insert_target <= '0;
+      table_has_free <= 1'b0;
       pick_valid <= 1'b0;
       picked <= '0;
       pick_above <= ~TABLE'(1);
@@ -468,6 +470,7 @@ module tc_miss
       t3_valid <= commit | (t3_valid & ~t3_leave);
       t3_filled <= (t3_valid & ~t3_leave) ? (t3_filled | t3_fill) : '0;
       insert_target <= target_next;
+      table_has_free <= target_keep | (|target_candidates) | replay_load;
       for (int index = 0; index < TABLE; index++) begin
         if (insert && insert_target[index]) begin
           table_valid[index] <= 1'b1;
