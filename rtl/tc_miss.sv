@@ -293,8 +293,8 @@ module tc_miss
   logic [TABLE-1:0][PASS_LINES-1:0] table_fill;
 
   // a line of T3 stops waiting once the fill of its set and way is written,
-  // in the cycle of its entry or any cycle since its commit. This is the
-  // entry's own completion, because the pinned line has exactly one busy entry.
+  // in the cycle of the insert or in any cycle since its commit. The pinned
+  // line has at most one busy miss entry, and that fill is its completion.
   always_comb begin
     for (int line = 0; line < PASS_LINES; line++) begin
       t3_fill[line] = fill_valid & (t3_line[line].set == fill_set) & (t3_line[line].way == fill_way);
@@ -420,10 +420,8 @@ module tc_miss
   always_comb begin
     if (target_keep) begin
       target_next = insert_target;
-    end else if (|target_candidates) begin
-      target_next = target_candidates & ~candidates_below;
     end else begin
-      target_next = picked & {TABLE{replay_load}};
+      target_next = (target_candidates & ~candidates_below) | (picked & {TABLE{replay_load & ~|target_candidates}});
     end
   end
 
