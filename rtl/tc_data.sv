@@ -28,6 +28,7 @@ module tc_data
   // fill buffer
   // the entries take the L2 fill port directly, and fill_ready is high only while an entry is free
   logic [FILLS-1:0] entry_valid;
+  logic [FILLS-1:0] entry_ready;
   logic [FILLS-1:0][3:0] entry_written;
   logic [FILLS-1:0][2:0] entry_age;
   logic [FILLS-1:0][MSHR_BITS-1:0] entry_id;
@@ -53,7 +54,7 @@ module tc_data
 
   // set and way are read from the miss entry by the registered fill id in the
   // cycle after the fill arrives, so that the port drives no lookup. The
-  // entry writes no row in that cycle.
+  // entry is ready to write rows from the next edge.
   logic [FILLS-1:0] looking_up;
   logic [MSHR_BITS-1:0] lookup_id;
   logic [SET_BITS-1:0] lookup_set;
@@ -133,7 +134,7 @@ module tc_data
     for (int entry = 0; entry < FILLS; entry++) begin
       aged[entry] = entry_age[entry] == AGED;
       for (int bank = 0; bank < BANKS; bank++) begin
-        request[entry][bank] = entry_valid[entry] & ~looking_up[entry] & (entry_set[entry][0] == bank[2]) & ~entry_written[entry][bank % 4];
+        request[entry][bank] = entry_ready[entry] & (entry_set[entry][0] == bank[2]) & ~entry_written[entry][bank % 4];
       end
     end
   end
@@ -249,11 +250,13 @@ module tc_data
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
+      entry_ready <= '0;
       fill_ready <= 1'b0;
       fill_done_valid <= 1'b0;
       data_stall <= 1'b0;
     end else begin
       entry_valid <= valid_next;
+      entry_ready <= (entry_ready & ~report) | looking_up;
       fill_ready <= ~&valid_next;
       fill_done_valid <= |report;
       data_stall <= stall_next;
@@ -270,7 +273,7 @@ module tc_data
         entry_age[entry] <= '0;
       end else begin
         entry_written[entry] <= written_next[entry];
-        if (!aged[entry] && !looking_up[entry]) begin
+        if (!aged[entry] && entry_ready[entry]) begin
           entry_age[entry] <= entry_age[entry] + 3'd1;
         end
       end
