@@ -322,26 +322,20 @@ module tc_miss
     end
   end
 
-  // insert target, chosen a cycle ahead: kept while unused, else the first
-  // free entry besides it, else the entry that the replay empties at this
-  // edge. Whether there is one is registered apart, so that no OR over the
-  // table reaches the T3 handshake.
-  logic [TABLE-1:0] target_candidates;
-  logic [TABLE-1:0] candidates_below;
-  logic [TABLE-1:0] target_next;
-  logic target_keep;
+  // insert target, chosen a cycle ahead as the first entry that is free after
+  // this edge's insert and replay
+  logic [TABLE-1:0] valid_next;
+  logic [TABLE-1:0] free_next;
+  logic [TABLE-1:0] free_below;
 
-  assign target_candidates = ~table_valid & ~insert_target;
+  assign insert = t3_valid & ~t3_all_hit & table_has_free;
 
   tc_priority #(
     .WIDTH(TABLE)
   ) u_insert_priority (
-    .request(target_candidates),
-    .below(candidates_below)
+    .request(free_next),
+    .below(free_below)
   );
-
-  assign insert = t3_valid & ~t3_all_hit & table_has_free;
-  assign target_keep = table_has_free & ~insert;
 
   for (genvar index = 0; index < TABLE; index++) begin : deferred
     logic entry_clk;
@@ -417,13 +411,8 @@ module tc_miss
   assign t3_free = ~t3_valid | t3_leave;
   assign replay_load = (~replay_valid | replay_leave) & pick_valid;
 
-  always_comb begin
-    if (target_keep) begin
-      target_next = insert_target;
-    end else begin
-      target_next = (target_candidates & ~candidates_below) | (picked & {TABLE{replay_load & ~|target_candidates}});
-    end
-  end
+  assign valid_next = (insert_target & {TABLE{insert}}) | (table_valid & ~(picked & {TABLE{replay_load}}));
+  assign free_next = ~valid_next;
 
   always_comb begin
     replay_pass = '0;
@@ -467,17 +456,16 @@ module tc_miss
     end else begin
       t3_valid <= commit | (t3_valid & ~t3_leave);
       t3_filled <= (t3_valid & ~t3_leave) ? (t3_filled | t3_fill) : '0;
-      insert_target <= target_next;
-      table_has_free <= target_keep | (|target_candidates) | replay_load;
+      table_valid <= valid_next;
+      insert_target <= free_next & ~free_below;
+      table_has_free <= |free_next;
       for (int index = 0; index < TABLE; index++) begin
         if (insert && insert_target[index]) begin
-          table_valid[index] <= 1'b1;
           table_pending[index] <= pending_in;
           table_ready[index] <= ~|pending_in;
         end else begin
-          table_valid[index] <= table_valid[index] & ~(replay_load & picked[index]);
           table_pending[index] <= table_pending[index] & ~table_fill[index];
-          table_ready[index] <= table_valid[index] & ~(replay_load & picked[index]) & ~|(table_pending[index] & ~table_fill[index]);
+          table_ready[index] <= valid_next[index] & ~|(table_pending[index] & ~table_fill[index]);
         end
       end
       if (pick_load) begin
