@@ -39,6 +39,8 @@ module tc_miss
   output logic [MSHRS-1:0][1:0] mshr_way,
   input logic fill_done_valid,
   input logic [MSHR_BITS-1:0] fill_done_id,
+  input logic [SET_BITS-1:0] fill_done_set,
+  input logic [1:0] fill_done_way,
   input logic request_idle,
   input logic footprint_idle,
   input logic tag_idle,
@@ -47,26 +49,38 @@ module tc_miss
 
   localparam int TABLE = SLOTS;
 
-  // round-robin grant: the first request above the last grant, else the
-  // first; the positions above the last grant are kept as a mask
-  function automatic logic [63:0] pick_after(input logic [63:0] request, input logic [63:0] above);
-    return lowest_request((|(request & above)) ? (request & above) : request);
-  endfunction
+  // first and last idle entry and whether there are two, each by a tree of
+  // depth five, so that no choice waits for another
+  typedef struct packed {
+    logic one;
+    logic two;
+    logic [MSHR_BITS-1:0] first;
+    logic [MSHR_BITS-1:0] last;
+  } idle_count_t;
 
-  function automatic logic [63:0] above_grant(input logic [63:0] grant);
-    logic [63:0] above;
-    above = grant << 1;
-    for (int shift = 1; shift < 64; shift = shift * 2) begin
-      above = above | (above << shift);
+  function automatic idle_count_t count_idle(input logic [MSHRS-1:0] idle);
+    idle_count_t [MSHRS-1:0] node;
+    for (int entry = 0; entry < MSHRS; entry++) begin
+      node[entry].one = idle[entry];
+      node[entry].two = 1'b0;
+      node[entry].first = 5'(entry);
+      node[entry].last = 5'(entry);
     end
-    return above;
+    for (int width = MSHRS / 2; width >= 1; width = width / 2) begin
+      for (int index = 0; index < width; index++) begin
+        node[index].two = node[2 * index].two | node[2 * index + 1].two | (node[2 * index].one & node[2 * index + 1].one);
+        node[index].first = node[2 * index].one ? node[2 * index].first : node[2 * index + 1].first;
+        node[index].last = node[2 * index + 1].one ? node[2 * index + 1].last : node[2 * index].last;
+        node[index].one = node[2 * index].one | node[2 * index + 1].one;
+      end
+    end
+    return node[0];
   endfunction
 
   // miss entries; an allocation is written one edge after its commit, and
   // its entry counts as taken from the commit on
   logic [MSHRS-1:0] busy;
   logic [MSHRS-1:0] taken;
-  logic [MSHRS-1:0] issued;
   logic [MSHRS-1:0] write;
   logic [MSHRS-1:0][TAG_BITS-1:0] entry_tag;
 
@@ -111,36 +125,70 @@ module tc_miss
   assign taken = busy | write;
   assign entry_busy = taken;
 
-  // free entries for the next allocations, chosen a cycle ahead; the two
+  // free entries for the next allocations, chosen a cycle ahead. The two
   // entries on offer may be taken at the coming edge, so they are left out of
-  // the next choice
+  // the choice. The two offered a cycle before are written now if a commit
+  // took them, so they rank after every other idle entry and only the last
+  // select of the choice waits for the allocation.
   logic [MSHRS-1:0] offered;
-  logic [MSHRS-1:0] idle_entries;
-  logic [63:0] free_first;
-  logic [63:0] free_second;
+  logic [MSHRS-1:0] last_offered;
+  logic [1:0] last_free;
+  logic [1:0][MSHR_BITS-1:0] last_entry;
+  idle_count_t idle;
+  logic [1:0] kept;
+  logic [1:0] choice_valid;
+  logic [1:0][MSHR_BITS-1:0] choice_entry;
 
-  assign idle_entries = ~(taken | offered);
-  assign free_first = lowest_request(64'(idle_entries));
-  assign free_second = lowest_request(64'(idle_entries) & ~free_first);
+  assign idle = count_idle(~(busy | offered | last_offered));
+
+  always_comb begin
+    for (int unit = 0; unit < 2; unit++) begin
+      kept[unit] = last_free[unit];
+      for (int port = 0; port < 2; port++) begin
+        if (allocate[port] && (allocate_entry[port] == last_entry[unit])) begin
+          kept[unit] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    choice_valid = '0;
+    choice_entry = '0;
+    if (idle.two) begin
+      choice_valid = 2'b11;
+      choice_entry = {idle.last, idle.first};
+    end else if (idle.one) begin
+      choice_valid = {|kept, 1'b1};
+      choice_entry = {kept[0] ? last_entry[0] : last_entry[1], idle.first};
+    end else begin
+      choice_valid = {&kept, |kept};
+      choice_entry = {last_entry[1], kept[0] ? last_entry[0] : last_entry[1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       offered <= '0;
+      last_offered <= '0;
+      last_free <= '0;
+      last_entry <= '0;
       entry_free <= '0;
       free_entry <= '0;
     end else begin
-      offered <= MSHRS'(free_first | free_second);
-      entry_free[0] <= |free_first;
-      entry_free[1] <= |free_second;
-      free_entry[0] <= 5'(one_hot_index(free_first));
-      free_entry[1] <= 5'(one_hot_index(free_second));
+      offered <= (MSHRS'(choice_valid[0]) << choice_entry[0]) | (MSHRS'(choice_valid[1]) << choice_entry[1]);
+      last_offered <= offered;
+      last_free <= entry_free;
+      last_entry <= free_entry;
+      entry_free <= choice_valid;
+      free_entry <= choice_entry;
     end
   end
 
-  // fill written: line valid
+  // fill written: line valid, with set and way from the fill buffer
   assign fill_valid = fill_done_valid;
-  assign fill_set = mshr_set[fill_done_id];
-  assign fill_way = mshr_way[fill_done_id];
+  assign fill_set = fill_done_set;
+  assign fill_way = fill_done_way;
 
   // lines that wait for a fill in the sets that T2 holds in the next cycle,
   // with the entries as they will be after this edge: the completions of
@@ -180,18 +228,29 @@ module tc_miss
     end
   end
 
-  // L2 reads in turn
-  logic [MSHRS-1:0] request;
-  logic [MSHRS-1:0] grant;
+  // L2 reads in allocation order, from a queue of entry numbers written with
+  // the allocations, so that the read port reads one register of the queue
+  logic [MSHRS-1:0][MSHR_BITS-1:0] read_queue;
+  logic [MSHR_BITS-1:0] read_head;
+  logic [MSHR_BITS-1:0] read_tail;
+  logic [MSHR_BITS:0] read_count;
+  logic [MSHR_BITS-1:0] head_entry;
   logic read_load;
-  logic [MSHR_BITS-1:0] grant_id;
-  logic [MSHRS-1:0] read_above;
   logic [MSHRS-1:0] read_grant;
+  logic [1:0] push;
+  logic [1:0][MSHR_BITS-1:0] push_entry;
 
-  assign request = busy & ~issued;
-  assign grant = MSHRS'(pick_after(64'(request), 64'(read_above)));
-  assign read_load = (~rd_valid | rd_ready) & |request;
-  assign grant_id = 5'(one_hot_index(64'(grant)));
+  assign head_entry = read_queue[read_head];
+  assign read_load = (~rd_valid | rd_ready) & |read_count;
+
+  always_comb begin
+    push = allocate;
+    push_entry = allocate_entry;
+    if (!allocate[0]) begin
+      push = {1'b0, allocate[1]};
+      push_entry[0] = allocate_entry[1];
+    end
+  end
 
   // the address is read from the granted entry in the cycle after the grant,
   // which holds still because the entry stays busy until its fill
@@ -205,27 +264,37 @@ module tc_miss
   end
 
   always_ff @(posedge clk) begin
+    if (push[0]) begin
+      read_queue[read_tail] <= push_entry[0];
+    end
+    if (push[1]) begin
+      read_queue[read_tail + 5'd1] <= push_entry[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       busy <= '0;
-      issued <= '0;
+      read_head <= '0;
+      read_tail <= '0;
+      read_count <= '0;
       rd_valid <= 1'b0;
       rd_id <= '0;
       read_grant <= '0;
-      read_above <= ~MSHRS'(1);
     end else begin
       busy <= (busy & ~entry_done) | write;
-      issued <= (issued | (grant & {MSHRS{read_load}})) & ~write;
+      read_tail <= read_tail + 5'(push[0]) + 5'(push[1]);
+      read_count <= read_count + 6'(push[0]) + 6'(push[1]) - 6'(read_load);
       if (read_load) begin
+        read_head <= read_head + 5'd1;
         rd_valid <= 1'b1;
-        rd_id <= grant_id;
-        read_grant <= grant;
-        read_above <= MSHRS'(above_grant(64'(grant)));
+        rd_id <= head_entry;
+        read_grant <= MSHRS'(1) << head_entry;
       end else if (rd_ready) begin
         rd_valid <= 1'b0;
       end
     end
   end
-
 
   // T3, whose pass register is the tag stage's output
   logic t3_valid;
@@ -240,17 +309,25 @@ module tc_miss
   stored_pass_t [TABLE-1:0] table_pass;
   stored_pass_t t3_stored;
   logic [TABLE-1:0] insert_target;
-  logic [TABLE-1:0] table_free;
   logic table_has_free;
   logic insert;
   logic [PASS_LINES-1:0] pending_in;
+  logic [PASS_LINES-1:0] t3_filled;
+  logic [PASS_LINES-1:0] t3_fill;
+  logic [TABLE-1:0][PASS_LINES-1:0] table_fill;
 
+  // a line of T3 stops waiting once the fill of its set and way is written,
+  // in the cycle of the insert or in any cycle since its commit. The pinned
+  // line has at most one busy miss entry, and that fill is its completion.
   always_comb begin
     for (int line = 0; line < PASS_LINES; line++) begin
-      pending_in[line] = t3_status[line].pending & taken[t3_status[line].entry] & ~entry_done[t3_status[line].entry];
+      t3_fill[line] = fill_valid & (t3_line[line].set == fill_set) & (t3_line[line].way == fill_way);
+      pending_in[line] = t3_status[line].pending & ~t3_filled[line] & ~t3_fill[line];
     end
     for (int index = 0; index < TABLE; index++) begin
-      table_ready[index] = ~|table_pending[index];
+      for (int line = 0; line < PASS_LINES; line++) begin
+        table_fill[index][line] = fill_valid & (table_pass[index].line[line].set == fill_set) & (table_pass[index].line[line].way == fill_way);
+      end
     end
   end
 
@@ -269,21 +346,20 @@ module tc_miss
     end
   end
 
+  // insert target, chosen a cycle ahead as the first entry that is free after
+  // this edge's insert and replay
+  logic [TABLE-1:0] valid_next;
+  logic [TABLE-1:0] free_next;
   logic [TABLE-1:0] free_below;
 
-  assign table_free = ~table_valid;
+  assign insert = t3_valid & ~t3_all_hit & table_has_free;
 
   tc_priority #(
     .WIDTH(TABLE)
   ) u_insert_priority (
-    .request(table_free),
+    .request(free_next),
     .below(free_below)
   );
-
-  assign insert_target = table_free & ~free_below;
-
-  assign table_has_free = ~&table_valid;
-  assign insert = t3_valid & ~t3_all_hit & table_has_free;
 
   for (genvar index = 0; index < TABLE; index++) begin : deferred
     logic entry_clk;
@@ -304,17 +380,40 @@ module tc_miss
     assign table_pass[index] = stored_pass;
   end
 
-  // replay choice, one cycle ahead of the replay register
+  // replay choice, one cycle ahead of the replay register, over the ready
+  // entries registered at the last edge: the first above the last pick, else
+  // the first
   logic pick_valid;
   logic [TABLE-1:0] picked;
   logic [TABLE-1:0] pick_above;
   logic [TABLE-1:0] replay_request;
+  logic [TABLE-1:0] replay_upper;
+  logic [TABLE-1:0] replay_upper_below;
+  logic [TABLE-1:0] request_below;
   logic [TABLE-1:0] replay_grant;
+  logic [TABLE-1:0] replay_above;
   logic pick_load;
   logic replay_load;
 
-  assign replay_request = table_valid & table_ready & ~picked;
-  assign replay_grant = TABLE'(pick_after(64'(replay_request), 64'(pick_above)));
+  assign replay_request = table_ready & ~picked;
+  assign replay_upper = replay_request & pick_above;
+
+  tc_priority #(
+    .WIDTH(TABLE)
+  ) u_upper_priority (
+    .request(replay_upper),
+    .below(replay_upper_below)
+  );
+
+  tc_priority #(
+    .WIDTH(TABLE)
+  ) u_replay_priority (
+    .request(replay_request),
+    .below(request_below)
+  );
+
+  assign replay_grant = (|replay_upper) ? (replay_upper & ~replay_upper_below) : (replay_request & ~request_below);
+  assign replay_above = (|replay_upper) ? replay_upper_below : request_below;
   assign pick_load = ~pick_valid | replay_load;
 
   // replay register
@@ -335,6 +434,9 @@ module tc_miss
   assign t3_leave = t3_valid & (t3_all_hit ? (~use_replay & ~data_stall) : table_has_free);
   assign t3_free = ~t3_valid | t3_leave;
   assign replay_load = (~replay_valid | replay_leave) & pick_valid;
+
+  assign valid_next = (insert_target & {TABLE{insert}}) | (table_valid & ~(picked & {TABLE{replay_load}}));
+  assign free_next = ~valid_next;
 
   always_comb begin
     replay_pass = '0;
@@ -359,12 +461,17 @@ module tc_miss
     replay_command <= expand_command(restore_pass(replay_pass));
   end
 
-  // table and T3 state
+  // table and T3 state; an entry is ready for the replay choice from the edge
+  // at which its last wait bit clears
   always_ff @(posedge clk) begin
     if (reset) begin
       t3_valid <= 1'b0;
+      t3_filled <= '0;
       table_valid <= '0;
       table_pending <= '0;
+      table_ready <= '0;
+      insert_target <= '0;
+      table_has_free <= 1'b0;
       pick_valid <= 1'b0;
       picked <= '0;
       pick_above <= ~TABLE'(1);
@@ -372,24 +479,24 @@ module tc_miss
       replay_age <= '0;
     end else begin
       t3_valid <= commit | (t3_valid & ~t3_leave);
+      t3_filled <= (t3_valid & ~t3_leave) ? (t3_filled | t3_fill) : '0;
+      table_valid <= valid_next;
+      insert_target <= free_next & ~free_below;
+      table_has_free <= |free_next;
       for (int index = 0; index < TABLE; index++) begin
         if (insert && insert_target[index]) begin
-          table_valid[index] <= 1'b1;
           table_pending[index] <= pending_in;
+          table_ready[index] <= ~|pending_in;
         end else begin
-          table_valid[index] <= table_valid[index] & ~(replay_load & picked[index]);
-          for (int line = 0; line < PASS_LINES; line++) begin
-            if (fill_valid && (table_pass[index].line[line].set == fill_set) && (table_pass[index].line[line].way == fill_way)) begin
-              table_pending[index][line] <= 1'b0;
-            end
-          end
+          table_pending[index] <= table_pending[index] & ~table_fill[index];
+          table_ready[index] <= valid_next[index] & ~|(table_pending[index] & ~table_fill[index]);
         end
       end
       if (pick_load) begin
         pick_valid <= |replay_request;
         picked <= replay_grant;
         if (|replay_request) begin
-          pick_above <= TABLE'(above_grant(64'(replay_grant)));
+          pick_above <= replay_above;
         end
       end
       if (replay_load) begin
