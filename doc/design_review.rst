@@ -51,7 +51,7 @@ same way.
        to 0.61 to 0.75 quads per clock.
      - serious
      - ``SLOTS`` is 48, the value of the sizing rule, where the workload
-       measures 0.882 quads per clock at an L2 of 40 to 60 clocks and 0.837
+       measures 0.876 quads per clock at an L2 of 40 to 60 clocks and 0.832
        at 60 clocks.
      - workload run at ``SLOTS`` = 48, and again at the longest L2 latency of
        the workload (run record *Slot sizing*)
@@ -184,6 +184,6 @@ same way.
      - The specification states the rate ``SLOTS / (R + 15)`` of a stream in
        which every quad waits, 0.64 quads per clock at 48 slots and 60 clocks.
        ``SLOTS`` is set to 48 by the sizing rule, because the workload, in
-       which most quads hit, measures 0.837 at its longest round trip. No
+       which most quads hit, measures 0.832 at its longest round trip. No
        queue is added.
      - workload run at the longest L2 latency of the workload

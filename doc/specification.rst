@@ -337,6 +337,9 @@ needs to rebuild the bank command and the pins.
    * - wait
      - 4
      - one bit per line of the pass
+   * - ready
+     - 1
+     - no wait bit left, registered for the replay choice
    * - line set, way, rows
      - 4 x 13
      - a line is valid when it reads a row
@@ -353,7 +356,7 @@ needs to rebuild the bank command and the pins.
      - 4 x 3
      - component select of each pixel
 
-An entry has 111 bits, 7,104 flip-flops for the 64 entries.
+An entry has 112 bits, 5,376 flip-flops for the 48 entries.
 
 The fill buffer has three entries, which are the registers of the ``l2_fill_``
 port. ``l2_fill_ready`` comes from a flip-flop and is 1 while an entry is
@@ -787,7 +790,9 @@ the workload at no less than 0.8 quads per clock. At the first synthesis the
 design had 117,167 cells at 64 slots, and the first placed trial had 209,064
 (run record *Slot sizing*). Every value in the range leaves the design above
 50,000 cells, so the smallest value, 48, is the nearest. The workload figure at
-each value is given below.
+each value is given below. The row for 48 is measured on the RTL with the
+registered fill path, whose fills reach the banks one clock later, and the
+other rows on the RTL of the sizing run.
 
 .. list-table:: Workload rate against ``SLOTS`` (RTL)
    :header-rows: 1
@@ -802,8 +807,8 @@ each value is given below.
      - 0.961
      - 0.924
    * - 48
-     - 0.882
-     - 0.837
+     - 0.876
+     - 0.832
    * - 40
      - 0.812
      - 0.772

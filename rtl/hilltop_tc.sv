@@ -132,7 +132,6 @@ module hilltop_tc
   pass_t pass;
   logic pass_ready;
   logic first_port;
-  logic ahead_leaving;
   logic footprint_idle;
   logic [1:0][SET_BITS-1:0] query_set;
   logic [1:0][WAYS-1:0] query_pinned;
@@ -247,7 +246,6 @@ module hilltop_tc
     .pass(pass),
     .pass_ready(pass_ready),
     .first_port(first_port),
-    .ahead_leaving(ahead_leaving),
     .query_set(query_set),
     .query_pinned(query_pinned),
     .query_pending(query_pending),

@@ -9,7 +9,6 @@ module tc_tag
   input pass_t pass,
   output logic pass_ready,
   output logic first_port,
-  output logic ahead_leaving,
   output logic [1:0][SET_BITS-1:0] query_set,
   input logic [1:0][WAYS-1:0] query_pinned,
   input logic [1:0][WAYS-1:0] query_pending,
@@ -1054,7 +1053,6 @@ module tc_tag
     end
   end
 
-  assign ahead_leaving = commit & (count == 2'd1);
   assign idle = ~head_valid;
 
   // counter events

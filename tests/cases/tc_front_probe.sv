@@ -5,8 +5,9 @@ module tc_front_probe
   input logic clk,
   input logic reset,
   input logic scan_en,
+  input logic request_load,
+  input texture_quad_t request_next,
   input logic texture_valid,
-  input texture_quad_t texture_quad,
   input logic [SLOT_BITS-1:0] texture_slot,
   output logic texture_accept,
   input logic invalidate,
@@ -21,6 +22,8 @@ module tc_front_probe
   output logic [MSHRS-1:0][1:0] mshr_way,
   input logic fill_done_valid,
   input logic [MSHR_BITS-1:0] fill_done_id,
+  input logic [SET_BITS-1:0] fill_done_set,
+  input logic [1:0] fill_done_way,
   input logic request_idle,
   output logic front_idle,
   output logic [1:0] event_lookup,
@@ -30,7 +33,6 @@ module tc_front_probe
   pass_t pass;
   logic pass_ready;
   logic first_port;
-  logic ahead_leaving;
   logic footprint_idle;
   logic [1:0][SET_BITS-1:0] query_set;
   logic [1:0][WAYS-1:0] query_pinned;
@@ -57,9 +59,9 @@ module tc_front_probe
   logic [1:0][1:0] allocate_way;
   logic tag_idle;
 
-  tc_footprint u_footprint (.clk, .reset, .scan_en, .texture_valid, .texture_quad, .texture_slot, .texture_accept,
-    .pass_valid, .pass, .pass_ready, .first_port, .ahead_leaving, .idle(footprint_idle));
-  tc_tag u_tag (.clk, .reset, .scan_en, .pass_valid, .pass, .pass_ready, .first_port, .ahead_leaving, .query_set,
+  tc_footprint u_footprint (.clk, .reset, .scan_en, .request_load, .request_next, .texture_valid, .texture_slot,
+    .texture_accept, .pass_valid, .pass, .pass_ready, .first_port, .idle(footprint_idle));
+  tc_tag u_tag (.clk, .reset, .scan_en, .pass_valid, .pass, .pass_ready, .first_port, .query_set,
     .query_pinned, .query_pending, .query_entry, .entry_busy, .entry_done, .entry_free, .free_entry,
     .fill_valid(tag_fill_valid), .fill_set(tag_fill_set), .fill_way(tag_fill_way), .t3_free, .t3_occupied, .t3_line, .t3_status,
     .commit, .t3_all_hit, .t3_command, .allocate, .allocate_entry, .allocate_tag, .allocate_set, .allocate_way, .invalidate,
@@ -68,6 +70,6 @@ module tc_front_probe
     .entry_done, .entry_free, .free_entry, .fill_valid(tag_fill_valid), .fill_set(tag_fill_set),
     .fill_way(tag_fill_way), .t3_free, .t3_occupied, .t3_line, .t3_status, .commit, .t3_all_hit, .t3_command,
     .allocate, .allocate_entry, .allocate_tag, .allocate_set, .allocate_way, .command_valid, .command, .data_stall, .rd_valid, .rd_ready,
-    .rd_address, .rd_id, .mshr_set, .mshr_way, .fill_done_valid, .fill_done_id, .request_idle,
+    .rd_address, .rd_id, .mshr_set, .mshr_way, .fill_done_valid, .fill_done_id, .fill_done_set, .fill_done_way, .request_idle,
     .footprint_idle, .tag_idle, .front_idle);
 endmodule
