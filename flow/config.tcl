@@ -81,6 +81,10 @@ set max_signal_layer M7
 
 # placement
 set place_density 0.62
+# The crossbar region is sized for its synthesized cells at this fill. Sized at the placement density,
+# it was 86% full once repair's buffers had joined it, and the tree's cells then found no room in it
+# (DPL-0017, run r4_df75369).
+set crossbar_fill 0.45
 # each timing-driven iteration buffers a copy of the netlist (about 75,000 buffers, 5 minutes), so
 # there is one
 set timing_overflows {35}

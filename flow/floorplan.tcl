@@ -148,10 +148,7 @@ if {$bank_top + $macro_halo > $inner_y} {
 
 # crossbar region at the bend, north of the banks and west of the notch
 # The region holds the crossbar's cells at a fill of its own and is no smaller than planned. It is
-# square where the west slot row still fits above it, and flatter otherwise. Sized at the placement
-# density, it was 86% full once repair's buffers had joined it, and the tree's cells then found no room
-# in it (DPL-0017, run r4_df75369).
-set crossbar_fill 0.45
+# square where the west slot row still fits above it, and flatter otherwise.
 set crossbar_cells {}
 set fenced 0.0
 foreach inst [$block getInsts] {

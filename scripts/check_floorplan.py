@@ -224,10 +224,10 @@ def check_crossbar(check, block, settings, stage):
     if stage == "floorplan":
         held = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                    for group in region.getGroups() for inst in group.getInsts()) / dbu / dbu
-        density = float(settings["place_density"])
-        if held > 1.01 * density * area:
-            problems.append(f"{held:.0f} um2 of cells fill the region beyond the placement density {density}")
-        if area > 1.01 * max(TARGETS["crossbar_area"], held / density):
+        fill = float(settings["crossbar_fill"])
+        if held > 1.01 * fill * area:
+            problems.append(f"{held:.0f} um2 of cells fill the region beyond its fill of {fill}")
+        if area > 1.01 * max(TARGETS["crossbar_area"], held / fill):
             problems.append(f"the region has {area:.0f} um2, more than its cells need")
     check.item(f"crossbar keep-out of {area:.0f} um2 at the bend holding {len(members)} cells ({stage})", problems)
 
