@@ -1155,6 +1155,69 @@ module hilltop_tc_tb;
     end_case();
   endtask
 
+  // two or three fills of one bank group arrive together under hits that read every bank in every
+  // cycle, so the rows of each fill buffer entry wait for their age and every deferred quad must come
+  // back while the hits still flow; a fill starved until the stream ends would take over 200 cycles
+  task automatic fills_starved_by_hits();
+    logic [33:0] left;
+    logic [33:0] right;
+    logic [33:0] pair[$];
+    logic [33:0] missing;
+    logic [6:0] set;
+    quad_t quad;
+    int fills;
+    int deferred;
+    int longest;
+    longint accepted[$];
+    begin_case("fills_starved_by_hits");
+    for (int rep = 0; rep < 4; rep++) begin
+      fills = 2 + rep % 2;
+      left = set_line(7'(rep * 8 + 52), fresh_k(2));
+      right = left ^ 34'd1;
+      set_l2(5, 5, 0);
+      pair = '{left, right};
+      load_lines(pair);
+      u_quads.restart_measure();
+
+      // misses in group rep / 2 that read all four rows, then the hits
+      for (int i = 0; i < fills; i++) begin
+        set = {6'(rep * 4 + i + 40), 1'(rep / 2)};
+        missing = set_line(set, fresh_k(1));
+        quad = new_quad(missing[33:6], 0);
+        for (int p = 0; p < 4; p++)
+          aim_pixel(quad, p, missing, 2 * (p >> 1), p & 1);
+        u_quads.send(quad);
+      end
+      for (int i = 0; i < 250; i++) begin
+        quad = new_quad(left[33:6], 0);
+        aim_pixel(quad, 0, left, 0, i % 3);
+        aim_pixel(quad, 1, left, 2, (i + 1) % 3);
+        aim_pixel(quad, 2, right, 0, (i + 2) % 3);
+        aim_pixel(quad, 3, right, 2, i % 3);
+        u_quads.send(quad);
+      end
+      wait_idle(4000);
+
+      // the misses are the first quads taken
+      accepted = u_quads.accept_order;
+      accepted.sort();
+      deferred = 0;
+      longest = 0;
+      foreach (u_quads.latencies[i]) begin
+        if (u_quads.accept_order[i] <= accepted[fills - 1])
+          deferred++;
+        if (u_quads.latencies[i] > longest)
+          longest = u_quads.latencies[i];
+      end
+      if (u_quads.latencies.size() != fills + 250 || deferred != fills || longest > 100)
+        fail($sformatf("%0d fills under hits: %0d quads returned, the slowest after %0d cycles", fills,
+                       u_quads.latencies.size(), longest));
+      else
+        $display("  %0d fills under hits: slowest quad returned after %0d cycles", fills, longest);
+    end
+    end_case();
+  endtask
+
   // a quad over the given lines of one texture, pixels 0 and 1 on the first line and 2 and 3 on the second
   function automatic quad_t lines_quad(logic [27:0] base, logic [33:0] first, int first_row, logic [33:0] second, int second_row);
     quad_t quad;
@@ -1413,18 +1476,24 @@ module hilltop_tc_tb;
     logic [33:0] right;
     logic [33:0] missing;
     quad_t quad;
+    int fillers;
     begin_case("reused_lines_pinned");
-    for (int fillers = 0; fillers < SLOTS - 6; fillers++) begin
+    for (int step = 0; step < 2 * (SLOTS - 6); step++) begin
+      fillers = step % (SLOTS - 6);
       set = {5'(fillers), 2'b01};
       k = fresh_k(8);
       set_l2(5, 5, 0);
       flush();
 
-      // the right line is a tile with x bit 0 set, so the left line and both lines below share its block
+      // the right line is a tile with x bit 0 set, so the left line and both lines below share its block;
+      // it is loaded into its empty set last in the first sweep and first in the second
       right = set_line(set, k);
       left = right ^ 34'd1;
       held = '{set_line(set, k + 1), set_line(set, k + 2), set_line(set, k + 3)};
-      lines = '{held[0], held[1], held[2], left, right};
+      if (step < SLOTS - 6)
+        lines = '{held[0], held[1], held[2], left, right};
+      else
+        lines = '{right, held[0], held[1], held[2], left};
       load_lines(lines);
 
       // deferred passes pin the other three ways and fill the table below the pass under test
@@ -1445,8 +1514,12 @@ module hilltop_tc_tb;
       wait_reads(3, 2000);
       clk_cycles(20);
 
+      // in the second sweep the miss follows a hit on the left line, which puts it on port B
       set_l2(5, 5, 0);
-      u_quads.send(line_quad(set_line(set, k + 5), 0, 0));
+      if (step < SLOTS - 6)
+        u_quads.send(line_quad(set_line(set, k + 5), 0, 0));
+      else
+        u_quads.send(pair_quad(left, 0, set_line(set, k + 5), 2));
       wait_idle(4000);
       if (hung)
         break;
@@ -1611,6 +1684,7 @@ module hilltop_tc_tb;
     zero_mask_quads();
     replay_single_data_cycle();
     replay_under_hits();
+    fills_starved_by_hits();
     stalled_reuse_of_miss();
     port_b_victim_in_free_half();
     bank_conflict_passes();
