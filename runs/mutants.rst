@@ -259,3 +259,106 @@ are the wall times that Verilator reports for the bench check's runs, and the ma
 load average of 7 to 10 during both runs, so they vary by more than the new cases add (about
 29 us of simulated time in ``hazards``). Of the first run's coverage
 check only the pass was read.
+
+Default draw on the RTL of commit 73562dd
+-----------------------------------------
+
+The tag stage now looks up pins a cycle ahead, the miss unit chooses its free entries and the
+insert target a cycle ahead, the fill path reads the set and way of a fill in the cycle after it is
+taken, and the footprint stage splits passes from registers. On this RTL and the bench of commit
+73562dd the default draw caught 27 of 30 over all modules and 19 of 20 in control logic, with
+survivors 9, 11, 28 and 106. Two of them break behaviour that the specification fixes, and a case
+catches each. Both were seen to fail on the mutated netlist and pass on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 22 30
+
+   * - Mutant
+     - Change
+     - Case that catches it
+     - Behaviour checked
+   * - 106
+     - the age of fill buffer entry 1 never advances, so its rows never force their banks
+     - ``hazards``: ``fills_starved_by_hits``
+     - two or three fills of one bank group taken together under hits that read all eight banks in every cycle, and every quad returned within 100 cycles
+   * - 9
+     - the pin of line 3 of deferred table entry 30, as port B sees it, lands on way 2 or 3 when the line is in way 0 or 1
+     - ``hazards``: ``reused_lines_pinned``
+     - as before, in a second sweep with the right line in the first way of its set and the miss looked up on port B
+
+``replay_under_hits`` already holds a fill against hits on every bank, but with one fill at a time
+only the first fill buffer entry is used, and the mutated netlist changes entry 1 alone. The new
+case sends two or three single-line misses in one bank group, each reading all four rows, ahead of
+250 hits on a pair of lines. Each row must take its bank after 8 cycles, one entry per stall cycle,
+and each replay goes ahead of the hits after at most 16 cycles, so the last of three deferred
+quads is due about 80 cycles after it was taken. The RTL returns it after 64 cycles with two fills
+and 80 with three, and the bound is 100. On mutant 106 the second fill waits until the hits end::
+
+  ERROR cycle 16604: 2 fills under hits: 252 quads returned, the slowest after 267 cycles
+  CASE fills_starved_by_hits FAIL
+
+Bit 3278 of the deferred table lies in entry 30, line 3 (the second reused line) and way bit 1, and
+the mutated netlist applies it to the pin decode of port B only. In the existing sweep the right
+line fills the last way of its set and the miss that must wait is looked up alone on port A, so
+neither condition held. The second sweep loads the right line first into its empty set and sends the
+miss in a quad behind a hit on the left line, which puts it on port B. The fill of the miss then
+overwrites the right line before the deferred pass replays::
+
+  ERROR cycle 129942 quad port: tag 79 accepted at cycle 129620 returned wrong data (feedback 0, mask 0011, base 02012f7, pitch 0)
+  CASE reused_lines_pinned FAIL
+
+The second sweep doubles the time of ``reused_lines_pinned`` (about 27,000 cycles more).
+
+Survivors without a port trace
+------------------------------
+
+11 is the change described under "Mutants without a port trace" above. The sequencer has not changed
+since, and the reason stands.
+
+28 inverts the term from which the tag stage finds which port has tag writes waiting, so the first
+lookup of a pass goes to port A in nearly every cycle. The specification does not say which port a
+lookup takes. Both tag copies give the same outcome, because lookups compare the pending writes,
+and the victim of a single lookup does not depend on its port, so the data, the L2 reads and the
+order of evictions at the ports are unchanged. What changes is how fast port A drains its writes,
+and a head that finds fewer than four free write entries waits. A trial stream of single-line quads
+at an L2 latency of 20 cycles, outside the bench and not kept, measured the effect:
+
+==============================  ==========  ==========
+new line in                     RTL         mutant 28
+==============================  ==========  ==========
+every quad                      0.579       0.511
+every second quad               1.000       0.731
+every third, fourth or eighth   1.000       1.000
+==============================  ==========  ==========
+
+The figures are quads per clock. The specification sets no rate for a stream with misses, so a bar
+between these figures would be taken from the RTL rather than from the specification, and none was
+added. The workload figure is 0.876 on both.
+
+Figures on the RTL of commit 73562dd
+------------------------------------
+
+Both columns come from ``signoff run signoff/hilltop_tc.toml -j 2 --only
+design,bench,coverage,mutants`` (signoff 1.6d, default draw) on the full configuration and the RTL of
+commit 73562dd. The machine carried a load average of 6 to 13 during both runs, so the times vary by
+more than the new cases add.
+
+==========================  ==================  ==================
+figure                      bench of 73562dd    bench of 1d3a4ad
+==========================  ==================  ==================
+mutants, all modules        27 of 30            28 of 30
+mutants, control logic      19 of 20            20 of 20
+survivors                   9, 11, 28, 106      11, 28
+lines covered               1672 of 1672        1672 of 1672
+branches covered            529 of 529          529 of 529
+RTL simulation, 12 runs     9.4 s               12.9 s
+``+test=hazards`` alone     3.7 s               5.9 s
+bench check                 155 s               170 s
+coverage check              163 s               168 s
+mutants check               1026 s              977 s
+==========================  ==================  ==================
+
+The simulation times are the wall times that Verilator reports for the bench check's runs. Run one
+after the other outside signoff, on a load average near 6, the twelve runs of the new bench took
+10.3 s together, 3.7 s of them in ``hazards``.
