@@ -171,8 +171,9 @@ Pipeline
    * - Stage
      - Work
    * - T0
-     - request register, with the footprint stage's copy of the texture fields
-       and the tiles of both texel offsets
+     - request register, with the footprint stage's copy of the texture fields,
+       the tiles of both texel offsets and each pixel's block row times the
+       pitch
    * - T1
      - line addresses, distinct lines and the split of a quad's first pass,
        slot allocation, pass issued from registers, tag RAM and feedback tag
@@ -209,8 +210,9 @@ decision needs nothing from the compare at T2. Otherwise the lines are looked
 up again.
 
 The footprint stage keeps its own copy of the texture fields of the request
-register, loaded with it, and the tiles of both texel offsets of each pixel are
-formed as the quad enters. From this copy it finds the distinct lines, their
+register, loaded with it. The tiles of both texel offsets of each pixel and the
+pixel's block row shifted by the pitch are formed as the quad enters, so that
+T1 only adds the base, the row and the column of each line. From this copy it finds the distinct lines, their
 bank conflicts and the block number of each line, and splits the quad's first
 pass, so that all of these are in the T1 registers when the quad reaches T1. A
 split is held as one-hot picks of the first two lookups and the first two

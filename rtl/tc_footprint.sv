@@ -47,6 +47,29 @@ module tc_footprint
     end
   end
 
+  // Block row of each pixel times the pitch, also formed on the way in. The
+  // row of texel offset 1 adds a step of one pitch, less 512 pitches when the
+  // block row wraps, so that the shift does not wait for the increment.
+  logic [PIXELS-1:0][BASE_BITS-1:0] next_row_part;
+  logic [PIXELS-1:0][BASE_BITS-1:0] next_row_step;
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      logic carry;
+      logic wrap;
+      carry = &request_next.v[pixel][4:0];
+      wrap = &request_next.v[pixel];
+      next_row_part[pixel] = BASE_BITS'(request_next.v[pixel][13:5]) << request_next.pitch;
+      next_row_step[pixel] = '0;
+      if (carry) begin
+        next_row_step[pixel] = BASE_BITS'(1) << request_next.pitch;
+      end
+      if (wrap) begin
+        next_row_step[pixel] = next_row_step[pixel] - (BASE_BITS'(512) << request_next.pitch);
+      end
+    end
+  end
+
   logic t0_clk;
   logic [BASE_BITS-1:0] t0_base;
   logic [3:0] t0_pitch;
@@ -56,6 +79,8 @@ module tc_footprint
   logic [PIXELS-1:0][2:0] t0_comp;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
+  logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_part;
+  logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_step;
 
   tc_icg u_t0_gate (
     .clk(clk),
@@ -75,6 +100,8 @@ module tc_footprint
     t0_comp <= request_next.comp;
     t0_tile_x <= next_tile_x;
     t0_tile_y <= next_tile_y;
+    t0_row_part <= next_row_part;
+    t0_row_step <= next_row_step;
   end
 
   // tiles of each pixel's footprint, texel offset 0 and 1
@@ -140,17 +167,24 @@ module tc_footprint
     end
   end
 
-  // block number of each line, base plus tile row times pitch plus tile
-  // column, in carry-save form ahead of one carry chain
+  // block number of each line, base plus row part plus tile column, and the
+  // row step on texel offset 1, in carry-save form ahead of one carry chain
+  function automatic logic [1:0][BASE_BITS-1:0] carry_save(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second, input logic [BASE_BITS-1:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
+
   logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      logic [BASE_BITS-1:0] row_part;
       logic [BASE_BITS-1:0] column_part;
-      row_part = BASE_BITS'(tile_y[candidate / 4][(candidate % 4) / 2][11:3]) << t0_pitch;
+      logic [1:0][BASE_BITS-1:0] partial;
       column_part = BASE_BITS'(tile_x[candidate / 4][candidate % 2][11:3]);
-      block[candidate] = block_sum(t0_base ^ row_part ^ column_part, ((t0_base & row_part) | (t0_base & column_part) | (row_part & column_part)) << 1);
+      partial = carry_save(t0_base, t0_row_part[candidate / 4], column_part);
+      if ((candidate % 4) / 2 == 1) begin
+        partial = carry_save(partial[0], partial[1], t0_row_step[candidate / 4]);
+      end
+      block[candidate] = block_sum(partial[0], partial[1]);
     end
   end
 
@@ -267,7 +301,11 @@ module tc_footprint
   logic [CANDIDATES-1:0][3:0] t1_rows;
   logic [CANDIDATES-1:0][3:0] t1_first_of;
   logic [PAIRS-1:0] t1_conflict;
-  logic [CANDIDATES-1:0][3:0] t1_earlier_index;
+  logic [CANDIDATES-1:0][1:0] t1_source;
+
+  // Inverted copy of pass_valid for the stage's own logic, so that the port
+  // register drives only the tag stage. It is inverted to avoid a merge.
+  logic pass_empty;
 
   assign load = texture_valid & texture_accept;
 
@@ -302,12 +340,19 @@ module tc_footprint
   logic [CANDIDATES-1:0] issued_member;
   logic [CANDIDATES-1:0][1:0] issued_source;
   logic [CANDIDATES-1:0] earlier_reuse;
-  logic [CANDIDATES-1:0][3:0] earlier_index;
+  logic [CANDIDATES-1:0][1:0] ahead_next;
+  logic [CANDIDATES-1:0][1:0] earlier_source;
+
+  // the pass ahead is recorded at this edge when the load is beside an issue
+  assign ahead_next = pass_empty ? ahead_source : issued_source;
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      earlier_reuse[candidate] = |(earlier_line[candidate] & (pass_valid ? remaining : ahead_member));
-      earlier_index[candidate] = 4'(one_hot_index(64'(earlier_line[candidate])));
+      earlier_reuse[candidate] = |(earlier_line[candidate] & (pass_empty ? ahead_member : remaining));
+      earlier_source[candidate] = '0;
+      for (int other = 0; other < CANDIDATES; other++) begin
+        earlier_source[candidate] = earlier_source[candidate] | (ahead_next[other] & {2{earlier_line[candidate][other]}});
+      end
     end
   end
 
@@ -333,25 +378,17 @@ module tc_footprint
     t1_rows <= rows;
     t1_first_of <= first_of;
     t1_conflict <= conflict;
-    t1_earlier_index <= earlier_index;
+    t1_source <= earlier_source;
   end
 
   // lines that reuse a line of the pass ahead, only on a quad's first pass
   // because the lines of one quad are distinct
   logic reuse_allowed;
-  logic [CANDIDATES-1:0][1:0] source;
 
   // A quad that loads into an empty T1 takes lines from the last issued pass
   // only while the tag queue is full. That pass is then behind the head and
   // cannot commit at this edge, which is known without the commit itself.
-  assign reuse_allowed = pass_valid | ~pass_ready;
-
-  // the pass ahead has been recorded by the time this quad's first pass issues
-  always_comb begin
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      source[candidate] = ahead_source[t1_earlier_index[candidate]];
-    end
-  end
+  assign reuse_allowed = ~pass_empty | ~pass_ready;
 
   function automatic logic [1:0][CANDIDATES-1:0] first_two(input logic [CANDIDATES-1:0] lines);
     logic [CANDIDATES-1:0][1:0] below;
@@ -406,8 +443,18 @@ module tc_footprint
 
   // a quad loads beside an issue only at its predecessor's last pass, after
   // which nothing remains, so the load sets the whole next state
-  assign issue = pass_valid & pass_ready;
-  assign texture_accept = ~pass_valid | (pass_ready & last);
+  assign issue = ~pass_empty & pass_ready;
+  assign texture_accept = pass_empty | (pass_ready & last);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_empty <= 1'b1;
+    end else if (load) begin
+      pass_empty <= ~|distinct;
+    end else if (issue) begin
+      pass_empty <= last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -462,7 +509,7 @@ module tc_footprint
       pass.reuse[line].valid = reuse_valid[line];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (reuse_pick[line][candidate]) begin
-          pass.reuse[line].source = pass.reuse[line].source | source[candidate];
+          pass.reuse[line].source = pass.reuse[line].source | t1_source[candidate];
           pass.reuse[line].rows = pass.reuse[line].rows | t1_rows[candidate];
         end
       end
@@ -506,6 +553,6 @@ module tc_footprint
     end
   end
 
-  assign idle = ~pass_valid;
+  assign idle = pass_empty;
 
 endmodule
