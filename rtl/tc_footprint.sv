@@ -70,6 +70,34 @@ module tc_footprint
     end
   end
 
+  // Equal tiles of two pixels, and tiles one apart, at texel offset 0, also
+  // formed on the way in. The check for one apart compares the carries that
+  // the increment would need, so it does not wait for the increment.
+  function automatic logic tile_follows(input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] carry;
+    logic [11:0] needed;
+    carry = first ^ second ^ 12'd1;
+    needed = {first[10:0] & carry[10:0], 1'b0};
+    needed[1] = first[0] | carry[0];
+    return carry == needed;
+  endfunction
+
+  logic [PIXELS-1:0][PIXELS-1:0] next_equal_x;
+  logic [PIXELS-1:0][PIXELS-1:0] next_equal_y;
+  logic [PIXELS-1:0][PIXELS-1:0] next_follows_x;
+  logic [PIXELS-1:0][PIXELS-1:0] next_follows_y;
+
+  always_comb begin
+    for (int first = 0; first < PIXELS; first++) begin
+      for (int second = 0; second < PIXELS; second++) begin
+        next_equal_x[first][second] = request_next.u[first][13:2] == request_next.u[second][13:2];
+        next_equal_y[first][second] = request_next.v[first][13:2] == request_next.v[second][13:2];
+        next_follows_x[first][second] = tile_follows(request_next.u[first][13:2], request_next.u[second][13:2]);
+        next_follows_y[first][second] = tile_follows(request_next.v[first][13:2], request_next.v[second][13:2]);
+      end
+    end
+  end
+
   logic t0_clk;
   logic [BASE_BITS-1:0] t0_base;
   logic [3:0] t0_pitch;
@@ -81,6 +109,10 @@ module tc_footprint
   logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
   logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_part;
   logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_step;
+  logic [PIXELS-1:0][PIXELS-1:0] t0_equal_x;
+  logic [PIXELS-1:0][PIXELS-1:0] t0_equal_y;
+  logic [PIXELS-1:0][PIXELS-1:0] t0_follows_x;
+  logic [PIXELS-1:0][PIXELS-1:0] t0_follows_y;
 
   tc_icg u_t0_gate (
     .clk(clk),
@@ -102,6 +134,10 @@ module tc_footprint
     t0_tile_y <= next_tile_y;
     t0_row_part <= next_row_part;
     t0_row_step <= next_row_step;
+    t0_equal_x <= next_equal_x;
+    t0_equal_y <= next_equal_y;
+    t0_follows_x <= next_follows_x;
+    t0_follows_y <= next_follows_y;
   end
 
   // tiles of each pixel's footprint, texel offset 0 and 1
@@ -123,7 +159,15 @@ module tc_footprint
     end
   end
 
-  // equal tile columns and rows among the eight of the quad
+  // equal tile columns and rows among the eight of the quad, selected from
+  // the registered checks by the texel offsets that move to the next tile
+  function automatic logic same_tile(input logic equal, input logic first_follows, input logic second_follows, input logic first_moves, input logic second_moves);
+    if (first_moves == second_moves) begin
+      return equal;
+    end
+    return first_moves ? second_follows : first_follows;
+  endfunction
+
   logic [2*PIXELS-1:0][2*PIXELS-1:0] same_x;
   logic [2*PIXELS-1:0][2*PIXELS-1:0] same_y;
 
@@ -137,8 +181,10 @@ module tc_footprint
           same_x[first][second] = ~wrap_x[first / 2];
           same_y[first][second] = ~wrap_y[first / 2];
         end else begin
-          same_x[first][second] = tile_x[first / 2][first % 2] == tile_x[second / 2][second % 2];
-          same_y[first][second] = tile_y[first / 2][first % 2] == tile_y[second / 2][second % 2];
+          same_x[first][second] = same_tile(t0_equal_x[first / 2][second / 2], t0_follows_x[second / 2][first / 2], t0_follows_x[first / 2][second / 2],
+            (first % 2 == 1) & wrap_x[first / 2], (second % 2 == 1) & wrap_x[second / 2]);
+          same_y[first][second] = same_tile(t0_equal_y[first / 2][second / 2], t0_follows_y[second / 2][first / 2], t0_follows_y[first / 2][second / 2],
+            (first % 2 == 1) & wrap_y[first / 2], (second % 2 == 1) & wrap_y[second / 2]);
         end
       end
     end
