@@ -172,8 +172,8 @@ Pipeline
      - Work
    * - T0
      - request register, with the footprint stage's copy of the texture fields,
-       the tiles of both texel offsets and each pixel's block row times the
-       pitch
+       the tiles of both texel offsets, the equal-tile checks between pixels
+       and each pixel's block row times the pitch
    * - T1
      - line addresses, distinct lines and the split of a quad's first pass,
        slot allocation, pass issued from registers, tag RAM and feedback tag
@@ -210,12 +210,15 @@ decision needs nothing from the compare at T2. Otherwise the lines are looked
 up again.
 
 The footprint stage keeps its own copy of the texture fields of the request
-register, loaded with it. The tiles of both texel offsets of each pixel and the
-pixel's block row shifted by the pitch are formed as the quad enters, so that
-T1 only adds the base, the row and the column of each line. From this copy it finds the distinct lines, their
-bank conflicts and the block number of each line, and splits the quad's first
-pass, so that all of these are in the T1 registers when the quad reaches T1. A
-split is held as one-hot picks of the first two lookups and the first two
+register, loaded with it. As the quad enters, the stage forms the tiles of both
+texel offsets of each pixel, checks each pair of pixels for equal tiles and for
+tiles one apart at offset 0, and shifts each pixel's block row by the pitch.
+The line compare at T0 is then a choice among these checks by the texel
+offsets that cross into the next tile, and the block number of a line needs
+only the sum of the base, the row and the column. From these registers it
+finds the distinct lines, their bank conflicts and the block number of each
+line, and splits the quad's first pass, so that all of these are in the T1
+registers when the quad reaches T1. A split is held as one-hot picks of the first two lookups and the first two
 reused lines. Each later pass of the quad is split in the clock before it
 issues, from the lines that remain, so a pass leaves T1 from registers and only
 the order of its two lookups is chosen in the cycle. The last pass of a quad is
