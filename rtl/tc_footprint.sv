@@ -82,10 +82,21 @@ module tc_footprint
     return carry == needed;
   endfunction
 
+  // equal tiles of texel offsets of two pixels, chosen among the checks by
+  // the offsets that cross into the next tile
+  function automatic logic same_tile(input logic equal, input logic first_follows, input logic second_follows, input logic first_moves, input logic second_moves);
+    if (first_moves == second_moves) begin
+      return equal;
+    end
+    return first_moves ? second_follows : first_follows;
+  endfunction
+
   logic [PIXELS-1:0][PIXELS-1:0] next_equal_x;
   logic [PIXELS-1:0][PIXELS-1:0] next_equal_y;
   logic [PIXELS-1:0][PIXELS-1:0] next_follows_x;
   logic [PIXELS-1:0][PIXELS-1:0] next_follows_y;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] next_same_x;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] next_same_y;
 
   always_comb begin
     for (int first = 0; first < PIXELS; first++) begin
@@ -94,6 +105,14 @@ module tc_footprint
         next_equal_y[first][second] = request_next.v[first][13:2] == request_next.v[second][13:2];
         next_follows_x[first][second] = tile_follows(request_next.u[first][13:2], request_next.u[second][13:2]);
         next_follows_y[first][second] = tile_follows(request_next.v[first][13:2], request_next.v[second][13:2]);
+      end
+    end
+    for (int first = 0; first < 2 * PIXELS; first++) begin
+      for (int second = 0; second < 2 * PIXELS; second++) begin
+        next_same_x[first][second] = same_tile(next_equal_x[first / 2][second / 2], next_follows_x[second / 2][first / 2], next_follows_x[first / 2][second / 2],
+          (first % 2 == 1) & (&request_next.u[first / 2][1:0]), (second % 2 == 1) & (&request_next.u[second / 2][1:0]));
+        next_same_y[first][second] = same_tile(next_equal_y[first / 2][second / 2], next_follows_y[second / 2][first / 2], next_follows_y[first / 2][second / 2],
+          (first % 2 == 1) & (&request_next.v[first / 2][1:0]), (second % 2 == 1) & (&request_next.v[second / 2][1:0]));
       end
     end
   end
@@ -109,10 +128,8 @@ module tc_footprint
   logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
   logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_part;
   logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_step;
-  logic [PIXELS-1:0][PIXELS-1:0] t0_equal_x;
-  logic [PIXELS-1:0][PIXELS-1:0] t0_equal_y;
-  logic [PIXELS-1:0][PIXELS-1:0] t0_follows_x;
-  logic [PIXELS-1:0][PIXELS-1:0] t0_follows_y;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_x;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_y;
 
   tc_icg u_t0_gate (
     .clk(clk),
@@ -134,10 +151,8 @@ module tc_footprint
     t0_tile_y <= next_tile_y;
     t0_row_part <= next_row_part;
     t0_row_step <= next_row_step;
-    t0_equal_x <= next_equal_x;
-    t0_equal_y <= next_equal_y;
-    t0_follows_x <= next_follows_x;
-    t0_follows_y <= next_follows_y;
+    t0_same_x <= next_same_x;
+    t0_same_y <= next_same_y;
   end
 
   // tiles of each pixel's footprint, texel offset 0 and 1
@@ -159,15 +174,8 @@ module tc_footprint
     end
   end
 
-  // equal tile columns and rows among the eight of the quad, selected from
-  // the registered checks by the texel offsets that move to the next tile
-  function automatic logic same_tile(input logic equal, input logic first_follows, input logic second_follows, input logic first_moves, input logic second_moves);
-    if (first_moves == second_moves) begin
-      return equal;
-    end
-    return first_moves ? second_follows : first_follows;
-  endfunction
-
+  // equal tile columns and rows among the eight of the quad; only the
+  // pairs across pixels are kept from the way in
   logic [2*PIXELS-1:0][2*PIXELS-1:0] same_x;
   logic [2*PIXELS-1:0][2*PIXELS-1:0] same_y;
 
@@ -181,10 +189,8 @@ module tc_footprint
           same_x[first][second] = ~wrap_x[first / 2];
           same_y[first][second] = ~wrap_y[first / 2];
         end else begin
-          same_x[first][second] = same_tile(t0_equal_x[first / 2][second / 2], t0_follows_x[second / 2][first / 2], t0_follows_x[first / 2][second / 2],
-            (first % 2 == 1) & wrap_x[first / 2], (second % 2 == 1) & wrap_x[second / 2]);
-          same_y[first][second] = same_tile(t0_equal_y[first / 2][second / 2], t0_follows_y[second / 2][first / 2], t0_follows_y[first / 2][second / 2],
-            (first % 2 == 1) & wrap_y[first / 2], (second % 2 == 1) & wrap_y[second / 2]);
+          same_x[first][second] = first < second ? t0_same_x[first][second] : t0_same_x[second][first];
+          same_y[first][second] = first < second ? t0_same_y[first][second] : t0_same_y[second][first];
         end
       end
     end
