@@ -117,6 +117,15 @@ module tc_footprint
     end
   end
 
+  // bank row of each texel, one-hot
+  logic [CANDIDATES-1:0][3:0] next_row_hot;
+
+  always_comb begin
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      next_row_hot[candidate] = 4'b1 << 2'(request_next.v[candidate / 4][1:0] + 2'((candidate % 4) / 2));
+    end
+  end
+
   logic t0_clk;
   logic [BASE_BITS-1:0] t0_base;
   logic [3:0] t0_pitch;
@@ -130,6 +139,7 @@ module tc_footprint
   logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_step;
   logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_x;
   logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_y;
+  logic [CANDIDATES-1:0][3:0] t0_row_hot;
 
   tc_icg u_t0_gate (
     .clk(clk),
@@ -153,12 +163,12 @@ module tc_footprint
     t0_row_step <= next_row_step;
     t0_same_x <= next_same_x;
     t0_same_y <= next_same_y;
+    t0_row_hot <= next_row_hot;
   end
 
   // tiles of each pixel's footprint, texel offset 0 and 1
   logic [PIXELS-1:0][1:0][11:0] tile_x;
   logic [PIXELS-1:0][1:0][11:0] tile_y;
-  logic [PIXELS-1:0][1:0][1:0] row_of;
   logic [PIXELS-1:0] wrap_x;
   logic [PIXELS-1:0] wrap_y;
 
@@ -169,8 +179,6 @@ module tc_footprint
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       wrap_x[pixel] = &t0_u_low[pixel];
       wrap_y[pixel] = &t0_v_low[pixel];
-      row_of[pixel][0] = t0_v_low[pixel];
-      row_of[pixel][1] = t0_v_low[pixel] + 2'd1;
     end
   end
 
@@ -200,7 +208,6 @@ module tc_footprint
   logic [CANDIDATES-1:0] active;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] same;
   logic [CANDIDATES-1:0] group;
-  logic [CANDIDATES-1:0][1:0] row;
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
@@ -211,7 +218,6 @@ module tc_footprint
       column = 2 * pixel + candidate % 2;
       line_row = 2 * pixel + (candidate % 4) / 2;
       active[candidate] = t0_mask[pixel];
-      row[candidate] = row_of[pixel][(candidate % 4) / 2];
       group[candidate] = tile_x[pixel][candidate % 2][0] ^ tile_y[pixel][(candidate % 4) / 2][0];
       for (int other = 0; other < CANDIDATES; other++) begin
         same[candidate][other] = same_x[column][2 * (other / 4) + other % 2] & same_y[line_row][2 * (other / 4) + (other % 4) / 2];
@@ -256,7 +262,7 @@ module tc_footprint
       rows[candidate] = '0;
       for (int other = 0; other < CANDIDATES; other++) begin
         if (members[other]) begin
-          rows[candidate][row[other]] = 1'b1;
+          rows[candidate] = rows[candidate] | t0_row_hot[other];
         end
       end
     end
