@@ -374,7 +374,18 @@ module tc_footprint
   logic earlier_texture;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] earlier_line;
 
-  assign earlier_texture = (t0_base == t1_base) & (t0_pitch == t1_pitch);
+  // The texture match is found as the quad enters T0, against the quad that
+  // will be in T1 when it loads: the one in T0 now if that one loads at this
+  // edge, else the one in T1. T1 changes only by a load from T0.
+  logic next_texture_t0;
+  logic next_texture_t1;
+
+  assign next_texture_t0 = (request_next.base == t0_base) & (request_next.pitch == t0_pitch);
+  assign next_texture_t1 = (request_next.base == t1_base) & (request_next.pitch == t1_pitch);
+
+  always_ff @(posedge t0_clk) begin
+    earlier_texture <= load ? next_texture_t0 : next_texture_t1;
+  end
 
   always_comb begin
     for (int first = 0; first < 2 * PIXELS; first++) begin
