@@ -231,6 +231,25 @@ module tc_footprint
     return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
   endfunction
 
+  // Carry-select sum in sections of seven bits. Synthesis maps an adder with
+  // slack as a ripple chain, so the chain is cut to one section.
+  localparam int SECTION = 7;
+
+  function automatic logic [BASE_BITS-1:0] select_sum(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second);
+    logic [BASE_BITS-1:0] sum;
+    logic carry;
+    carry = 1'b0;
+    for (int section = 0; section < BASE_BITS / SECTION; section++) begin
+      logic [SECTION:0] without_carry;
+      logic [SECTION:0] with_carry;
+      without_carry = {1'b0, first[SECTION * section +: SECTION]} + {1'b0, second[SECTION * section +: SECTION]};
+      with_carry = {1'b0, first[SECTION * section +: SECTION]} + {1'b0, second[SECTION * section +: SECTION]} + (SECTION + 1)'(1);
+      sum[SECTION * section +: SECTION] = carry ? with_carry[SECTION-1:0] : without_carry[SECTION-1:0];
+      carry = carry ? with_carry[SECTION] : without_carry[SECTION];
+    end
+    return sum;
+  endfunction
+
   logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
 
   always_comb begin
@@ -242,7 +261,7 @@ module tc_footprint
       if ((candidate % 4) / 2 == 1) begin
         partial = carry_save(partial[0], partial[1], t0_row_step[candidate / 4]);
       end
-      block[candidate] = block_sum(partial[0], partial[1]);
+      block[candidate] = select_sum(partial[0], partial[1]);
     end
   end
 
