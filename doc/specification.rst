@@ -172,8 +172,9 @@ Pipeline
      - Work
    * - T0
      - request register, with the footprint stage's copy of the texture fields,
-       the tiles of both texel offsets, the equal-tile checks between pixels
-       and each pixel's block row times the pitch
+       the tiles of both texel offsets, the equal-tile checks between pixels,
+       the bank rows, the texture match with the quad ahead and each pixel's
+       block row times the pitch
    * - T1
      - line addresses, distinct lines and the split of a quad's first pass,
        slot allocation, pass issued from registers, tag RAM and feedback tag
@@ -211,18 +212,22 @@ up again.
 
 The footprint stage keeps its own copy of the texture fields of the request
 register, loaded with it. As the quad enters, the stage forms the tiles of both
-texel offsets of each pixel, checks each pair of pixels for equal tiles and for
-tiles one apart at offset 0, and shifts each pixel's block row by the pitch.
-The line compare at T0 is then a choice among these checks by the texel
-offsets that cross into the next tile, and the block number of a line needs
-only the sum of the base, the row and the column. From these registers it
-finds the distinct lines, their bank conflicts and the block number of each
-line, and splits the quad's first pass, so that all of these are in the T1
-registers when the quad reaches T1. A split is held as one-hot picks of the first two lookups and the first two
-reused lines. Each later pass of the quad is split in the clock before it
-issues, from the lines that remain, so a pass leaves T1 from registers and only
-the order of its two lookups is chosen in the cycle. The last pass of a quad is
-the one whose picks take every remaining line.
+texel offsets of each pixel, the equal tiles of every pair of texel offsets of
+different pixels, the bank row of each texel and each pixel's block row shifted
+by the pitch. The tile checks do not wait for the increment, because they
+compare the carries that it would need. The stage also compares the texture
+(base and pitch) with that of the quad that will be in T1 when this quad loads:
+the quad now in T0 if it loads at the same edge, otherwise the quad in T1. The
+block number of a line then needs only the sum of the base, the row and the
+column. From these registers it finds the distinct lines, their bank conflicts
+and the block number of each line, and splits the quad's first pass, so that
+all of these are in the T1 registers when the quad reaches T1, together with
+the pass-ahead line that each reused line takes its result from. A split is
+held as one-hot picks of the first two lookups and the first two reused lines.
+Each later pass of the quad is split in the clock before it issues, from the
+lines that remain, so a pass leaves T1 from registers and only the order of its
+two lookups is chosen in the cycle. The last pass of a quad is the one whose
+picks take every remaining line.
 
 One pass enters T2 per clock. A quad whose footprints touch at most two lines
 needs at most two lookups, and it forms a single pass when its rows fall in
