@@ -110,9 +110,45 @@ path of the unit sets the figure for all of them, and each step moved it as foll
      - 109.8 ps (``t1_block``)
    * - section carries in parallel, not kept
      - 67.8 ps (``t1_block``)
+   * - sections of 4 bits, not kept
+     - -21.7 ps (``t1_block``)
+   * - sections of 14 bits, not kept
+     - -35.2 ps (``lookup_valid``)
 
-The steps between -2.1 and 49.9 ps differ by less than the spread of the mapping from run to run,
-so they are kept for the logic they take off the T0 clock, not for their figures.
+The last three rows show that a small change of the sum moves the worst path of the unit by about
+100 ps either way, and the section width of the kept step was chosen from these runs. The steps
+between -2.1 and 49.9 ps differ by less than this spread, so they are kept for the logic they take
+off the T0 clock, not for their figures.
+
+The joint probe (``tests/cases/tc_front_probe.sv`` with the same script) at the same two commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group in the probe
+     - Before
+     - After
+   * - ``u_miss.query_pinned``
+     - -14.0 ps
+     - 43.1 ps
+   * - ``u_footprint.t1_block``
+     - 29.3 ps
+     - 79.0 ps
+   * - ``u_footprint.lookup_pick``
+     - 16.8 ps
+     - 110.1 ps
+   * - ``u_footprint.reuse_valid``
+     - -6.1 ps
+     - 105.2 ps
+   * - ``u_tag.reuse_match``
+     - 116.5 ps
+     - 117.8 ps
+   * - register to register, worst
+     - -45.9 ps
+     - 43.1 ps
+   * - cells
+     - 73,534
+     - 74,374
 
 Results and open points
 -----------------------
