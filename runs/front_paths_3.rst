@@ -153,7 +153,10 @@ The joint probe (``tests/cases/tc_front_probe.sv`` with the same script) at the 
 Results and open points
 -----------------------
 
-The bench passed all 16 items after every step, at ``quads_per_clock`` 0.876 as before. The goal
+The bench passed all 16 items after every step, at ``quads_per_clock`` 0.876 as before. At d550692
+the design, bench, coverage and mutants groups of the sign-off passed (mutants 2 of 2 items in
+1,101 s). Its four surviving mutants are in ``tc_miss``, ``tc_ctl_sequencer``, ``tc_tag`` and
+``tc_data``, none in the footprint or the request stage. The goal
 of +450 ps for these groups is not met. The worst path of the unit is now the block sum and the
 first-pass split, both about 110 to 120 ps. Left open:
 
