@@ -47,6 +47,85 @@ module tc_footprint
     end
   end
 
+  // Block row of each pixel times the pitch, also formed on the way in. The
+  // row of texel offset 1 adds a step of one pitch, less 512 pitches when the
+  // block row wraps, so that the shift does not wait for the increment.
+  logic [PIXELS-1:0][BASE_BITS-1:0] next_row_part;
+  logic [PIXELS-1:0][BASE_BITS-1:0] next_row_step;
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      logic carry;
+      logic wrap;
+      carry = &request_next.v[pixel][4:0];
+      wrap = &request_next.v[pixel];
+      next_row_part[pixel] = BASE_BITS'(request_next.v[pixel][13:5]) << request_next.pitch;
+      next_row_step[pixel] = '0;
+      if (carry) begin
+        next_row_step[pixel] = BASE_BITS'(1) << request_next.pitch;
+      end
+      if (wrap) begin
+        next_row_step[pixel] = next_row_step[pixel] - (BASE_BITS'(512) << request_next.pitch);
+      end
+    end
+  end
+
+  // Equal tiles of two pixels, and tiles one apart, at texel offset 0, also
+  // formed on the way in. The check for one apart compares the carries that
+  // the increment would need, so it does not wait for the increment.
+  function automatic logic tile_follows(input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] carry;
+    logic [11:0] needed;
+    carry = first ^ second ^ 12'd1;
+    needed = {first[10:0] & carry[10:0], 1'b0};
+    needed[1] = first[0] | carry[0];
+    return carry == needed;
+  endfunction
+
+  // equal tiles of texel offsets of two pixels, chosen among the checks by
+  // the offsets that cross into the next tile
+  function automatic logic same_tile(input logic equal, input logic first_follows, input logic second_follows, input logic first_moves, input logic second_moves);
+    if (first_moves == second_moves) begin
+      return equal;
+    end
+    return first_moves ? second_follows : first_follows;
+  endfunction
+
+  logic [PIXELS-1:0][PIXELS-1:0] next_equal_x;
+  logic [PIXELS-1:0][PIXELS-1:0] next_equal_y;
+  logic [PIXELS-1:0][PIXELS-1:0] next_follows_x;
+  logic [PIXELS-1:0][PIXELS-1:0] next_follows_y;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] next_same_x;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] next_same_y;
+
+  always_comb begin
+    for (int first = 0; first < PIXELS; first++) begin
+      for (int second = 0; second < PIXELS; second++) begin
+        next_equal_x[first][second] = request_next.u[first][13:2] == request_next.u[second][13:2];
+        next_equal_y[first][second] = request_next.v[first][13:2] == request_next.v[second][13:2];
+        next_follows_x[first][second] = tile_follows(request_next.u[first][13:2], request_next.u[second][13:2]);
+        next_follows_y[first][second] = tile_follows(request_next.v[first][13:2], request_next.v[second][13:2]);
+      end
+    end
+    for (int first = 0; first < 2 * PIXELS; first++) begin
+      for (int second = 0; second < 2 * PIXELS; second++) begin
+        next_same_x[first][second] = same_tile(next_equal_x[first / 2][second / 2], next_follows_x[second / 2][first / 2], next_follows_x[first / 2][second / 2],
+          (first % 2 == 1) & (&request_next.u[first / 2][1:0]), (second % 2 == 1) & (&request_next.u[second / 2][1:0]));
+        next_same_y[first][second] = same_tile(next_equal_y[first / 2][second / 2], next_follows_y[second / 2][first / 2], next_follows_y[first / 2][second / 2],
+          (first % 2 == 1) & (&request_next.v[first / 2][1:0]), (second % 2 == 1) & (&request_next.v[second / 2][1:0]));
+      end
+    end
+  end
+
+  // bank row of each texel, one-hot
+  logic [CANDIDATES-1:0][3:0] next_row_hot;
+
+  always_comb begin
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      next_row_hot[candidate] = 4'b1 << 2'(request_next.v[candidate / 4][1:0] + 2'((candidate % 4) / 2));
+    end
+  end
+
   logic t0_clk;
   logic [BASE_BITS-1:0] t0_base;
   logic [3:0] t0_pitch;
@@ -56,6 +135,11 @@ module tc_footprint
   logic [PIXELS-1:0][2:0] t0_comp;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
+  logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_part;
+  logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_step;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_x;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_y;
+  logic [CANDIDATES-1:0][3:0] t0_row_hot;
 
   tc_icg u_t0_gate (
     .clk(clk),
@@ -75,12 +159,16 @@ module tc_footprint
     t0_comp <= request_next.comp;
     t0_tile_x <= next_tile_x;
     t0_tile_y <= next_tile_y;
+    t0_row_part <= next_row_part;
+    t0_row_step <= next_row_step;
+    t0_same_x <= next_same_x;
+    t0_same_y <= next_same_y;
+    t0_row_hot <= next_row_hot;
   end
 
   // tiles of each pixel's footprint, texel offset 0 and 1
   logic [PIXELS-1:0][1:0][11:0] tile_x;
   logic [PIXELS-1:0][1:0][11:0] tile_y;
-  logic [PIXELS-1:0][1:0][1:0] row_of;
   logic [PIXELS-1:0] wrap_x;
   logic [PIXELS-1:0] wrap_y;
 
@@ -91,12 +179,11 @@ module tc_footprint
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       wrap_x[pixel] = &t0_u_low[pixel];
       wrap_y[pixel] = &t0_v_low[pixel];
-      row_of[pixel][0] = t0_v_low[pixel];
-      row_of[pixel][1] = t0_v_low[pixel] + 2'd1;
     end
   end
 
-  // equal tile columns and rows among the eight of the quad
+  // equal tile columns and rows among the eight of the quad; only the
+  // pairs across pixels are kept from the way in
   logic [2*PIXELS-1:0][2*PIXELS-1:0] same_x;
   logic [2*PIXELS-1:0][2*PIXELS-1:0] same_y;
 
@@ -110,8 +197,8 @@ module tc_footprint
           same_x[first][second] = ~wrap_x[first / 2];
           same_y[first][second] = ~wrap_y[first / 2];
         end else begin
-          same_x[first][second] = tile_x[first / 2][first % 2] == tile_x[second / 2][second % 2];
-          same_y[first][second] = tile_y[first / 2][first % 2] == tile_y[second / 2][second % 2];
+          same_x[first][second] = first < second ? t0_same_x[first][second] : t0_same_x[second][first];
+          same_y[first][second] = first < second ? t0_same_y[first][second] : t0_same_y[second][first];
         end
       end
     end
@@ -121,7 +208,6 @@ module tc_footprint
   logic [CANDIDATES-1:0] active;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] same;
   logic [CANDIDATES-1:0] group;
-  logic [CANDIDATES-1:0][1:0] row;
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
@@ -132,7 +218,6 @@ module tc_footprint
       column = 2 * pixel + candidate % 2;
       line_row = 2 * pixel + (candidate % 4) / 2;
       active[candidate] = t0_mask[pixel];
-      row[candidate] = row_of[pixel][(candidate % 4) / 2];
       group[candidate] = tile_x[pixel][candidate % 2][0] ^ tile_y[pixel][(candidate % 4) / 2][0];
       for (int other = 0; other < CANDIDATES; other++) begin
         same[candidate][other] = same_x[column][2 * (other / 4) + other % 2] & same_y[line_row][2 * (other / 4) + (other % 4) / 2];
@@ -140,17 +225,43 @@ module tc_footprint
     end
   end
 
-  // block number of each line, base plus tile row times pitch plus tile
-  // column, in carry-save form ahead of one carry chain
+  // block number of each line, base plus row part plus tile column, and the
+  // row step on texel offset 1, in carry-save form ahead of one carry chain
+  function automatic logic [1:0][BASE_BITS-1:0] carry_save(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second, input logic [BASE_BITS-1:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
+
+  // Carry-select sum in sections of seven bits. Synthesis maps an adder with
+  // slack as a ripple chain, so the chain is cut to one section.
+  localparam int SECTION = 7;
+
+  function automatic logic [BASE_BITS-1:0] select_sum(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second);
+    logic [BASE_BITS-1:0] sum;
+    logic carry;
+    carry = 1'b0;
+    for (int section = 0; section < BASE_BITS / SECTION; section++) begin
+      logic [SECTION:0] without_carry;
+      logic [SECTION:0] with_carry;
+      without_carry = {1'b0, first[SECTION * section +: SECTION]} + {1'b0, second[SECTION * section +: SECTION]};
+      with_carry = {1'b0, first[SECTION * section +: SECTION]} + {1'b0, second[SECTION * section +: SECTION]} + (SECTION + 1)'(1);
+      sum[SECTION * section +: SECTION] = carry ? with_carry[SECTION-1:0] : without_carry[SECTION-1:0];
+      carry = carry ? with_carry[SECTION] : without_carry[SECTION];
+    end
+    return sum;
+  endfunction
+
   logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      logic [BASE_BITS-1:0] row_part;
       logic [BASE_BITS-1:0] column_part;
-      row_part = BASE_BITS'(tile_y[candidate / 4][(candidate % 4) / 2][11:3]) << t0_pitch;
+      logic [1:0][BASE_BITS-1:0] partial;
       column_part = BASE_BITS'(tile_x[candidate / 4][candidate % 2][11:3]);
-      block[candidate] = block_sum(t0_base ^ row_part ^ column_part, ((t0_base & row_part) | (t0_base & column_part) | (row_part & column_part)) << 1);
+      partial = carry_save(t0_base, t0_row_part[candidate / 4], column_part);
+      if ((candidate % 4) / 2 == 1) begin
+        partial = carry_save(partial[0], partial[1], t0_row_step[candidate / 4]);
+      end
+      block[candidate] = select_sum(partial[0], partial[1]);
     end
   end
 
@@ -170,7 +281,7 @@ module tc_footprint
       rows[candidate] = '0;
       for (int other = 0; other < CANDIDATES; other++) begin
         if (members[other]) begin
-          rows[candidate][row[other]] = 1'b1;
+          rows[candidate] = rows[candidate] | t0_row_hot[other];
         end
       end
     end
@@ -267,7 +378,11 @@ module tc_footprint
   logic [CANDIDATES-1:0][3:0] t1_rows;
   logic [CANDIDATES-1:0][3:0] t1_first_of;
   logic [PAIRS-1:0] t1_conflict;
-  logic [CANDIDATES-1:0][3:0] t1_earlier_index;
+  logic [CANDIDATES-1:0][1:0] t1_source;
+
+  // Inverted copy of pass_valid for the stage's own logic, so that the port
+  // register drives only the tag stage. It is inverted to avoid a merge.
+  logic pass_empty;
 
   assign load = texture_valid & texture_accept;
 
@@ -278,7 +393,18 @@ module tc_footprint
   logic earlier_texture;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] earlier_line;
 
-  assign earlier_texture = (t0_base == t1_base) & (t0_pitch == t1_pitch);
+  // The texture match is found as the quad enters T0, against the quad that
+  // will be in T1 when it loads: the one in T0 now if that one loads at this
+  // edge, else the one in T1. T1 changes only by a load from T0.
+  logic next_texture_t0;
+  logic next_texture_t1;
+
+  assign next_texture_t0 = (request_next.base == t0_base) & (request_next.pitch == t0_pitch);
+  assign next_texture_t1 = (request_next.base == t1_base) & (request_next.pitch == t1_pitch);
+
+  always_ff @(posedge t0_clk) begin
+    earlier_texture <= load ? next_texture_t0 : next_texture_t1;
+  end
 
   always_comb begin
     for (int first = 0; first < 2 * PIXELS; first++) begin
@@ -302,12 +428,19 @@ module tc_footprint
   logic [CANDIDATES-1:0] issued_member;
   logic [CANDIDATES-1:0][1:0] issued_source;
   logic [CANDIDATES-1:0] earlier_reuse;
-  logic [CANDIDATES-1:0][3:0] earlier_index;
+  logic [CANDIDATES-1:0][1:0] ahead_next;
+  logic [CANDIDATES-1:0][1:0] earlier_source;
+
+  // the pass ahead is recorded at this edge when the load is beside an issue
+  assign ahead_next = pass_empty ? ahead_source : issued_source;
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      earlier_reuse[candidate] = |(earlier_line[candidate] & (pass_valid ? remaining : ahead_member));
-      earlier_index[candidate] = 4'(one_hot_index(64'(earlier_line[candidate])));
+      earlier_reuse[candidate] = |(earlier_line[candidate] & (pass_empty ? ahead_member : remaining));
+      earlier_source[candidate] = '0;
+      for (int other = 0; other < CANDIDATES; other++) begin
+        earlier_source[candidate] = earlier_source[candidate] | (ahead_next[other] & {2{earlier_line[candidate][other]}});
+      end
     end
   end
 
@@ -333,25 +466,17 @@ module tc_footprint
     t1_rows <= rows;
     t1_first_of <= first_of;
     t1_conflict <= conflict;
-    t1_earlier_index <= earlier_index;
+    t1_source <= earlier_source;
   end
 
   // lines that reuse a line of the pass ahead, only on a quad's first pass
   // because the lines of one quad are distinct
   logic reuse_allowed;
-  logic [CANDIDATES-1:0][1:0] source;
 
   // A quad that loads into an empty T1 takes lines from the last issued pass
   // only while the tag queue is full. That pass is then behind the head and
   // cannot commit at this edge, which is known without the commit itself.
-  assign reuse_allowed = pass_valid | ~pass_ready;
-
-  // the pass ahead has been recorded by the time this quad's first pass issues
-  always_comb begin
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      source[candidate] = ahead_source[t1_earlier_index[candidate]];
-    end
-  end
+  assign reuse_allowed = ~pass_empty | ~pass_ready;
 
   function automatic logic [1:0][CANDIDATES-1:0] first_two(input logic [CANDIDATES-1:0] lines);
     logic [CANDIDATES-1:0][1:0] below;
@@ -406,8 +531,18 @@ module tc_footprint
 
   // a quad loads beside an issue only at its predecessor's last pass, after
   // which nothing remains, so the load sets the whole next state
-  assign issue = pass_valid & pass_ready;
-  assign texture_accept = ~pass_valid | (pass_ready & last);
+  assign issue = ~pass_empty & pass_ready;
+  assign texture_accept = pass_empty | (pass_ready & last);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_empty <= 1'b1;
+    end else if (load) begin
+      pass_empty <= ~|distinct;
+    end else if (issue) begin
+      pass_empty <= last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -462,7 +597,7 @@ module tc_footprint
       pass.reuse[line].valid = reuse_valid[line];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (reuse_pick[line][candidate]) begin
-          pass.reuse[line].source = pass.reuse[line].source | source[candidate];
+          pass.reuse[line].source = pass.reuse[line].source | t1_source[candidate];
           pass.reuse[line].rows = pass.reuse[line].rows | t1_rows[candidate];
         end
       end
@@ -506,6 +641,6 @@ module tc_footprint
     end
   end
 
-  assign idle = ~pass_valid;
+  assign idle = pass_empty;
 
 endmodule
