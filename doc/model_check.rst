@@ -136,11 +136,11 @@ GCC 12.4 and 4 verifier threads.
      - Result
    * - ``l2_messages``
      - 1,837,080
-     - 60 s
+     - 62 s
      - no error
    * - ``pipeline``
-     - 659,314
-     - 92 s
+     - 1,048,048
+     - 149 s
      - no error
 
 ``make -C murphi faults`` runs on one thread. Each fix switched off gives the

@@ -44,8 +44,8 @@ domain (``u_reset_sync``, ``u_ctl_reset_sync``) and is applied as a
 synchronous active-high reset to all flip-flops of the domain, because ASAP7
 has no scan flip-flop with an asynchronous reset. All clock gates are held open
 while its domain's synchronized reset is asserted, so that flip-flops behind a
-closed gate are cleared as well. A set's pin counters, for example, sit behind
-a gate that would otherwise stay closed through the reset.
+closed gate are cleared as well. The miss entries, for example, sit behind
+gates that would otherwise stay closed through the reset.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +136,11 @@ package ``tc_pkg``.
      - lines of each pixel (up to four), distinct lines of the quad, passes,
        line-reuse filter
    * - ``tc_tag``
-     - two-port lookup, valid bits and pseudo-LRU in flops, pin counts,
-       allocation, pending tag writes
+     - two-port lookup, valid bits and pseudo-LRU in flops, pins of the T3
+       pass, allocation, pending tag writes
    * - ``tc_miss``
      - 32 miss entries (MSHRs) with address match, L2 read issue, deferred-pass
-       table, replay selection
+       table and its pins, replay selection
    * - ``tc_data``
      - eight data bank wrappers, fill buffer on the ``l2_fill_`` port, row writes
        into idle banks
