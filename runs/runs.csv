@@ -30,3 +30,10 @@ final,second_pass_8414411,-1633.2,-2395866.7,-422.9,,1280856,,,first detailed-ro
 repair,r4_df75369,-543.4,-623977.8,26.7,,,,,crossbar fence kept at placement; setup repair 421 s
 cts,r4_df75369,-905.9,-1099221.3,-122.3,,,,142896,trimmed tree; clk arrivals 670.9 to 783.1 ps; 441 clock pins over 40 ps; 1618 s
 grt,r4_df75369,-1155.9,-1633046.4,-350.9,285511,,,,global routing 1350 s; not detail-routed
+synth,r5_4b64c49,,,,,,,106184,tag look-ahead pins and registered footprint split (no miss-unit changes yet)
+repair,r5_4b64c49,-759.5,-805974.4,25.9,,,22721.7,159776,worst path table_valid -> 48-wide ripple -> look-ahead set select -> query_pinned
+cts,r5_4b64c49,-970.4,-1282529.8,-140.7,,,24231.7,165728,crossbar region at 45% fill (64% full after repair); tree legalization still fell back (DPL-0017) and added 25% wire
+stitch,r5_4b64c49,,,,,,,,chains by leaf after the tree; 6886 hold endpoints with scan_en free
+grt,r5_4b64c49,-1399.6,-2236480.4,-261.0,276385,,24163.9,164812,global routing after leaf stitching; not detail-routed
+synth,r6_81d8d8b,,,,,,,107403,miss unit and fill path changes merged; workload 0.876
+repair,r6_81d8d8b,-620.0,-604880.5,28.5,,,23027.0,161397,worst groups: look-ahead pin select from first_port/pass_valid/head; T3 loads from staged and read_set
