@@ -849,15 +849,20 @@ module tc_tag
           write_match[p][index][k] = write_word[index][32 * k +: TAG_BITS] == tag[p];
         end
         // the staged words are compared in parts, as they are built below,
-        // and the staged ways only select the match bits
+        // and the staged ways only select the match bits. The select is
+        // written as gates because synthesis moves a multiplexer of compares
+        // in front of one shared compare.
         for (int unit = 0; unit < 2; unit++) begin
-          update_match_tag[p][unit][k] = staged_way[unit][1] ? staged_tags_match[p][unit][2 + k] : staged_tags_match[p][unit][k];
-          if (staged_same && (staged_way[1 - unit][0] == 1'(k))) begin
-            update_match_tag[p][unit][k] = staged_tag_match[p][1 - unit];
-          end
-          if (staged_way[unit][0] == 1'(k)) begin
-            update_match_tag[p][unit][k] = staged_tag_match[p][unit];
-          end
+          logic own;
+          logic other;
+          logic upper;
+          own = staged_way[unit][0] == 1'(k);
+          other = staged_same & (staged_way[1 - unit][0] == 1'(k));
+          upper = staged_way[unit][1];
+          update_match_tag[p][unit][k] = (own & staged_tag_match[p][unit])
+            | (~own & other & staged_tag_match[p][1 - unit])
+            | (~own & ~other & upper & staged_tags_match[p][unit][2 + k])
+            | (~own & ~other & ~upper & staged_tags_match[p][unit][k]);
         end
       end
       for (int half = 0; half < 2; half++) begin
