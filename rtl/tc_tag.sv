@@ -327,6 +327,7 @@ module tc_tag
   outcome_t staged_outcome;
   choice_t staged_choice;
   logic [1:0][1:0] staged_way;
+  logic staged_halves_same;
 
   // the ways of the pseudo-LRU touch are chosen again from the registered
   // compare outcome, to keep the choice out of the compare cycle
@@ -777,6 +778,7 @@ module tc_tag
   always_ff @(posedge staged_clk) begin
     staged_outcome <= outcome;
     staged_way <= choice.victim;
+    staged_halves_same <= choice.victim[0][1] == choice.victim[1][1];
     staged_entry <= claim_entry;
     for (int p = 0; p < 2; p++) begin
       staged[p].set <= set[p];
@@ -809,7 +811,8 @@ module tc_tag
   tag_write_t [1:0] update;
   logic staged_same;
 
-  assign staged_same = &staged_valid & (staged[0].set == staged[1].set) & (staged_way[0][1] == staged_way[1][1]);
+  // the set and half compares are registered with the staged ways
+  assign staged_same = &staged_valid & staged_outcome.same_set & staged_halves_same;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
