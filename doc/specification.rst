@@ -267,13 +267,6 @@ staged values in place of the stored ones, so every lookup sees the state that
 an immediate write would have left. The ways of the staged pseudo-LRU update are
 chosen again from the registered compare outcome.
 
-The valid bits and the pseudo-LRU order of the two T2 sets are read into
-registers one cycle ahead, from the sets of the pass that loads the head copy
-or from the present sets when the head stays. The fill, the valid-bit clears
-and the pseudo-LRU updates written at the same edge are applied to the value
-read, so the registers always equal the stored bits of the T2 sets and the
-compare starts from registers.
-
 The miss entry of an allocation is written from the same staging registers, one
 edge after the commit. The entry counts as taken from the commit on, and a
 lookup of its set in the cycle between takes the pending way and the entry from
@@ -303,13 +296,10 @@ the set.
 
 The pins of the deferred passes and the replay register, and the busy miss
 entries of a set, are looked up in the miss unit one cycle before T2 uses them
-and held in registers there. Both the sets of the pass that loads the head copy
-at the coming edge and the present T2 sets are looked up. The registers take the
-result of the present sets when the head is known to stay because T3 is not
-free, the miss entries that it needs are not offered or fewer than four tag
-write entries are free, and the result of the next sets otherwise. The late
-conditions therefore select only the results and never the set that the
-comparators receive. A head that stays after a lookup
+and held in registers there. The lookup takes the sets of the pass that loads
+the head copy at the coming edge, or the present T2 sets when the head is known
+to stay because T3 is not free, the miss entries that it needs are not offered
+or fewer than four tag write entries are free. A head that stays after a lookup
 of the next sets (it found no free way) looks up its own sets in the next cycle
 and can commit one cycle after that. The table gives the cycle in which each
 change of this state is seen at T2.

@@ -133,9 +133,7 @@ module hilltop_tc
   logic pass_ready;
   logic first_port;
   logic footprint_idle;
-  logic query_again;
-  logic [1:0][SET_BITS-1:0] query_stay_set;
-  logic [1:0][SET_BITS-1:0] query_next_set;
+  logic [1:0][SET_BITS-1:0] query_set;
   logic [1:0][WAYS-1:0] query_pinned;
   logic [1:0][WAYS-1:0] query_pending;
   logic [1:0][WAYS-1:0][MSHR_BITS-1:0] query_entry;
@@ -248,9 +246,7 @@ module hilltop_tc
     .pass(pass),
     .pass_ready(pass_ready),
     .first_port(first_port),
-    .query_again(query_again),
-    .query_stay_set(query_stay_set),
-    .query_next_set(query_next_set),
+    .query_set(query_set),
     .query_pinned(query_pinned),
     .query_pending(query_pending),
     .query_entry(query_entry),
@@ -284,9 +280,7 @@ module hilltop_tc
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .query_again(query_again),
-    .query_stay_set(query_stay_set),
-    .query_next_set(query_next_set),
+    .query_set(query_set),
     .query_pinned(query_pinned),
     .query_pending(query_pending),
     .query_entry(query_entry),

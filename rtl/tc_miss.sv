@@ -5,9 +5,7 @@ module tc_miss
   input logic clk,
   input logic reset,
   input logic scan_en,
-  input logic query_again,
-  input logic [1:0][SET_BITS-1:0] query_stay_set,
-  input logic [1:0][SET_BITS-1:0] query_next_set,
+  input logic [1:0][SET_BITS-1:0] query_set,
   output logic [1:0][WAYS-1:0] query_pinned,
   output logic [1:0][WAYS-1:0] query_pending,
   output logic [1:0][WAYS-1:0][MSHR_BITS-1:0] query_entry,
@@ -194,33 +192,27 @@ module tc_miss
 
   // lines that wait for a fill in the sets that T2 holds in the next cycle,
   // with the entries as they will be after this edge: the completions of
-  // this cycle are removed and the allocations written at it are added. Both
-  // the head's own sets and the next head's sets are looked up, and the late
-  // choice between them only selects the results.
+  // this cycle are removed and the allocations written at it are added
   logic [MSHRS-1:0] staying;
-  logic [1:0][1:0][WAYS-1:0] pending_next;
-  logic [1:0][1:0][WAYS-1:0][MSHR_BITS-1:0] entry_next;
+  logic [1:0][WAYS-1:0] pending_next;
+  logic [1:0][WAYS-1:0][MSHR_BITS-1:0] entry_next;
 
   assign staying = busy & ~entry_done;
 
   always_comb begin
-    for (int again = 0; again < 2; again++) begin
-      for (int port = 0; port < 2; port++) begin
-        logic [SET_BITS-1:0] lookup_set;
-        lookup_set = (again == 1) ? query_stay_set[port] : query_next_set[port];
-        pending_next[again][port] = '0;
-        entry_next[again][port] = '0;
-        for (int entry = 0; entry < MSHRS; entry++) begin
-          if (staying[entry] && (mshr_set[entry] == lookup_set)) begin
-            pending_next[again][port][mshr_way[entry]] = 1'b1;
-            entry_next[again][port][mshr_way[entry]] = entry_next[again][port][mshr_way[entry]] | 5'(entry);
-          end
+    for (int port = 0; port < 2; port++) begin
+      pending_next[port] = '0;
+      entry_next[port] = '0;
+      for (int entry = 0; entry < MSHRS; entry++) begin
+        if (staying[entry] && (mshr_set[entry] == query_set[port])) begin
+          pending_next[port][mshr_way[entry]] = 1'b1;
+          entry_next[port][mshr_way[entry]] = entry_next[port][mshr_way[entry]] | 5'(entry);
         end
-        for (int unit = 0; unit < 2; unit++) begin
-          if (allocate[unit] && (allocate_set[unit] == lookup_set)) begin
-            pending_next[again][port][allocate_way[unit]] = 1'b1;
-            entry_next[again][port][allocate_way[unit]] = entry_next[again][port][allocate_way[unit]] | allocate_entry[unit];
-          end
+      end
+      for (int unit = 0; unit < 2; unit++) begin
+        if (allocate[unit] && (allocate_set[unit] == query_set[port])) begin
+          pending_next[port][allocate_way[unit]] = 1'b1;
+          entry_next[port][allocate_way[unit]] = entry_next[port][allocate_way[unit]] | allocate_entry[unit];
         end
       end
     end
@@ -231,8 +223,8 @@ module tc_miss
       query_pending <= '0;
       query_entry <= '0;
     end else begin
-      query_pending <= pending_next[query_again];
-      query_entry <= entry_next[query_again];
+      query_pending <= pending_next;
+      query_entry <= entry_next;
     end
   end
 
@@ -522,23 +514,19 @@ module tc_miss
   // pins of the sets that T2 holds in the next cycle: lines of the replay
   // register and of every deferred pass. The tag stage adds the pass at T3
   // and a pass that enters the table at this edge, and an unpin is seen a
-  // cycle late. Both candidate sets are looked up, as for the entries.
-  logic [1:0][1:0][WAYS-1:0] pinned_next;
+  // cycle late.
+  logic [1:0][WAYS-1:0] pinned_next;
 
   always_comb begin
-    for (int again = 0; again < 2; again++) begin
-      for (int port = 0; port < 2; port++) begin
-        logic [SET_BITS-1:0] lookup_set;
-        lookup_set = (again == 1) ? query_stay_set[port] : query_next_set[port];
-        pinned_next[again][port] = '0;
-        for (int line = 0; line < PASS_LINES; line++) begin
-          if (replay_valid && replay_line[line].valid && (replay_line[line].set == lookup_set)) begin
-            pinned_next[again][port][replay_line[line].way] = 1'b1;
-          end
-          for (int index = 0; index < TABLE; index++) begin
-            if (table_valid[index] && |table_pass[index].line[line].rows && (table_pass[index].line[line].set == lookup_set)) begin
-              pinned_next[again][port][table_pass[index].line[line].way] = 1'b1;
-            end
+    for (int port = 0; port < 2; port++) begin
+      pinned_next[port] = '0;
+      for (int line = 0; line < PASS_LINES; line++) begin
+        if (replay_valid && replay_line[line].valid && (replay_line[line].set == query_set[port])) begin
+          pinned_next[port][replay_line[line].way] = 1'b1;
+        end
+        for (int index = 0; index < TABLE; index++) begin
+          if (table_valid[index] && |table_pass[index].line[line].rows && (table_pass[index].line[line].set == query_set[port])) begin
+            pinned_next[port][table_pass[index].line[line].way] = 1'b1;
           end
         end
       end
@@ -549,7 +537,7 @@ module tc_miss
     if (reset) begin
       query_pinned <= '0;
     end else begin
-      query_pinned <= pinned_next[query_again];
+      query_pinned <= pinned_next;
     end
   end
 

@@ -9,9 +9,7 @@ module tc_tag
   input pass_t pass,
   output logic pass_ready,
   output logic first_port,
-  output logic query_again,
-  output logic [1:0][SET_BITS-1:0] query_stay_set,
-  output logic [1:0][SET_BITS-1:0] query_next_set,
+  output logic [1:0][SET_BITS-1:0] query_set,
   input logic [1:0][WAYS-1:0] query_pinned,
   input logic [1:0][WAYS-1:0] query_pending,
   input logic [1:0][WAYS-1:0][MSHR_BITS-1:0] query_entry,
@@ -212,6 +210,11 @@ module tc_tag
     .gated_clk(head_clk)
   );
 
+  // a second copy of the head sets drives the line state reads, which load
+  // every set bit hundreds of times; it is kept inverted so that synthesis
+  // does not merge it with the copy in the head entry
+  logic [1:0][SET_BITS-1:0] read_set_inverted;
+
   // the staged writes and touches of a cycle carry the sets of the lookups
   // before it, which are compared with the sets of the next head one cycle
   // ahead
@@ -227,6 +230,9 @@ module tc_tag
 
   always_ff @(posedge head_clk) begin
     current <= head_pass;
+    for (int p = 0; p < 2; p++) begin
+      read_set_inverted[p] <= ~head_pass.lookup[p].set;
+    end
   end
 
   // pending tag writes, shared by both port copies
@@ -327,7 +333,6 @@ module tc_tag
   outcome_t staged_outcome;
   choice_t staged_choice;
   logic [1:0][1:0] staged_way;
-  logic staged_halves_same;
 
   // the ways of the pseudo-LRU touch are chosen again from the registered
   // compare outcome, to keep the choice out of the compare cycle
@@ -350,64 +355,18 @@ module tc_tag
   logic [1:0][WAYS-1:0] present;
   logic [1:0][2:0] set_order;
 
-  // valid and order bits of the head sets, read a cycle ahead from the next
-  // head's sets with the fills, allocations and touches of the loading edge
-  // applied, so that the compare starts from registers. A head that stays
-  // takes the updates of each edge in the same way.
-  logic [1:0][WAYS-1:0] held_present;
-  logic [1:0][2:0] held_order;
-  logic [1:0][1:0][WAYS-1:0] present_next;
-  logic [1:0][1:0][2:0] order_next;
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int stay = 0; stay < 2; stay++) begin
-        logic [SET_BITS-1:0] next_set;
-        next_set = (stay == 1) ? current.lookup[p].set : head_pass.lookup[p].set;
-        present_next[stay][p] = (stay == 1) ? held_present[p] : line_valid[head_pass.lookup[p].set];
-        order_next[stay][p] = (stay == 1) ? held_order[p] : order[head_pass.lookup[p].set];
-        for (int way_index = 0; way_index < WAYS; way_index++) begin
-          if (invalidate) begin
-            present_next[stay][p][way_index] = 1'b0;
-          end else if (fill_valid && (fill_set == next_set) && (fill_way == 2'(way_index))) begin
-            present_next[stay][p][way_index] = 1'b1;
-          end else if ((staged_valid[0] && (staged[0].set == next_set) && (staged_way[0] == 2'(way_index))) || (staged_valid[1] && (staged[1].set == next_set) && (staged_way[1] == 2'(way_index)))) begin
-            present_next[stay][p][way_index] = 1'b0;
-          end
-        end
-        if (touch_valid[1] && (touch_set[1] == next_set)) begin
-          order_next[stay][p] = touch_order[1];
-        end else if (touch_valid[0] && (touch_set[0] == next_set)) begin
-          order_next[stay][p] = touch_order[0];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_present <= '0;
-      held_order <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        held_present[p] <= present_next[~head_load][p];
-        held_order[p] <= order_next[~head_load][p];
-      end
-    end
-  end
-
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       lookup[p] = head_valid & current.lookup[p].valid;
       set[p] = current.lookup[p].set;
       tag[p] = current.lookup[p].tag;
-      present[p] = held_present[p];
+      present[p] = line_valid[~read_set_inverted[p]];
       for (int unit = 0; unit < 2; unit++) begin
         if (staged_valid[unit] && same_as_staged[unit][p]) begin
           present[p][staged_way[unit]] = 1'b0;
         end
       end
-      set_order[p] = held_order[p];
+      set_order[p] = order[~read_set_inverted[p]];
       if (touch_valid[0] && same_as_staged[0][p]) begin
         set_order[p] = touch_order[0];
       end
@@ -502,19 +461,17 @@ module tc_tag
     end
   end
 
-  // lines that the next head reuses: the source only selects a set compare
-  // made above, because the pass and the commit come late
-  logic [1:0][1:0] reused_match_commit;
-  logic [1:0][1:0] reused_match_stay;
+  // sets of the lines that the next head reuses, selected before the compare
+  // because the pass and the commit come late
+  logic [1:0][SET_BITS-1:0] reused_set_commit;
+  logic [1:0][SET_BITS-1:0] reused_set_stay;
 
   always_comb begin
     for (int line = 0; line < 2; line++) begin
       logic [1:0] source;
       source = head_pass.reuse[line].source;
-      for (int p = 0; p < 2; p++) begin
-        reused_match_commit[line][p] = source[1] ? ahead_to_head[current.reuse[source[0]].source][p] : current_to_head[source[0]][p];
-        reused_match_stay[line][p] = ahead_to_head[source][p];
-      end
+      reused_set_commit[line] = source[1] ? ahead_line[current.reuse[source[0]].source].set : current.lookup[source[0]].set;
+      reused_set_stay[line] = ahead_line[source].set;
     end
   end
 
@@ -528,7 +485,7 @@ module tc_tag
     if (head_load) begin
       for (int line = 0; line < 2; line++) begin
         for (int p = 0; p < 2; p++) begin
-          reuse_match[line][p] <= commit ? reused_match_commit[line][p] : reused_match_stay[line][p];
+          reuse_match[line][p] <= (commit ? reused_set_commit[line] : reused_set_stay[line]) == head_pass.lookup[p].set;
         end
       end
       sets_equal <= head_pass.lookup[0].set == head_pass.lookup[1].set;
@@ -595,17 +552,17 @@ module tc_tag
   assign commit = head_valid & query_ready & t3_free & pins_ok & entries_ok & writes_ok;
 
   // The miss unit registers the pins and miss entries of the sets that T2
-  // will hold, looked up one cycle ahead for both the head's sets and the
-  // next head's sets. The next head's results are taken unless the head is
-  // known to stay, from the conditions of the commit that are ready early. A
-  // head that stays after a lookup of the next sets takes its own sets again
-  // and cannot commit until they are back.
+  // will hold, looked up one cycle ahead. The lookup takes the next head's
+  // sets unless the head is known to stay, from the conditions of the commit
+  // that are ready early. A head that stays after a lookup of the next sets
+  // looks up its own sets again and cannot commit until they are back.
+  logic query_again;
+
   assign query_again = head_valid & ~(query_ready & t3_free & entries_ok & writes_ok);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      query_stay_set[p] = set[p];
-      query_next_set[p] = head_pass.lookup[p].set;
+      query_set[p] = query_again ? set[p] : head_pass.lookup[p].set;
     end
   end
 
@@ -778,7 +735,6 @@ module tc_tag
   always_ff @(posedge staged_clk) begin
     staged_outcome <= outcome;
     staged_way <= choice.victim;
-    staged_halves_same <= choice.victim[0][1] == choice.victim[1][1];
     staged_entry <= claim_entry;
     for (int p = 0; p < 2; p++) begin
       staged[p].set <= set[p];
@@ -811,8 +767,7 @@ module tc_tag
   tag_write_t [1:0] update;
   logic staged_same;
 
-  // the set and half compares are registered with the staged ways
-  assign staged_same = &staged_valid & staged_outcome.same_set & staged_halves_same;
+  assign staged_same = &staged_valid & (staged[0].set == staged[1].set) & (staged_way[0][1] == staged_way[1][1]);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -836,36 +791,22 @@ module tc_tag
   // so that only the RAM words are compared late.
   logic [1:0][WRITES-1:0][1:0] write_match;
   logic [1:0][1:0][1:0] update_match_tag;
-  logic [1:0][1:0][WAYS-1:0] staged_tags_match;
-  logic [1:0][1:0] staged_tag_match;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      for (int unit = 0; unit < 2; unit++) begin
-        staged_tag_match[p][unit] = staged[unit].tag == tag[p];
-        for (int way_index = 0; way_index < WAYS; way_index++) begin
-          staged_tags_match[p][unit][way_index] = staged[unit].tags[way_index] == tag[p];
-        end
-      end
       for (int k = 0; k < 2; k++) begin
         for (int index = 0; index < WRITES; index++) begin
           write_match[p][index][k] = write_word[index][32 * k +: TAG_BITS] == tag[p];
         end
-        // the staged words are compared in parts, as they are built below,
-        // and the staged ways only select the match bits. The select is
-        // written as gates because synthesis moves a multiplexer of compares
-        // in front of one shared compare.
+        // the staged words are compared in parts, as they are built below
         for (int unit = 0; unit < 2; unit++) begin
-          logic own;
-          logic other;
-          logic upper;
-          own = staged_way[unit][0] == 1'(k);
-          other = staged_same & (staged_way[1 - unit][0] == 1'(k));
-          upper = staged_way[unit][1];
-          update_match_tag[p][unit][k] = (own & staged_tag_match[p][unit])
-            | (~own & other & staged_tag_match[p][1 - unit])
-            | (~own & ~other & upper & staged_tags_match[p][unit][2 + k])
-            | (~own & ~other & ~upper & staged_tags_match[p][unit][k]);
+          update_match_tag[p][unit][k] = staged_way[unit][1] ? (staged[unit].tags[2 + k] == tag[p]) : (staged[unit].tags[k] == tag[p]);
+          if (staged_same && (staged_way[1 - unit][0] == 1'(k))) begin
+            update_match_tag[p][unit][k] = staged[1 - unit].tag == tag[p];
+          end
+          if (staged_way[unit][0] == 1'(k)) begin
+            update_match_tag[p][unit][k] = staged[unit].tag == tag[p];
+          end
         end
       end
       for (int half = 0; half < 2; half++) begin

@@ -34,9 +34,7 @@ module tc_front_probe
   logic pass_ready;
   logic first_port;
   logic footprint_idle;
-  logic query_again;
-  logic [1:0][SET_BITS-1:0] query_stay_set;
-  logic [1:0][SET_BITS-1:0] query_next_set;
+  logic [1:0][SET_BITS-1:0] query_set;
   logic [1:0][WAYS-1:0] query_pinned;
   logic [1:0][WAYS-1:0] query_pending;
   logic [1:0][WAYS-1:0][MSHR_BITS-1:0] query_entry;
@@ -63,12 +61,12 @@ module tc_front_probe
 
   tc_footprint u_footprint (.clk, .reset, .scan_en, .request_load, .request_next, .texture_valid, .texture_slot,
     .texture_accept, .pass_valid, .pass, .pass_ready, .first_port, .idle(footprint_idle));
-  tc_tag u_tag (.clk, .reset, .scan_en, .pass_valid, .pass, .pass_ready, .first_port, .query_again,
-    .query_stay_set, .query_next_set, .query_pinned, .query_pending, .query_entry, .entry_busy, .entry_done, .entry_free, .free_entry,
+  tc_tag u_tag (.clk, .reset, .scan_en, .pass_valid, .pass, .pass_ready, .first_port, .query_set,
+    .query_pinned, .query_pending, .query_entry, .entry_busy, .entry_done, .entry_free, .free_entry,
     .fill_valid(tag_fill_valid), .fill_set(tag_fill_set), .fill_way(tag_fill_way), .t3_free, .t3_occupied, .t3_line, .t3_status,
     .commit, .t3_all_hit, .t3_command, .allocate, .allocate_entry, .allocate_tag, .allocate_set, .allocate_way, .invalidate,
     .idle(tag_idle), .event_lookup, .event_miss);
-  tc_miss u_miss (.clk, .reset, .scan_en, .query_again, .query_stay_set, .query_next_set, .query_pinned, .query_pending, .query_entry, .entry_busy,
+  tc_miss u_miss (.clk, .reset, .scan_en, .query_set, .query_pinned, .query_pending, .query_entry, .entry_busy,
     .entry_done, .entry_free, .free_entry, .fill_valid(tag_fill_valid), .fill_set(tag_fill_set),
     .fill_way(tag_fill_way), .t3_free, .t3_occupied, .t3_line, .t3_status, .commit, .t3_all_hit, .t3_command,
     .allocate, .allocate_entry, .allocate_tag, .allocate_set, .allocate_way, .command_valid, .command, .data_stall, .rd_valid, .rd_ready,
