@@ -37,3 +37,5 @@ stitch,r5_4b64c49,,,,,,,,chains by leaf after the tree; 6886 hold endpoints with
 grt,r5_4b64c49,-1399.6,-2236480.4,-261.0,276385,,24163.9,164812,global routing after leaf stitching; not detail-routed
 synth,r6_81d8d8b,,,,,,,107403,miss unit and fill path changes merged; workload 0.876
 repair,r6_81d8d8b,-620.0,-604880.5,28.5,,,23027.0,161397,worst groups: look-ahead pin select from first_port/pass_valid/head; T3 loads from staged and read_set
+synth,r7_d5504a0,,,,,,,113285,second tag-stage round (both lookup candidates) and second footprint round
+repair,r7_d5504a0,-915.7,-642165.3,31.2,,,24572.5,175004,worst u_tag.head_reg -> u_miss.query_pinned; tag-stage round reverted in e48f012
