@@ -36,6 +36,11 @@ endpoints, grouped by start and end register). Slack is at SS with OCV, the grad
      - 113,285
      - -915.7 ps
      - -642.2 ns
+   * - r8_e48f012
+     - r6 with the footprint's second round (r7 without the tag stage's second round), 12 threads
+     - 107,250
+     - -629.7 ps
+     - -414.7 ns
 
 Run r5 moved the worst path rather than removing it. The pins of the next T2 sets were looked up a
 cycle ahead, but the set to look up was chosen by the commit conditions, so the path ran from a
@@ -81,3 +86,13 @@ The synchronized reset reaches about 20,000 flip-flops and clock-gate enables an
 390 ps in r6. A registered copy of the reset for each unit was tried on the RTL and failed the
 bench's reset monitor (``port active in reset: l2_rd_valid 1`` in ``random``, seed 2), because the
 specification gives the cycle in which the ports go quiet after ``rst_n``. The copies were not kept.
+
+Run r8 measured the RTL that stays: worst -629.7 ps, as in r6, but the total negative slack fell from
+-604.9 to -414.7 ns, and the 3,000th worst endpoint sits at -37.5 ps. Every group within 400 ps of
+the worst is the tag stage's (the next-set choice into the pin lookup, and the set read into the T3
+loads)::
+
+    -629.7     7  u_tag.first_port_reg -> u_miss.query_pinned[]_reg
+    -605.9    24  u_tag.head_reg -> u_miss.query_entry[]_reg
+    -551.2    16  u_tag.read_set_inverted[]_reg -> u_tag.tN_command[]_reg
+    -480.1     4  u_tag.head_reg -> u_tag.reuse_match[]_reg

@@ -39,3 +39,5 @@ synth,r6_81d8d8b,,,,,,,107403,miss unit and fill path changes merged; workload 0
 repair,r6_81d8d8b,-620.0,-604880.5,28.5,,,23027.0,161397,worst groups: look-ahead pin select from first_port/pass_valid/head; T3 loads from staged and read_set
 synth,r7_d5504a0,,,,,,,113285,second tag-stage round (both lookup candidates) and second footprint round
 repair,r7_d5504a0,-915.7,-642165.3,31.2,,,24572.5,175004,worst u_tag.head_reg -> u_miss.query_pinned; tag-stage round reverted in e48f012
+synth,r8_e48f012,,,,,,,107250,RTL after the revert: r6 with the footprint's second round; 12 threads
+repair,r8_e48f012,-629.7,-414697.8,26.6,,,22910.6,160765,every group within 400 ps of the worst in the tag stage

@@ -81,9 +81,9 @@ Open (each miss stands in `signoff/pending` or below):
   placement fourfold, but the crossbar region is still the hot spot (`runs/congestion_2.rst`).
 - Timing: placed setup after repair is -620 ps against the 5% target of -47 ps (run `r6_81d8d8b`,
   `runs/placed_paths_3.rst`), led by the tag stage's choice of the next T2 sets ahead of the pin
-  broadcast, then the T3 loads from the staged words and the set read. The footprint's second round
-  was merged after that run and is not yet measured placed on its own; on run `r7_d5504a0` its
-  block-number groups were gone and the request port reached the new row-step registers at -409 ps. The RTL is not frozen and the outline is not fixed
+  broadcast, then the T3 loads from the staged words and the set read. With the footprint's second
+  round (run `r8_e48f012`, 12 threads) the worst is -630 ps and the total negative slack falls from
+  -605 to -415 ns; every group within 400 ps of the worst is in the tag stage. The RTL is not frozen and the outline is not fixed
   while this stands. The synchronized reset, which loads about 20,000 flip-flops, misses by up to
   390 ps; a registered copy for each unit failed the bench's reset monitor and was not kept.
 - The tree stage's legalization still fails at 30 by 15 um and falls back to a full legalization
