@@ -154,6 +154,9 @@ module tc_tag
   // two-entry T2 queue, so that T1 issues without waiting for the T2 outcome
   logic [1:0] count;
   logic head;
+  logic [1:0] head_match;
+  logic head_sets;
+  logic head_tags;
   logic head_valid;
   logic fresh;
   logic fresh_slot;
@@ -204,7 +207,20 @@ module tc_tag
   // a commit needs a head entry, so with an empty queue only the issued pass
   // can load the copy, and the commit decides only the load
   assign head_load = commit | issue_to_head;
-  assign head_pass = ((count == 2'd0) | issue_behind_head) ? pass : slot_pass[~head];
+
+  // the sets and reuse sources feed the set compares, so they select with
+  // their own copy of the head pointer
+  logic head_from_pass;
+
+  assign head_from_pass = (count == 2'd0) | issue_behind_head;
+
+  always_comb begin
+    head_pass = head_from_pass ? pass : slot_pass[~head];
+    for (int p = 0; p < 2; p++) begin
+      head_pass.lookup[p].set = head_from_pass ? pass.lookup[p].set : slot_pass[~head_sets].lookup[p].set;
+      head_pass.reuse[p].source = head_from_pass ? pass.reuse[p].source : slot_pass[~head_sets].reuse[p].source;
+    end
+  end
 
   tc_icg u_head_gate (
     .clk(clk),
@@ -582,9 +598,16 @@ module tc_tag
   assign query_own_next = (count_next != 2'd0) & ~query_ready_next;
   assign query_from_pass_next = ~query_own_next & ~count_next[1];
 
+  // The held sets are taken as if the head does not commit. After a commit
+  // at most one pass is queued and the lookup takes the issued pass, so the
+  // held sets are not used and the commit stays off their select.
+  logic query_own_held;
+
+  assign query_own_held = head_valid & ~query_own;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      held_set_next[p] = query_own_next ? current.lookup[p].set : (count[1] ? slot_pass[~head].lookup[p].set : pass.lookup[p].set);
+      held_set_next[p] = query_own_held ? current.lookup[p].set : (count[1] ? slot_pass[~head].lookup[p].set : pass.lookup[p].set);
     end
   end
 
@@ -876,7 +899,7 @@ module tc_tag
       staged[p].set <= set[p];
       staged[p].tag <= tag[p];
       // the head's tags as compared, which its held copy takes at this edge
-      staged[p].tags <= held_next[head][p];
+      staged[p].tags <= held_next[head_tags][p];
     end
   end
 
@@ -993,7 +1016,7 @@ module tc_tag
           end else if (head_fresh) begin
             match_kept[p][2 * half + k] = fresh_hit[k];
           end else begin
-            match_kept[p][2 * half + k] = (head & held_match[1][p][2 * half + k]) | (~head & held_match[0][p][2 * half + k]);
+            match_kept[p][2 * half + k] = head_match[p] ? held_match[1][p][2 * half + k] : held_match[0][p][2 * half + k];
           end
         end
       end
@@ -1241,6 +1264,27 @@ module tc_tag
       head_fresh <= head_fresh_next;
     end
   end
+
+  // Copies of the head pointer for the compare select of each port, for the
+  // set selects and for the staged tags. The pointer itself drives the wide
+  // head select, and a single register would reach the compare only through
+  // the buffer tree of all these loads.
+  logic [3:0] head_copy;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : head_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head_copy[copy] <= 1'b0;
+      end else begin
+        head_copy[copy] <= head_copy[copy] ^ commit;
+      end
+    end
+  end
+
+  assign head_match = head_copy[1:0];
+  assign head_sets = head_copy[2];
+  assign head_tags = head_copy[3];
 
   assign idle = ~head_valid;
 
