@@ -314,9 +314,12 @@ order that its split picks them, at the load or issue that forms the pass, so
 the lookup of the issued pass starts from registers. The tag stage assigns the
 lookups to ports A and B as the pass issues (the first lookup goes to the port
 with no tag writes waiting), and swaps the registered lookup results to match.
-The sets and the choice between them and the held sets are kept in one copy
-for the miss entries and the replay register, one for each quarter of the
-deferred table and one for the valid and pseudo-LRU read.
+The held sets are kept in one copy for the miss entries and the replay
+register, one for each quarter of the deferred table and one for the valid and
+pseudo-LRU read. The choice between the held sets and those of the issued pass
+has a copy of its own for each half of the miss entries (the second also serves
+the replay register), for each eighth of the deferred table and for the valid
+and pseudo-LRU read.
 
 .. list-table::
    :header-rows: 1

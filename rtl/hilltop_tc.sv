@@ -139,9 +139,10 @@ module hilltop_tc
   logic first_port;
   logic footprint_idle;
   localparam int QUERY_COPIES = 5;
+  localparam int QUERY_GROUPS = 10;
 
   logic [QUERY_COPIES:0][1:0][SET_BITS-1:0] lookup_set;
-  logic [QUERY_COPIES-1:0][1:0][SET_BITS-1:0] query_set;
+  logic [QUERY_GROUPS-1:0][1:0][SET_BITS-1:0] query_set;
   logic [1:0][WAYS-1:0] query_pinned;
   logic [1:0][WAYS-1:0] query_pending;
   logic [1:0][WAYS-1:0][MSHR_BITS-1:0] query_entry;
@@ -255,7 +256,8 @@ module hilltop_tc
 
   // T2
   tc_tag #(
-    .QUERY_COPIES(QUERY_COPIES)
+    .QUERY_COPIES(QUERY_COPIES),
+    .QUERY_GROUPS(QUERY_GROUPS)
   ) u_tag (
     .clk(clk),
     .reset(reset[2]),
@@ -297,7 +299,7 @@ module hilltop_tc
   // miss entries, deferred passes and T3
   tc_miss #(
     .FILL_COPIES(FILL_COPIES),
-    .QUERY_COPIES(QUERY_COPIES)
+    .QUERY_COPIES(QUERY_GROUPS)
   ) u_miss (
     .clk(clk),
     .reset(reset[3]),

@@ -3,7 +3,7 @@ module tc_miss
   import tc_front_pkg::*;
 #(
   parameter int FILL_COPIES = 4,
-  parameter int QUERY_COPIES = 5
+  parameter int QUERY_COPIES = 10
 ) (
   input logic clk,
   input logic reset,
@@ -210,7 +210,7 @@ module tc_miss
       pending_next[port] = '0;
       entry_next[port] = '0;
       for (int entry = 0; entry < MSHRS; entry++) begin
-        if (staying[entry] && (mshr_set[entry] == query_set[0][port])) begin
+        if (staying[entry] && (mshr_set[entry] == query_set[entry * 2 / MSHRS][port])) begin
           pending_next[port][mshr_way[entry]] = 1'b1;
           entry_next[port][mshr_way[entry]] = entry_next[port][mshr_way[entry]] | 5'(entry);
         end
@@ -550,19 +550,19 @@ module tc_miss
   // pins of the sets that T2 holds in the next cycle: lines of the replay
   // register and of every deferred pass. The tag stage adds the pass at T3
   // and a pass that enters the table at this edge, and an unpin is seen a
-  // cycle late. The first copy of the sets serves the miss entries and the
-  // replay register, the others a part of the table each.
+  // cycle late. The first two copies of the sets serve the miss entries, the
+  // second also the replay register, the others a part of the table each.
   logic [1:0][WAYS-1:0] pinned_next;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       pinned_next[port] = '0;
       for (int line = 0; line < PASS_LINES; line++) begin
-        if (replay_valid && replay_line[line].valid && (replay_line[line].set == query_set[0][port])) begin
+        if (replay_valid && replay_line[line].valid && (replay_line[line].set == query_set[1][port])) begin
           pinned_next[port][replay_line[line].way] = 1'b1;
         end
         for (int index = 0; index < TABLE; index++) begin
-          if (table_valid[index] && |table_pass[index].line[line].rows && (table_pass[index].line[line].set == query_set[1 + index * (QUERY_COPIES - 1) / TABLE][port])) begin
+          if (table_valid[index] && |table_pass[index].line[line].rows && (table_pass[index].line[line].set == query_set[2 + index * (QUERY_COPIES - 2) / TABLE][port])) begin
             pinned_next[port][table_pass[index].line[line].way] = 1'b1;
           end
         end

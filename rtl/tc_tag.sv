@@ -2,7 +2,8 @@ module tc_tag
   import tc_pkg::*;
   import tc_front_pkg::*;
 #(
-  parameter int QUERY_COPIES = 5
+  parameter int QUERY_COPIES = 5,
+  parameter int QUERY_GROUPS = 10
 ) (
   input logic clk,
   input logic reset,
@@ -12,7 +13,7 @@ module tc_tag
   output logic pass_ready,
   output logic first_port,
   input logic [QUERY_COPIES:0][1:0][SET_BITS-1:0] lookup_set,
-  output logic [QUERY_COPIES-1:0][1:0][SET_BITS-1:0] query_set,
+  output logic [QUERY_GROUPS-1:0][1:0][SET_BITS-1:0] query_set,
   input logic [1:0][WAYS-1:0] query_pinned,
   input logic [1:0][WAYS-1:0] query_pending,
   input logic [1:0][WAYS-1:0][MSHR_BITS-1:0] query_entry,
@@ -314,6 +315,9 @@ module tc_tag
   // tags read at the last edge, with pending writes applied; the write
   // entries of the sets read are matched as the read is issued
   logic [1:0][WRITES-1:0] fresh_entry;
+  logic [1:0][WRITES-1:0] fresh_match_entry;
+  logic [WRITES-1:0] word_half;
+  logic [WRITES-1:0] match_half;
 
   logic [1:0][WAYS-1:0][TAG_BITS-1:0] corrected;
   logic [1:0][1:0][WAYS-1:0][TAG_BITS-1:0] held_next;
@@ -330,7 +334,7 @@ module tc_tag
         fresh_write[p][half] = 1'b0;
         fresh_word[p][half] = '0;
         for (int index = 0; index < WRITES; index++) begin
-          if (fresh_entry[p][index] && (write_half[index] == 1'(half))) begin
+          if (fresh_entry[p][index] && (word_half[index] == 1'(half))) begin
             fresh_write[p][half] = 1'b1;
             fresh_word[p][half] = write_word[index];
           end
@@ -354,6 +358,8 @@ module tc_tag
   outcome_t staged_outcome;
   choice_t staged_choice;
   logic [1:0][1:0] staged_way;
+  logic [1:0][1:0] staged_way_present;
+  logic [1:0][1:0] staged_way_match;
 
   // the ways of the pseudo-LRU touch are chosen again from the registered
   // compare outcome, to keep the choice out of the compare cycle
@@ -384,7 +390,7 @@ module tc_tag
       present[p] = present_ahead[p];
       for (int unit = 0; unit < 2; unit++) begin
         if (staged_here[unit][p]) begin
-          present[p][staged_way[unit]] = 1'b0;
+          present[p][staged_way_present[unit]] = 1'b0;
         end
       end
       set_order[p] = order_ahead[p];
@@ -596,14 +602,17 @@ module tc_tag
   assign count_next = count + 2'(issue) - 2'(commit);
   assign query_ready_next = ~head_valid | query_own | head_load;
   assign query_own_next = (count_next != 2'd0) & ~query_ready_next;
-  assign query_from_pass_next = ~query_own_next & ~count_next[1];
 
   // The held sets are taken as if the head does not commit. After a commit
   // at most one pass is queued and the lookup takes the issued pass, so the
-  // held sets are not used and the commit stays off their select.
+  // held sets are not used and the commit only forces the select to the
+  // issued pass.
   logic query_own_held;
+  logic queue_full_held;
 
   assign query_own_held = head_valid & ~query_own;
+  assign queue_full_held = count[1] | (count[0] & issue);
+  assign query_from_pass_next = commit | ~(query_own_held | queue_full_held);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -624,36 +633,42 @@ module tc_tag
   // The issued pass is the next head when the head commits beside it or the
   // queue is empty, so its sets bypass the held ones. They come from the
   // footprint's registers in pick order, and the results are put in port
-  // order after the miss unit's registers. The held sets and the select are
-  // copied for each group of compares, the last copy for the valid and order
-  // read.
-  logic [QUERY_COPIES:0] from_pass;
+  // order after the miss unit's registers. The held sets are copied for each
+  // part of the miss unit's compares, the last copy for the valid and order
+  // read. The select has a copy for each group of compares, two for the miss
+  // entries and the rest for the deferred table, each taking the held and
+  // issued sets of its part.
+  logic [QUERY_GROUPS:0] from_pass;
   logic [QUERY_COPIES:0][1:0][SET_BITS-1:0] held_set;
-  logic [QUERY_COPIES:0][1:0][SET_BITS-1:0] copy_set;
+  logic [QUERY_GROUPS:0][1:0][SET_BITS-1:0] copy_set;
 
   for (genvar copy = 0; copy <= QUERY_COPIES; copy++) begin : query_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        from_pass[copy] <= 1'b1;
-      end else begin
-        from_pass[copy] <= query_from_pass_next;
-      end
-    end
-
     // loaded at every edge, since the held sets are used only after an
     // edge that would have loaded them
     (* keep *)
     always_ff @(posedge clk) begin
       held_set[copy] <= held_set_next;
     end
+  end
+
+  for (genvar group = 0; group <= QUERY_GROUPS; group++) begin : query_group
+    localparam int SOURCE = (group == QUERY_GROUPS) ? QUERY_COPIES : ((group < 2) ? 0 : 1 + (group - 2) * (QUERY_COPIES - 1) / (QUERY_GROUPS - 2));
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        from_pass[group] <= 1'b1;
+      end else begin
+        from_pass[group] <= query_from_pass_next;
+      end
+    end
 
     for (genvar p = 0; p < 2; p++) begin : lookup_port
-      assign copy_set[copy][p] = from_pass[copy] ? lookup_set[copy][p] : held_set[copy][p];
+      assign copy_set[group][p] = from_pass[group] ? lookup_set[SOURCE][p] : held_set[SOURCE][p];
     end
   end
 
-  assign query_set = copy_set[QUERY_COPIES-1:0];
+  assign query_set = copy_set[QUERY_GROUPS-1:0];
 
   // port order of the results
   // one copy of the swap for the pins, which lead to the commit, and one
@@ -685,8 +700,8 @@ module tc_tag
   logic [1:0][WAYS-1:0] present_next;
   logic [1:0][2:0] order_next;
 
-  assign read_set = copy_set[QUERY_COPIES];
-  assign read_swap = from_pass[QUERY_COPIES] & first_port;
+  assign read_set = copy_set[QUERY_GROUPS];
+  assign read_swap = from_pass[QUERY_GROUPS] & first_port;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -732,8 +747,8 @@ module tc_tag
       filling_entry[p] = pending_entries[p];
       for (int unit = 0; unit < 2; unit++) begin
         if (staged_here[unit][p]) begin
-          filling[p][staged_way[unit]] = 1'b1;
-          filling_entry[p][staged_way[unit]] = staged_entry[unit];
+          filling[p][staged_way_present[unit]] = 1'b1;
+          filling_entry[p][staged_way_present[unit]] = staged_entry[unit];
         end
       end
     end
@@ -893,7 +908,6 @@ module tc_tag
 
   always_ff @(posedge staged_clk) begin
     staged_outcome <= outcome;
-    staged_way <= choice.victim;
     staged_entry <= claim_entry;
     for (int p = 0; p < 2; p++) begin
       staged[p].set <= set[p];
@@ -901,6 +915,24 @@ module tc_tag
       // the head's tags as compared, which its held copy takes at this edge
       staged[p].tags <= held_next[head_tags][p];
     end
+  end
+
+  // Copies of the staged ways for the lookup at T2, one for the valid and
+  // fill state and one for the staged tag compare. The ways also drive the
+  // valid bits of every set, the tag words and the miss entries.
+  (* keep *)
+  always_ff @(posedge staged_clk) begin
+    staged_way <= choice.victim;
+  end
+
+  (* keep *)
+  always_ff @(posedge staged_clk) begin
+    staged_way_present <= choice.victim;
+  end
+
+  (* keep *)
+  always_ff @(posedge staged_clk) begin
+    staged_way_match <= choice.victim;
   end
 
   always_ff @(posedge clk) begin
@@ -960,8 +992,26 @@ module tc_tag
   logic [1:0][WRITES-1:0][1:0] write_match;
   logic [1:0][1:0][1:0] update_match_tag;
 
+  // Every staged tag is compared and the staged ways pick the match bits,
+  // written as gates so that synthesis does not move the way select in
+  // front of the compare.
+  logic [1:0][1:0][WAYS-1:0] staged_tag_match;
+  logic [1:0][1:0] new_tag_match;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int way_index = 0; way_index < WAYS; way_index++) begin
+          staged_tag_match[p][unit][way_index] = staged[unit].tags[way_index] == tag[p];
+        end
+        new_tag_match[p][unit] = staged[unit].tag == tag[p];
+      end
+    end
+  end
+
   // both queue entries' held tags are compared and the head picks a result,
-  // since a held copy for the head would wait for the commit
+  // since a held copy for the head would wait for the commit; the pick is
+  // written as gates to keep the head select behind the compare
   logic [1:0][1:0][WAYS-1:0] held_match;
 
   always_comb begin
@@ -982,41 +1032,45 @@ module tc_tag
         end
         // the staged words are compared in parts, as they are built below
         for (int unit = 0; unit < 2; unit++) begin
-          update_match_tag[p][unit][k] = staged_way[unit][1] ? (staged[unit].tags[2 + k] == tag[p]) : (staged[unit].tags[k] == tag[p]);
-          if (staged_same && (staged_way[1 - unit][0] == 1'(k))) begin
-            update_match_tag[p][unit][k] = staged[1 - unit].tag == tag[p];
-          end
-          if (staged_way[unit][0] == 1'(k)) begin
-            update_match_tag[p][unit][k] = staged[unit].tag == tag[p];
-          end
+          logic upper;
+          logic own_tag;
+          logic other_tag;
+          upper = staged_way_match[unit][1];
+          own_tag = staged_way_match[unit][0] == 1'(k);
+          other_tag = ~own_tag & staged_same & (staged_way_match[1 - unit][0] == 1'(k));
+          update_match_tag[p][unit][k] = (own_tag & new_tag_match[p][unit]) | (other_tag & new_tag_match[p][1 - unit])
+            | (~own_tag & ~other_tag & upper & staged_tag_match[p][unit][2 + k]) | (~own_tag & ~other_tag & ~upper & staged_tag_match[p][unit][k]);
         end
       end
       for (int half = 0; half < 2; half++) begin
         logic staged_word;
         logic [1:0] staged_hit;
         logic [1:0] fresh_hit;
+        logic fresh_found;
         staged_word = 1'b0;
         staged_hit = '0;
         for (int unit = 0; unit < 2; unit++) begin
-          if (staged_here[unit][p] && ((unit == 0) || !staged_same) && (update[unit].half == 1'(half))) begin
+          if (staged_here[unit][p] && ((unit == 0) || !staged_same) && (staged_way_match[unit][1] == 1'(half))) begin
             staged_word = 1'b1;
             staged_hit = update_match_tag[p][unit];
           end
         end
         fresh_hit = '0;
+        fresh_found = 1'b0;
         for (int index = 0; index < WRITES; index++) begin
-          if (fresh_entry[p][index] && (write_half[index] == 1'(half))) begin
+          if (fresh_match_entry[p][index] && (match_half[index] == 1'(half))) begin
+            fresh_found = 1'b1;
             fresh_hit = write_match[p][index];
           end
         end
-        from_read[p][half] = head_fresh & ~fresh_write[p][half] & ~staged_word;
+        from_read[p][half] = head_fresh & ~fresh_found & ~staged_word;
         for (int k = 0; k < 2; k++) begin
           if (staged_word) begin
             match_kept[p][2 * half + k] = staged_hit[k];
           end else if (head_fresh) begin
             match_kept[p][2 * half + k] = fresh_hit[k];
           end else begin
-            match_kept[p][2 * half + k] = head_match[p] ? held_match[1][p][2 * half + k] : held_match[0][p][2 * half + k];
+            match_kept[p][2 * half + k] = (head_match[p] & held_match[1][p][2 * half + k]) | (~head_match[p] & held_match[0][p][2 * half + k]);
           end
         end
       end
@@ -1073,6 +1127,7 @@ module tc_tag
     logic stored_half;
     logic [63:0] stored_word;
 
+    (* keep *)
     always_ff @(posedge write_clk) begin
       if (update_target[0][index]) begin
         stored_set <= update[0].set;
@@ -1085,8 +1140,22 @@ module tc_tag
       end
     end
 
+    // copies of the half for the lookups of the sets read, one for the
+    // word select and one for the compare, apart from the drain and the
+    // write matches
+    logic [1:0] lookup_half;
+
+    for (genvar copy = 0; copy < 2; copy++) begin : lookup_half_copies
+      (* keep *)
+      always_ff @(posedge write_clk) begin
+        lookup_half[copy] <= update_target[0][index] ? update[0].half : update[1].half;
+      end
+    end
+
     assign write_set[index] = stored_set;
     assign write_half[index] = stored_half;
+    assign word_half[index] = lookup_half[0];
+    assign match_half[index] = lookup_half[1];
     assign write_word[index] = stored_word;
   end
 
@@ -1129,11 +1198,30 @@ module tc_tag
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [1:0][WRITES-1:0] fresh_entry_next;
+
+  always_comb begin
     for (int index = 0; index < WRITES; index++) begin
       for (int p = 0; p < 2; p++) begin
-        fresh_entry[p][index] <= write_valid_next[index] & (write_set_next[index] == pass.lookup[p].set);
+        fresh_entry_next[p][index] = write_valid_next[index] & (write_set_next[index] == pass.lookup[p].set);
       end
+    end
+  end
+
+  // the write entries of the sets read select the words and, in a copy of
+  // their own, the match bits
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fresh_entry <= fresh_entry_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fresh_match_entry <= fresh_entry_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < WRITES; index++) begin
       for (int unit = 0; unit < 2; unit++) begin
         staged_write_match[unit][index] <= write_set_next[index] == ((head_valid | reset) ? set[unit] : staged[unit].set);
       end
