@@ -313,11 +313,9 @@ module tc_tag
   end
 
   // tags read at the last edge, with pending writes applied; the write
-  // entries of the sets read are matched as the read is issued
-  logic [1:0][WRITES-1:0] fresh_entry;
-  logic [1:0][WRITES-1:0] fresh_match_entry;
-  logic [WRITES-1:0] word_half;
-  logic [WRITES-1:0] match_half;
+  // entries of the sets read are matched by half as the read is issued
+  logic [1:0][1:0][WRITES-1:0] fresh_entry;
+  logic [1:0][1:0][WRITES-1:0] fresh_match_entry;
 
   logic [1:0][WAYS-1:0][TAG_BITS-1:0] corrected;
   logic [1:0][1:0][WAYS-1:0][TAG_BITS-1:0] held_next;
@@ -334,7 +332,7 @@ module tc_tag
         fresh_write[p][half] = 1'b0;
         fresh_word[p][half] = '0;
         for (int index = 0; index < WRITES; index++) begin
-          if (fresh_entry[p][index] && (word_half[index] == 1'(half))) begin
+          if (fresh_entry[p][half][index]) begin
             fresh_write[p][half] = 1'b1;
             fresh_word[p][half] = write_word[index];
           end
@@ -957,15 +955,30 @@ module tc_tag
   // new tag words, both allocations of one set in one word
   tag_write_t [1:0] update;
   logic staged_same;
+  logic staged_same_match;
+  logic staged_same_next;
 
   // Two claims in one set take port A's victim and the victim that port B
   // chooses after it, both known before the compare, so the halves are
   // compared from the precomputed victims.
+  assign staged_same_next = &claim & sets_equal & (outcome.victim_a[4][1] == outcome.victim_b[outcome.victim_a[4]][1]);
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       staged_same <= 1'b0;
     end else begin
-      staged_same <= &claim & sets_equal & (outcome.victim_a[4][1] == outcome.victim_b[outcome.victim_a[4]][1]);
+      staged_same <= staged_same_next;
+    end
+  end
+
+  // a copy for the staged tag compare at T2, apart from the word build
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_same_match <= 1'b0;
+    end else begin
+      staged_same_match <= staged_same_next;
     end
   end
 
@@ -1037,7 +1050,7 @@ module tc_tag
           logic other_tag;
           upper = staged_way_match[unit][1];
           own_tag = staged_way_match[unit][0] == 1'(k);
-          other_tag = ~own_tag & staged_same & (staged_way_match[1 - unit][0] == 1'(k));
+          other_tag = ~own_tag & staged_same_match & (staged_way_match[1 - unit][0] == 1'(k));
           update_match_tag[p][unit][k] = (own_tag & new_tag_match[p][unit]) | (other_tag & new_tag_match[p][1 - unit])
             | (~own_tag & ~other_tag & upper & staged_tag_match[p][unit][2 + k]) | (~own_tag & ~other_tag & ~upper & staged_tag_match[p][unit][k]);
         end
@@ -1050,7 +1063,7 @@ module tc_tag
         staged_word = 1'b0;
         staged_hit = '0;
         for (int unit = 0; unit < 2; unit++) begin
-          if (staged_here[unit][p] && ((unit == 0) || !staged_same) && (staged_way_match[unit][1] == 1'(half))) begin
+          if (staged_here[unit][p] && ((unit == 0) || !staged_same_match) && (staged_way_match[unit][1] == 1'(half))) begin
             staged_word = 1'b1;
             staged_hit = update_match_tag[p][unit];
           end
@@ -1058,7 +1071,7 @@ module tc_tag
         fresh_hit = '0;
         fresh_found = 1'b0;
         for (int index = 0; index < WRITES; index++) begin
-          if (fresh_match_entry[p][index] && (match_half[index] == 1'(half))) begin
+          if (fresh_match_entry[p][half][index]) begin
             fresh_found = 1'b1;
             fresh_hit = write_match[p][index];
           end
@@ -1127,7 +1140,6 @@ module tc_tag
     logic stored_half;
     logic [63:0] stored_word;
 
-    (* keep *)
     always_ff @(posedge write_clk) begin
       if (update_target[0][index]) begin
         stored_set <= update[0].set;
@@ -1140,22 +1152,8 @@ module tc_tag
       end
     end
 
-    // copies of the half for the lookups of the sets read, one for the
-    // word select and one for the compare, apart from the drain and the
-    // write matches
-    logic [1:0] lookup_half;
-
-    for (genvar copy = 0; copy < 2; copy++) begin : lookup_half_copies
-      (* keep *)
-      always_ff @(posedge write_clk) begin
-        lookup_half[copy] <= update_target[0][index] ? update[0].half : update[1].half;
-      end
-    end
-
     assign write_set[index] = stored_set;
     assign write_half[index] = stored_half;
-    assign word_half[index] = lookup_half[0];
-    assign match_half[index] = lookup_half[1];
     assign write_word[index] = stored_word;
   end
 
@@ -1191,25 +1189,30 @@ module tc_tag
   // write entries against the sets read and the staged sets, compared as
   // they are loaded
   logic [WRITES-1:0][SET_BITS-1:0] write_set_next;
+  logic [WRITES-1:0] write_half_next;
 
   always_comb begin
     for (int index = 0; index < WRITES; index++) begin
       write_set_next[index] = update_target[0][index] ? update[0].set : (update_target[1][index] ? update[1].set : write_set[index]);
+      write_half_next[index] = update_target[0][index] ? update[0].half : (update_target[1][index] ? update[1].half : write_half[index]);
     end
   end
 
-  logic [1:0][WRITES-1:0] fresh_entry_next;
+  logic [1:0][1:0][WRITES-1:0] fresh_entry_next;
 
   always_comb begin
     for (int index = 0; index < WRITES; index++) begin
       for (int p = 0; p < 2; p++) begin
-        fresh_entry_next[p][index] = write_valid_next[index] & (write_set_next[index] == pass.lookup[p].set);
+        for (int half = 0; half < 2; half++) begin
+          fresh_entry_next[p][half][index] = write_valid_next[index] & (write_set_next[index] == pass.lookup[p].set) & (write_half_next[index] == 1'(half));
+        end
       end
     end
   end
 
   // the write entries of the sets read select the words and, in a copy of
-  // their own, the match bits
+  // their own, the match bits, so that neither the half nor the word select
+  // comes in front of the compare
   (* keep *)
   always_ff @(posedge clk) begin
     fresh_entry <= fresh_entry_next;
