@@ -352,6 +352,7 @@ module tc_tag
   } staged_t;
 
   logic [1:0] staged_valid;
+  logic [1:0] staged_write;
   staged_t [1:0] staged;
   outcome_t staged_outcome;
   choice_t staged_choice;
@@ -933,11 +934,23 @@ module tc_tag
     staged_way_match <= choice.victim;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       staged_valid <= '0;
     end else begin
       staged_valid <= claim;
+    end
+  end
+
+  // a copy of the staging valid bits for the pending write table, apart
+  // from the miss entries and the counters
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_write <= '0;
+    end else begin
+      staged_write <= claim;
     end
   end
 
@@ -994,8 +1007,8 @@ module tc_tag
       update[p].half = staged_way[p][1];
       update[p].word = {5'b0, pair[1], 5'b0, pair[0]};
     end
-    update[0].valid = staged_valid[0];
-    update[1].valid = staged_valid[1] & ~staged_same;
+    update[0].valid = staged_write[0];
+    update[1].valid = staged_write[1] & ~staged_same;
   end
 
   // tags of the head lookups: a staged word, else a RAM word read at the last
@@ -1240,7 +1253,7 @@ module tc_tag
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      writes_waiting[p] = |staged_valid;
+      writes_waiting[p] = |staged_write;
       for (int index = 0; index < WRITES; index++) begin
         writes_waiting[p] = writes_waiting[p] | (write_valid[index] & ~drained[index][p]);
       end
@@ -1383,11 +1396,11 @@ module tc_tag
   always_ff @(posedge clk) begin
     if (reset) begin
       event_lookup <= '0;
-      event_miss <= '0;
     end else begin
       event_lookup <= lookup & {2{commit}};
-      event_miss <= claim;
     end
   end
+
+  assign event_miss = staged_valid;
 
 endmodule
