@@ -2,7 +2,8 @@ module tc_tag
   import tc_pkg::*;
   import tc_front_pkg::*;
 #(
-  parameter int QUERY_COPIES = 5
+  parameter int QUERY_COPIES = 5,
+  parameter int QUERY_GROUPS = 10
 ) (
   input logic clk,
   input logic reset,
@@ -12,7 +13,7 @@ module tc_tag
   output logic pass_ready,
   output logic first_port,
   input logic [QUERY_COPIES:0][1:0][SET_BITS-1:0] lookup_set,
-  output logic [QUERY_COPIES-1:0][1:0][SET_BITS-1:0] query_set,
+  output logic [QUERY_GROUPS-1:0][1:0][SET_BITS-1:0] query_set,
   input logic [1:0][WAYS-1:0] query_pinned,
   input logic [1:0][WAYS-1:0] query_pending,
   input logic [1:0][WAYS-1:0][MSHR_BITS-1:0] query_entry,
@@ -154,6 +155,9 @@ module tc_tag
   // two-entry T2 queue, so that T1 issues without waiting for the T2 outcome
   logic [1:0] count;
   logic head;
+  logic [1:0] head_match;
+  logic head_sets;
+  logic head_tags;
   logic head_valid;
   logic fresh;
   logic fresh_slot;
@@ -204,7 +208,20 @@ module tc_tag
   // a commit needs a head entry, so with an empty queue only the issued pass
   // can load the copy, and the commit decides only the load
   assign head_load = commit | issue_to_head;
-  assign head_pass = ((count == 2'd0) | issue_behind_head) ? pass : slot_pass[~head];
+
+  // the sets and reuse sources feed the set compares, so they select with
+  // their own copy of the head pointer
+  logic head_from_pass;
+
+  assign head_from_pass = (count == 2'd0) | issue_behind_head;
+
+  always_comb begin
+    head_pass = head_from_pass ? pass : slot_pass[~head];
+    for (int p = 0; p < 2; p++) begin
+      head_pass.lookup[p].set = head_from_pass ? pass.lookup[p].set : slot_pass[~head_sets].lookup[p].set;
+      head_pass.reuse[p].source = head_from_pass ? pass.reuse[p].source : slot_pass[~head_sets].reuse[p].source;
+    end
+  end
 
   tc_icg u_head_gate (
     .clk(clk),
@@ -296,8 +313,9 @@ module tc_tag
   end
 
   // tags read at the last edge, with pending writes applied; the write
-  // entries of the sets read are matched as the read is issued
-  logic [1:0][WRITES-1:0] fresh_entry;
+  // entries of the sets read are matched by half as the read is issued
+  logic [1:0][1:0][WRITES-1:0] fresh_entry;
+  logic [1:0][1:0][WRITES-1:0] fresh_match_entry;
 
   logic [1:0][WAYS-1:0][TAG_BITS-1:0] corrected;
   logic [1:0][1:0][WAYS-1:0][TAG_BITS-1:0] held_next;
@@ -314,7 +332,7 @@ module tc_tag
         fresh_write[p][half] = 1'b0;
         fresh_word[p][half] = '0;
         for (int index = 0; index < WRITES; index++) begin
-          if (fresh_entry[p][index] && (write_half[index] == 1'(half))) begin
+          if (fresh_entry[p][half][index]) begin
             fresh_write[p][half] = 1'b1;
             fresh_word[p][half] = write_word[index];
           end
@@ -334,10 +352,13 @@ module tc_tag
   } staged_t;
 
   logic [1:0] staged_valid;
+  logic [1:0] staged_write;
   staged_t [1:0] staged;
   outcome_t staged_outcome;
   choice_t staged_choice;
   logic [1:0][1:0] staged_way;
+  logic [1:0][1:0] staged_way_present;
+  logic [1:0][1:0] staged_way_match;
 
   // the ways of the pseudo-LRU touch are chosen again from the registered
   // compare outcome, to keep the choice out of the compare cycle
@@ -368,7 +389,7 @@ module tc_tag
       present[p] = present_ahead[p];
       for (int unit = 0; unit < 2; unit++) begin
         if (staged_here[unit][p]) begin
-          present[p][staged_way[unit]] = 1'b0;
+          present[p][staged_way_present[unit]] = 1'b0;
         end
       end
       set_order[p] = order_ahead[p];
@@ -580,11 +601,21 @@ module tc_tag
   assign count_next = count + 2'(issue) - 2'(commit);
   assign query_ready_next = ~head_valid | query_own | head_load;
   assign query_own_next = (count_next != 2'd0) & ~query_ready_next;
-  assign query_from_pass_next = ~query_own_next & ~count_next[1];
+
+  // The held sets are taken as if the head does not commit. After a commit
+  // at most one pass is queued and the lookup takes the issued pass, so the
+  // held sets are not used and the commit only forces the select to the
+  // issued pass.
+  logic query_own_held;
+  logic queue_full_held;
+
+  assign query_own_held = head_valid & ~query_own;
+  assign queue_full_held = count[1] | (count[0] & issue);
+  assign query_from_pass_next = commit | ~(query_own_held | queue_full_held);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      held_set_next[p] = query_own_next ? current.lookup[p].set : (count[1] ? slot_pass[~head].lookup[p].set : pass.lookup[p].set);
+      held_set_next[p] = query_own_held ? current.lookup[p].set : (count[1] ? slot_pass[~head].lookup[p].set : pass.lookup[p].set);
     end
   end
 
@@ -601,36 +632,42 @@ module tc_tag
   // The issued pass is the next head when the head commits beside it or the
   // queue is empty, so its sets bypass the held ones. They come from the
   // footprint's registers in pick order, and the results are put in port
-  // order after the miss unit's registers. The held sets and the select are
-  // copied for each group of compares, the last copy for the valid and order
-  // read.
-  logic [QUERY_COPIES:0] from_pass;
+  // order after the miss unit's registers. The held sets are copied for each
+  // part of the miss unit's compares, the last copy for the valid and order
+  // read. The select has a copy for each group of compares, two for the miss
+  // entries and the rest for the deferred table, each taking the held and
+  // issued sets of its part.
+  logic [QUERY_GROUPS:0] from_pass;
   logic [QUERY_COPIES:0][1:0][SET_BITS-1:0] held_set;
-  logic [QUERY_COPIES:0][1:0][SET_BITS-1:0] copy_set;
+  logic [QUERY_GROUPS:0][1:0][SET_BITS-1:0] copy_set;
 
   for (genvar copy = 0; copy <= QUERY_COPIES; copy++) begin : query_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        from_pass[copy] <= 1'b1;
-      end else begin
-        from_pass[copy] <= query_from_pass_next;
-      end
-    end
-
     // loaded at every edge, since the held sets are used only after an
     // edge that would have loaded them
     (* keep *)
     always_ff @(posedge clk) begin
       held_set[copy] <= held_set_next;
     end
+  end
+
+  for (genvar group = 0; group <= QUERY_GROUPS; group++) begin : query_group
+    localparam int SOURCE = (group == QUERY_GROUPS) ? QUERY_COPIES : ((group < 2) ? 0 : 1 + (group - 2) * (QUERY_COPIES - 1) / (QUERY_GROUPS - 2));
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        from_pass[group] <= 1'b1;
+      end else begin
+        from_pass[group] <= query_from_pass_next;
+      end
+    end
 
     for (genvar p = 0; p < 2; p++) begin : lookup_port
-      assign copy_set[copy][p] = from_pass[copy] ? lookup_set[copy][p] : held_set[copy][p];
+      assign copy_set[group][p] = from_pass[group] ? lookup_set[SOURCE][p] : held_set[SOURCE][p];
     end
   end
 
-  assign query_set = copy_set[QUERY_COPIES-1:0];
+  assign query_set = copy_set[QUERY_GROUPS-1:0];
 
   // port order of the results
   // one copy of the swap for the pins, which lead to the commit, and one
@@ -662,8 +699,8 @@ module tc_tag
   logic [1:0][WAYS-1:0] present_next;
   logic [1:0][2:0] order_next;
 
-  assign read_set = copy_set[QUERY_COPIES];
-  assign read_swap = from_pass[QUERY_COPIES] & first_port;
+  assign read_set = copy_set[QUERY_GROUPS];
+  assign read_swap = from_pass[QUERY_GROUPS] & first_port;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -709,8 +746,8 @@ module tc_tag
       filling_entry[p] = pending_entries[p];
       for (int unit = 0; unit < 2; unit++) begin
         if (staged_here[unit][p]) begin
-          filling[p][staged_way[unit]] = 1'b1;
-          filling_entry[p][staged_way[unit]] = staged_entry[unit];
+          filling[p][staged_way_present[unit]] = 1'b1;
+          filling_entry[p][staged_way_present[unit]] = staged_entry[unit];
         end
       end
     end
@@ -870,21 +907,50 @@ module tc_tag
 
   always_ff @(posedge staged_clk) begin
     staged_outcome <= outcome;
-    staged_way <= choice.victim;
     staged_entry <= claim_entry;
     for (int p = 0; p < 2; p++) begin
       staged[p].set <= set[p];
       staged[p].tag <= tag[p];
       // the head's tags as compared, which its held copy takes at this edge
-      staged[p].tags <= held_next[head][p];
+      staged[p].tags <= held_next[head_tags][p];
     end
   end
 
+  // Copies of the staged ways for the lookup at T2, one for the valid and
+  // fill state and one for the staged tag compare. The ways also drive the
+  // valid bits of every set, the tag words and the miss entries.
+  (* keep *)
+  always_ff @(posedge staged_clk) begin
+    staged_way <= choice.victim;
+  end
+
+  (* keep *)
+  always_ff @(posedge staged_clk) begin
+    staged_way_present <= choice.victim;
+  end
+
+  (* keep *)
+  always_ff @(posedge staged_clk) begin
+    staged_way_match <= choice.victim;
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       staged_valid <= '0;
     end else begin
       staged_valid <= claim;
+    end
+  end
+
+  // a copy of the staging valid bits for the pending write table, apart
+  // from the miss entries and the counters
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_write <= '0;
+    end else begin
+      staged_write <= claim;
     end
   end
 
@@ -902,15 +968,30 @@ module tc_tag
   // new tag words, both allocations of one set in one word
   tag_write_t [1:0] update;
   logic staged_same;
+  logic staged_same_match;
+  logic staged_same_next;
 
   // Two claims in one set take port A's victim and the victim that port B
   // chooses after it, both known before the compare, so the halves are
   // compared from the precomputed victims.
+  assign staged_same_next = &claim & sets_equal & (outcome.victim_a[4][1] == outcome.victim_b[outcome.victim_a[4]][1]);
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       staged_same <= 1'b0;
     end else begin
-      staged_same <= &claim & sets_equal & (outcome.victim_a[4][1] == outcome.victim_b[outcome.victim_a[4]][1]);
+      staged_same <= staged_same_next;
+    end
+  end
+
+  // a copy for the staged tag compare at T2, apart from the word build
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_same_match <= 1'b0;
+    end else begin
+      staged_same_match <= staged_same_next;
     end
   end
 
@@ -926,8 +1007,8 @@ module tc_tag
       update[p].half = staged_way[p][1];
       update[p].word = {5'b0, pair[1], 5'b0, pair[0]};
     end
-    update[0].valid = staged_valid[0];
-    update[1].valid = staged_valid[1] & ~staged_same;
+    update[0].valid = staged_write[0];
+    update[1].valid = staged_write[1] & ~staged_same;
   end
 
   // tags of the head lookups: a staged word, else a RAM word read at the last
@@ -937,8 +1018,26 @@ module tc_tag
   logic [1:0][WRITES-1:0][1:0] write_match;
   logic [1:0][1:0][1:0] update_match_tag;
 
+  // Every staged tag is compared and the staged ways pick the match bits,
+  // written as gates so that synthesis does not move the way select in
+  // front of the compare.
+  logic [1:0][1:0][WAYS-1:0] staged_tag_match;
+  logic [1:0][1:0] new_tag_match;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int unit = 0; unit < 2; unit++) begin
+        for (int way_index = 0; way_index < WAYS; way_index++) begin
+          staged_tag_match[p][unit][way_index] = staged[unit].tags[way_index] == tag[p];
+        end
+        new_tag_match[p][unit] = staged[unit].tag == tag[p];
+      end
+    end
+  end
+
   // both queue entries' held tags are compared and the head picks a result,
-  // since a held copy for the head would wait for the commit
+  // since a held copy for the head would wait for the commit; the pick is
+  // written as gates to keep the head select behind the compare
   logic [1:0][1:0][WAYS-1:0] held_match;
 
   always_comb begin
@@ -959,41 +1058,45 @@ module tc_tag
         end
         // the staged words are compared in parts, as they are built below
         for (int unit = 0; unit < 2; unit++) begin
-          update_match_tag[p][unit][k] = staged_way[unit][1] ? (staged[unit].tags[2 + k] == tag[p]) : (staged[unit].tags[k] == tag[p]);
-          if (staged_same && (staged_way[1 - unit][0] == 1'(k))) begin
-            update_match_tag[p][unit][k] = staged[1 - unit].tag == tag[p];
-          end
-          if (staged_way[unit][0] == 1'(k)) begin
-            update_match_tag[p][unit][k] = staged[unit].tag == tag[p];
-          end
+          logic upper;
+          logic own_tag;
+          logic other_tag;
+          upper = staged_way_match[unit][1];
+          own_tag = staged_way_match[unit][0] == 1'(k);
+          other_tag = ~own_tag & staged_same_match & (staged_way_match[1 - unit][0] == 1'(k));
+          update_match_tag[p][unit][k] = (own_tag & new_tag_match[p][unit]) | (other_tag & new_tag_match[p][1 - unit])
+            | (~own_tag & ~other_tag & upper & staged_tag_match[p][unit][2 + k]) | (~own_tag & ~other_tag & ~upper & staged_tag_match[p][unit][k]);
         end
       end
       for (int half = 0; half < 2; half++) begin
         logic staged_word;
         logic [1:0] staged_hit;
         logic [1:0] fresh_hit;
+        logic fresh_found;
         staged_word = 1'b0;
         staged_hit = '0;
         for (int unit = 0; unit < 2; unit++) begin
-          if (staged_here[unit][p] && ((unit == 0) || !staged_same) && (update[unit].half == 1'(half))) begin
+          if (staged_here[unit][p] && ((unit == 0) || !staged_same_match) && (staged_way_match[unit][1] == 1'(half))) begin
             staged_word = 1'b1;
             staged_hit = update_match_tag[p][unit];
           end
         end
         fresh_hit = '0;
+        fresh_found = 1'b0;
         for (int index = 0; index < WRITES; index++) begin
-          if (fresh_entry[p][index] && (write_half[index] == 1'(half))) begin
+          if (fresh_match_entry[p][half][index]) begin
+            fresh_found = 1'b1;
             fresh_hit = write_match[p][index];
           end
         end
-        from_read[p][half] = head_fresh & ~fresh_write[p][half] & ~staged_word;
+        from_read[p][half] = head_fresh & ~fresh_found & ~staged_word;
         for (int k = 0; k < 2; k++) begin
           if (staged_word) begin
             match_kept[p][2 * half + k] = staged_hit[k];
           end else if (head_fresh) begin
             match_kept[p][2 * half + k] = fresh_hit[k];
           end else begin
-            match_kept[p][2 * half + k] = (head & held_match[1][p][2 * half + k]) | (~head & held_match[0][p][2 * half + k]);
+            match_kept[p][2 * half + k] = (head_match[p] & held_match[1][p][2 * half + k]) | (~head_match[p] & held_match[0][p][2 * half + k]);
           end
         end
       end
@@ -1099,18 +1202,42 @@ module tc_tag
   // write entries against the sets read and the staged sets, compared as
   // they are loaded
   logic [WRITES-1:0][SET_BITS-1:0] write_set_next;
+  logic [WRITES-1:0] write_half_next;
 
   always_comb begin
     for (int index = 0; index < WRITES; index++) begin
       write_set_next[index] = update_target[0][index] ? update[0].set : (update_target[1][index] ? update[1].set : write_set[index]);
+      write_half_next[index] = update_target[0][index] ? update[0].half : (update_target[1][index] ? update[1].half : write_half[index]);
     end
+  end
+
+  logic [1:0][1:0][WRITES-1:0] fresh_entry_next;
+
+  always_comb begin
+    for (int index = 0; index < WRITES; index++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int half = 0; half < 2; half++) begin
+          fresh_entry_next[p][half][index] = write_valid_next[index] & (write_set_next[index] == pass.lookup[p].set) & (write_half_next[index] == 1'(half));
+        end
+      end
+    end
+  end
+
+  // the write entries of the sets read select the words and, in a copy of
+  // their own, the match bits, so that neither the half nor the word select
+  // comes in front of the compare
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fresh_entry <= fresh_entry_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fresh_match_entry <= fresh_entry_next;
   end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < WRITES; index++) begin
-      for (int p = 0; p < 2; p++) begin
-        fresh_entry[p][index] <= write_valid_next[index] & (write_set_next[index] == pass.lookup[p].set);
-      end
       for (int unit = 0; unit < 2; unit++) begin
         staged_write_match[unit][index] <= write_set_next[index] == ((head_valid | reset) ? set[unit] : staged[unit].set);
       end
@@ -1126,7 +1253,7 @@ module tc_tag
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      writes_waiting[p] = |staged_valid;
+      writes_waiting[p] = |staged_write;
       for (int index = 0; index < WRITES; index++) begin
         writes_waiting[p] = writes_waiting[p] | (write_valid[index] & ~drained[index][p]);
       end
@@ -1242,17 +1369,38 @@ module tc_tag
     end
   end
 
+  // Copies of the head pointer for the compare select of each port, for the
+  // set selects and for the staged tags. The pointer itself drives the wide
+  // head select, and a single register would reach the compare only through
+  // the buffer tree of all these loads.
+  logic [3:0] head_copy;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : head_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head_copy[copy] <= 1'b0;
+      end else begin
+        head_copy[copy] <= head_copy[copy] ^ commit;
+      end
+    end
+  end
+
+  assign head_match = head_copy[1:0];
+  assign head_sets = head_copy[2];
+  assign head_tags = head_copy[3];
+
   assign idle = ~head_valid;
 
   // counter events
   always_ff @(posedge clk) begin
     if (reset) begin
       event_lookup <= '0;
-      event_miss <= '0;
     end else begin
       event_lookup <= lookup & {2{commit}};
-      event_miss <= claim;
     end
   end
+
+  assign event_miss = staged_valid;
 
 endmodule
