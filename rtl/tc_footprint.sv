@@ -119,17 +119,38 @@ module tc_footprint
     end
   end
 
-  // bank row of each texel, one-hot
-  logic [CANDIDATES-1:0][3:0] next_row_hot;
+  // bank row of each texel row of a pixel, one-hot, cleared for an
+  // inactive pixel
+  logic [PIXELS-1:0][1:0][3:0] next_row_hot;
 
   always_comb begin
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      next_row_hot[candidate] = 4'b1 << 2'(request_next.v[candidate / 4][1:0] + 2'((candidate % 4) / 2));
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        next_row_hot[pixel][offset] = (4'b1 << 2'(request_next.v[pixel][1:0] + 2'(offset))) & {4{request_next.mask[pixel]}};
+      end
+    end
+  end
+
+  // The row of texel offset 1 adds a step of one pitch, less 512 pitches
+  // when the block row wraps, so that the sum does not wait for the
+  // increment. Less 511 pitches is one pitch and every bit from nine pitches
+  // up. The two steps and each pixel's choice are decoded on the way in.
+  logic [BASE_BITS-1:0] next_step_one;
+  logic [BASE_BITS-1:0] next_step_wrap;
+  logic [PIXELS-1:0][1:0] next_step_select;
+
+  always_comb begin
+    for (int position = 0; position < BASE_BITS; position++) begin
+      next_step_one[position] = int'(request_next.pitch) == position;
+      next_step_wrap[position] = (int'(request_next.pitch) == position) | (int'(request_next.pitch) + 9 <= position);
+    end
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      next_step_select[pixel][0] = (&request_next.v[pixel][4:0]) & ~(&request_next.v[pixel][13:5]);
+      next_step_select[pixel][1] = &request_next.v[pixel];
     end
   end
 
   logic t0_clk;
-  logic [BASE_BITS-1:0] t0_base;
   logic [3:0] t0_pitch;
   logic [PIXELS-1:0] t0_mask;
   logic [PIXELS-1:0][1:0] t0_u_low;
@@ -139,7 +160,11 @@ module tc_footprint
   logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
   logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_part;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] t0_same_line;
-  logic [CANDIDATES-1:0][3:0] t0_row_hot;
+  logic [PIXELS-1:0][PIXELS-1:0][1:0][3:0] t0_row_hot;
+  logic [1:0][BASE_BITS-1:0] t0_block_base;
+  logic [BASE_BITS-1:0] t0_step_one;
+  logic [BASE_BITS-1:0] t0_step_wrap;
+  logic [PIXELS-1:0][1:0] t0_step_select;
 
   tc_icg u_t0_gate (
     .clk(clk),
@@ -149,7 +174,6 @@ module tc_footprint
   );
 
   always_ff @(posedge t0_clk) begin
-    t0_base <= request_next.base;
     t0_pitch <= request_next.pitch;
     t0_mask <= request_next.mask;
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
@@ -161,7 +185,27 @@ module tc_footprint
     t0_tile_y <= next_tile_y;
     t0_row_part <= next_row_part;
     t0_same_line <= next_same_line;
-    t0_row_hot <= next_row_hot;
+    t0_step_one <= next_step_one;
+    t0_step_wrap <= next_step_wrap;
+    t0_step_select <= next_step_select;
+  end
+
+  // The bank rows are kept in one copy for the lines of each pixel and the
+  // base in one copy for each half of the block sums, since synthesis merges
+  // equal registers. A single register would drive loads spread over the
+  // whole split.
+  for (genvar copy = 0; copy < PIXELS; copy++) begin : row_copy
+    (* keep *)
+    always_ff @(posedge t0_clk) begin
+      t0_row_hot[copy] <= next_row_hot;
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : base_copy
+    (* keep *)
+    always_ff @(posedge t0_clk) begin
+      t0_block_base[copy] <= request_next.base;
+    end
   end
 
   // tiles of each pixel's footprint, texel offset 0 and 1
@@ -237,21 +281,12 @@ module tc_footprint
     return sum;
   endfunction
 
-  // The row of texel offset 1 adds a step of one pitch, less 512 pitches
-  // when the block row wraps, so that the sum does not wait for the
-  // increment. The step is decoded from T0's registers, because less 511
-  // pitches is one pitch and every bit from nine pitches up.
+  // row step of texel offset 1
   logic [PIXELS-1:0][BASE_BITS-1:0] row_step;
 
   always_comb begin
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      logic carry;
-      logic wrap;
-      carry = wrap_y[pixel] & (&tile_y[pixel][0][2:0]);
-      wrap = wrap_y[pixel] & (&tile_y[pixel][0]);
-      for (int position = 0; position < BASE_BITS; position++) begin
-        row_step[pixel][position] = carry & ((int'(t0_pitch) == position) | (wrap & (int'(t0_pitch) + 9 <= position)));
-      end
+      row_step[pixel] = (t0_step_one & {BASE_BITS{t0_step_select[pixel][0]}}) | (t0_step_wrap & {BASE_BITS{t0_step_select[pixel][1]}});
     end
   end
 
@@ -262,7 +297,7 @@ module tc_footprint
       logic [BASE_BITS-1:0] column_part;
       logic [1:0][BASE_BITS-1:0] partial;
       column_part = BASE_BITS'(tile_x[candidate / 4][candidate % 2][11:3]);
-      partial = carry_save(t0_base, t0_row_part[candidate / 4], column_part);
+      partial = carry_save(t0_block_base[candidate / 8], t0_row_part[candidate / 4], column_part);
       if ((candidate % 4) / 2 == 1) begin
         partial = carry_save(partial[0], partial[1], row_step[candidate / 4]);
       end
@@ -285,8 +320,8 @@ module tc_footprint
       first_of[candidate] = 4'(one_hot_index(lowest_request(64'(members))));
       rows[candidate] = '0;
       for (int other = 0; other < CANDIDATES; other++) begin
-        if (members[other]) begin
-          rows[candidate] = rows[candidate] | t0_row_hot[other];
+        if (same[candidate][other]) begin
+          rows[candidate] = rows[candidate] | t0_row_hot[candidate / 4][other / 4][(other % 4) / 2];
         end
       end
     end
@@ -404,7 +439,7 @@ module tc_footprint
   logic next_texture_t0;
   logic next_texture_t1;
 
-  assign next_texture_t0 = (request_next.base == t0_base) & (request_next.pitch == t0_pitch);
+  assign next_texture_t0 = (request_next.base == t0_block_base[0]) & (request_next.pitch == t0_pitch);
   assign next_texture_t1 = (request_next.base == t1_base) & (request_next.pitch == t1_pitch);
 
   always_ff @(posedge t0_clk) begin
@@ -462,7 +497,7 @@ module tc_footprint
   );
 
   always_ff @(posedge t1_clk) begin
-    t1_base <= t0_base;
+    t1_base <= t0_block_base[0];
     t1_pitch <= t0_pitch;
     t1_slot <= texture_slot;
     t1_mask <= t0_mask;
@@ -530,10 +565,16 @@ module tc_footprint
     end
   end
 
-  // a loading quad is split both with and without reused lines, so that the
-  // tag queue's state only selects a split
-  assign load_lookups = reuse_allowed ? first_two(first_compatible & ~earlier_reuse) : first_two(first_compatible);
-  assign load_reuses = reuse_allowed ? first_two(first_compatible & earlier_reuse) : '0;
+  // lines of a loading quad taken from the pass ahead and looked up
+  logic [CANDIDATES-1:0] load_reused;
+  logic [CANDIDATES-1:0] load_lookup_lines;
+  logic [CANDIDATES-1:0] load_reuse_lines;
+
+  assign load_reused = earlier_reuse & {CANDIDATES{reuse_allowed}};
+  assign load_lookup_lines = first_compatible & ~load_reused;
+  assign load_reuse_lines = first_compatible & load_reused;
+  assign load_lookups = first_two(load_lookup_lines);
+  assign load_reuses = first_two(load_reuse_lines);
   assign next_lookups = first_two(compatible_next);
 
   // last pass: the picks take every remaining line
@@ -567,8 +608,8 @@ module tc_footprint
       remaining <= distinct;
       lookup_pick <= load_lookups;
       reuse_pick <= load_reuses;
-      lookup_valid <= reuse_allowed ? count_lines(first_compatible & ~earlier_reuse) : count_lines(first_compatible);
-      reuse_valid <= reuse_allowed ? count_lines(first_compatible & earlier_reuse) : '0;
+      lookup_valid <= count_lines(load_lookup_lines);
+      reuse_valid <= count_lines(load_reuse_lines);
     end else if (issue) begin
       pass_valid <= ~last;
       remaining <= remaining_next;
@@ -629,7 +670,7 @@ module tc_footprint
       load_line_set[candidate] = line_set(block[candidate][0], tile_x[candidate / 4][candidate % 2], tile_y[candidate / 4][(candidate % 4) / 2]);
       t1_line_set[candidate] = line_set(t1_block[candidate][0], t1_tile_x[candidate / 4][candidate % 2], t1_tile_y[candidate / 4][(candidate % 4) / 2]);
     end
-    load_sets = reuse_allowed ? first_two_sets(first_compatible & ~earlier_reuse, load_line_set) : first_two_sets(first_compatible, load_line_set);
+    load_sets = first_two_sets(load_lookup_lines, load_line_set);
     issue_sets = first_two_sets(compatible_next, t1_line_set);
     set_next = load ? load_sets : issue_sets;
   end
