@@ -173,7 +173,7 @@ Pipeline
    * - T0
      - request register, with the footprint stage's copy of the texture fields,
        the tiles of both texel offsets, the equal-tile checks between pixels,
-       the bank rows, the texture match with the quad ahead, each pixel's
+       the bank rows and groups, the texture match with the quad ahead, each pixel's
        block row times the pitch and the row step of texel offset 1
    * - T1
      - line addresses, distinct lines and the split of a quad's first pass,
@@ -213,10 +213,10 @@ up again.
 The footprint stage keeps its own copy of the texture fields of the request
 register, loaded with it. As the quad enters, the stage forms the tiles of both
 texel offsets of each pixel, the equal tiles of every pair of texel offsets of
-different pixels, the bank row of each texel and each pixel's block row shifted
-by the pitch. The row of texel offset 1 is one pitch further, or less 511
-pitches where the block row wraps, and this step is also decoded on the way
-in. The tile checks do not wait for the increment, because they
+different pixels, the bank row and group of each texel and each pixel's block
+row shifted by the pitch. The row of texel offset 1 is one pitch further, or
+511 pitches back where the block row wraps, and this step is also decoded on
+the way in. The tile checks do not wait for the increment, because they
 compare the carries that it would need. The stage also compares the texture
 (base and pitch) with that of the quad that will be in T1 when this quad loads:
 the quad now in T0 if it loads at the same edge, otherwise the quad in T1. The

@@ -131,6 +131,18 @@ module tc_footprint
     end
   end
 
+  // bank group of each texel, the XOR of its tile column and row bits 0
+  logic [PIXELS-1:0][3:0] next_group;
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int texel = 0; texel < 4; texel++) begin
+        next_group[pixel][texel] = request_next.u[pixel][2] ^ request_next.v[pixel][2]
+          ^ ((texel % 2 == 1) & (&request_next.u[pixel][1:0])) ^ ((texel / 2 == 1) & (&request_next.v[pixel][1:0]));
+      end
+    end
+  end
+
   // The row of texel offset 1 adds a step of one pitch, less 512 pitches
   // when the block row wraps, so that the sum does not wait for the
   // increment. Less 511 pitches is one pitch and every bit from nine pitches
@@ -153,6 +165,8 @@ module tc_footprint
   logic t0_clk;
   logic [3:0] t0_pitch;
   logic [PIXELS-1:0] t0_mask;
+  logic [PIXELS-1:0][PIXELS-1:0] t0_active;
+  logic [PIXELS-1:0][3:0] t0_group;
   logic [PIXELS-1:0][1:0] t0_u_low;
   logic [PIXELS-1:0][1:0] t0_v_low;
   logic [PIXELS-1:0][2:0] t0_comp;
@@ -185,19 +199,21 @@ module tc_footprint
     t0_tile_y <= next_tile_y;
     t0_row_part <= next_row_part;
     t0_same_line <= next_same_line;
+    t0_group <= next_group;
     t0_step_one <= next_step_one;
     t0_step_wrap <= next_step_wrap;
     t0_step_select <= next_step_select;
   end
 
-  // The bank rows are kept in one copy for the lines of each pixel and the
-  // base in one copy for each half of the block sums, since synthesis merges
-  // equal registers. A single register would drive loads spread over the
-  // whole split.
+  // The bank rows and the active pixels are kept in one copy for the lines
+  // of each pixel and the base in one copy for each half of the block sums,
+  // since synthesis merges equal registers. A single register would drive
+  // loads spread over the whole split.
   for (genvar copy = 0; copy < PIXELS; copy++) begin : row_copy
     (* keep *)
     always_ff @(posedge t0_clk) begin
       t0_row_hot[copy] <= next_row_hot;
+      t0_active[copy] <= request_next.mask;
     end
   end
 
@@ -236,7 +252,7 @@ module tc_footprint
   end
 
   // candidate lines, one per texel
-  logic [CANDIDATES-1:0] active;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] active;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] same;
   logic [CANDIDATES-1:0] group;
 
@@ -244,8 +260,10 @@ module tc_footprint
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       int pixel;
       pixel = candidate / 4;
-      active[candidate] = t0_mask[pixel];
-      group[candidate] = tile_x[pixel][candidate % 2][0] ^ tile_y[pixel][(candidate % 4) / 2][0];
+      group[candidate] = t0_group[pixel][candidate % 4];
+      for (int other = 0; other < CANDIDATES; other++) begin
+        active[candidate][other] = t0_active[pixel][other / 4];
+      end
       for (int other = 0; other < CANDIDATES; other++) begin
         if (other / 4 == pixel) begin
           same[candidate][other] = same_inside[candidate][other];
@@ -315,8 +333,8 @@ module tc_footprint
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       logic [CANDIDATES-1:0] members;
-      members = same[candidate] & active;
-      distinct[candidate] = active[candidate] & ~|(members & earlier_mask(candidate));
+      members = same[candidate] & active[candidate];
+      distinct[candidate] = active[candidate][candidate] & ~|(members & earlier_mask(candidate));
       first_of[candidate] = 4'(one_hot_index(lowest_request(64'(members))));
       rows[candidate] = '0;
       for (int other = 0; other < CANDIDATES; other++) begin
@@ -667,7 +685,7 @@ module tc_footprint
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      load_line_set[candidate] = line_set(block[candidate][0], tile_x[candidate / 4][candidate % 2], tile_y[candidate / 4][(candidate % 4) / 2]);
+      load_line_set[candidate] = {line_set(block[candidate][0], tile_x[candidate / 4][candidate % 2], tile_y[candidate / 4][(candidate % 4) / 2])[SET_BITS-1:1], group[candidate]};
       t1_line_set[candidate] = line_set(t1_block[candidate][0], t1_tile_x[candidate / 4][candidate % 2], t1_tile_y[candidate / 4][(candidate % 4) / 2]);
     end
     load_sets = first_two_sets(load_lookup_lines, load_line_set);
