@@ -555,7 +555,8 @@ module tc_footprint
   // The pass is split one clock ahead into one-hot picks of the first two
   // lookups and the first two reused lines, at the load from the new quad's
   // compatible lines and at an issue from the lines left compatible, so that
-  // the pass leaves from registers.
+  // the pass leaves from registers. The lines of all four picks are also
+  // registered on their own, so that the picks drive only the pass fields.
   logic [1:0][CANDIDATES-1:0] lookup_pick;
   logic [1:0][CANDIDATES-1:0] reuse_pick;
   logic [1:0] lookup_valid;
@@ -568,7 +569,6 @@ module tc_footprint
   logic [CANDIDATES-1:0] compatible_next;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] blocking;
 
-  assign selected = lookup_pick[0] | lookup_pick[1] | reuse_pick[0] | reuse_pick[1];
   assign remaining_next = remaining & ~selected;
 
   // remaining earlier lines that conflict with each line, known before the
@@ -619,6 +619,7 @@ module tc_footprint
       remaining <= '0;
       lookup_pick <= '0;
       reuse_pick <= '0;
+      selected <= '0;
       lookup_valid <= '0;
       reuse_valid <= '0;
     end else if (load) begin
@@ -626,6 +627,7 @@ module tc_footprint
       remaining <= distinct;
       lookup_pick <= load_lookups;
       reuse_pick <= load_reuses;
+      selected <= load_lookups[0] | load_lookups[1] | load_reuses[0] | load_reuses[1];
       lookup_valid <= count_lines(load_lookup_lines);
       reuse_valid <= count_lines(load_reuse_lines);
     end else if (issue) begin
@@ -633,6 +635,7 @@ module tc_footprint
       remaining <= remaining_next;
       lookup_pick <= next_lookups;
       reuse_pick <= '0;
+      selected <= next_lookups[0] | next_lookups[1];
       lookup_valid <= {|next_lookups[1], |next_lookups[0]};
       reuse_valid <= '0;
     end
