@@ -50,15 +50,6 @@ module tc_footprint
     end
   end
 
-  // block row of each pixel times the pitch, also formed on the way in
-  logic [PIXELS-1:0][BASE_BITS-1:0] next_row_part;
-
-  always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      next_row_part[pixel] = BASE_BITS'(request_next.v[pixel][13:5]) << request_next.pitch;
-    end
-  end
-
   // Equal tiles of two pixels, and tiles one apart, at texel offset 0, also
   // formed on the way in. The check for one apart compares the carries that
   // the increment would need, so it does not wait for the increment.
@@ -146,16 +137,10 @@ module tc_footprint
   // The row of texel offset 1 adds a step of one pitch, less 512 pitches
   // when the block row wraps, so that the sum does not wait for the
   // increment. Less 511 pitches is one pitch and every bit from nine pitches
-  // up. The two steps and each pixel's choice are decoded on the way in.
-  logic [BASE_BITS-1:0] next_step_one;
-  logic [BASE_BITS-1:0] next_step_wrap;
+  // up. Each pixel's choice of step is decoded on the way in.
   logic [PIXELS-1:0][1:0] next_step_select;
 
   always_comb begin
-    for (int position = 0; position < BASE_BITS; position++) begin
-      next_step_one[position] = int'(request_next.pitch) == position;
-      next_step_wrap[position] = (int'(request_next.pitch) == position) | (int'(request_next.pitch) + 9 <= position);
-    end
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       next_step_select[pixel][0] = (&request_next.v[pixel][4:0]) & ~(&request_next.v[pixel][13:5]);
       next_step_select[pixel][1] = &request_next.v[pixel];
@@ -172,12 +157,9 @@ module tc_footprint
   logic [PIXELS-1:0][2:0] t0_comp;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
-  logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_part;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] t0_same_line;
   logic [PIXELS-1:0][PIXELS-1:0][1:0][3:0] t0_row_hot;
-  logic [1:0][BASE_BITS-1:0] t0_block_base;
-  logic [BASE_BITS-1:0] t0_step_one;
-  logic [BASE_BITS-1:0] t0_step_wrap;
+  logic [BASE_BITS-1:0] t0_base;
   logic [PIXELS-1:0][1:0] t0_step_select;
 
   tc_icg u_t0_gate (
@@ -197,30 +179,20 @@ module tc_footprint
     t0_comp <= request_next.comp;
     t0_tile_x <= next_tile_x;
     t0_tile_y <= next_tile_y;
-    t0_row_part <= next_row_part;
+    t0_base <= request_next.base;
     t0_same_line <= next_same_line;
     t0_group <= next_group;
-    t0_step_one <= next_step_one;
-    t0_step_wrap <= next_step_wrap;
     t0_step_select <= next_step_select;
   end
 
   // The bank rows and the active pixels are kept in one copy for the lines
-  // of each pixel and the base in one copy for each half of the block sums,
-  // since synthesis merges equal registers. A single register would drive
-  // loads spread over the whole split.
+  // of each pixel, since synthesis merges equal registers. A single register
+  // would drive loads spread over the whole split.
   for (genvar copy = 0; copy < PIXELS; copy++) begin : row_copy
     (* keep *)
     always_ff @(posedge t0_clk) begin
       t0_row_hot[copy] <= next_row_hot;
       t0_active[copy] <= request_next.mask;
-    end
-  end
-
-  for (genvar copy = 0; copy < 2; copy++) begin : base_copy
-    (* keep *)
-    always_ff @(posedge t0_clk) begin
-      t0_block_base[copy] <= request_next.base;
     end
   end
 
@@ -274,52 +246,20 @@ module tc_footprint
     end
   end
 
-  // block number of each line, base plus row part plus tile column, and the
-  // row step on texel offset 1, in carry-save form ahead of one carry chain
-  function automatic logic [1:0][BASE_BITS-1:0] carry_save(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second, input logic [BASE_BITS-1:0] third);
-    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
-  endfunction
+  // Bit 0 of each line's block number, the XOR of bits 0 of the base, the
+  // row part, the tile column and the row step. The whole block number is
+  // formed only for the two lookups of a pass, as the pass leaves T1.
+  logic pitch_zero;
+  logic [CANDIDATES-1:0] block_lsb;
 
-  // Carry-select sum in sections of seven bits. Synthesis maps an adder with
-  // slack as a ripple chain, so the chain is cut to one section.
-  localparam int SECTION = 7;
-
-  function automatic logic [BASE_BITS-1:0] select_sum(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second);
-    logic [BASE_BITS-1:0] sum;
-    logic carry;
-    carry = 1'b0;
-    for (int section = 0; section < BASE_BITS / SECTION; section++) begin
-      logic [SECTION:0] without_carry;
-      logic [SECTION:0] with_carry;
-      without_carry = {1'b0, first[SECTION * section +: SECTION]} + {1'b0, second[SECTION * section +: SECTION]};
-      with_carry = {1'b0, first[SECTION * section +: SECTION]} + {1'b0, second[SECTION * section +: SECTION]} + (SECTION + 1)'(1);
-      sum[SECTION * section +: SECTION] = carry ? with_carry[SECTION-1:0] : without_carry[SECTION-1:0];
-      carry = carry ? with_carry[SECTION] : without_carry[SECTION];
-    end
-    return sum;
-  endfunction
-
-  // row step of texel offset 1
-  logic [PIXELS-1:0][BASE_BITS-1:0] row_step;
-
-  always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      row_step[pixel] = (t0_step_one & {BASE_BITS{t0_step_select[pixel][0]}}) | (t0_step_wrap & {BASE_BITS{t0_step_select[pixel][1]}});
-    end
-  end
-
-  logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
+  assign pitch_zero = t0_pitch == '0;
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      logic [BASE_BITS-1:0] column_part;
-      logic [1:0][BASE_BITS-1:0] partial;
-      column_part = BASE_BITS'(tile_x[candidate / 4][candidate % 2][11:3]);
-      partial = carry_save(t0_block_base[candidate / 8], t0_row_part[candidate / 4], column_part);
-      if ((candidate % 4) / 2 == 1) begin
-        partial = carry_save(partial[0], partial[1], row_step[candidate / 4]);
-      end
-      block[candidate] = select_sum(partial[0], partial[1]);
+      int pixel;
+      pixel = candidate / 4;
+      block_lsb[candidate] = t0_base[0] ^ (pitch_zero & tile_y[pixel][0][3]) ^ tile_x[pixel][candidate % 2][3]
+        ^ ((candidate % 4) / 2 == 1 && pitch_zero && (|t0_step_select[pixel]));
     end
   end
 
@@ -431,7 +371,9 @@ module tc_footprint
   logic [PIXELS-1:0][2:0] t1_comp;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_y;
-  logic [CANDIDATES-1:0][BASE_BITS-1:0] t1_block;
+  logic [CANDIDATES-1:0] t1_block_lsb;
+  logic [PIXELS-1:0][BASE_BITS-1:0] t1_row_part;
+  logic [PIXELS-1:0][1:0] t1_step_select;
   logic [CANDIDATES-1:0] t1_distinct;
   logic [CANDIDATES-1:0][3:0] t1_rows;
   logic [CANDIDATES-1:0][3:0] t1_first_of;
@@ -457,7 +399,7 @@ module tc_footprint
   logic next_texture_t0;
   logic next_texture_t1;
 
-  assign next_texture_t0 = (request_next.base == t0_block_base[0]) & (request_next.pitch == t0_pitch);
+  assign next_texture_t0 = (request_next.base == t0_base) & (request_next.pitch == t0_pitch);
   assign next_texture_t1 = (request_next.base == t1_base) & (request_next.pitch == t1_pitch);
 
   always_ff @(posedge t0_clk) begin
@@ -515,7 +457,7 @@ module tc_footprint
   );
 
   always_ff @(posedge t1_clk) begin
-    t1_base <= t0_block_base[0];
+    t1_base <= t0_base;
     t1_pitch <= t0_pitch;
     t1_slot <= texture_slot;
     t1_mask <= t0_mask;
@@ -524,7 +466,11 @@ module tc_footprint
     t1_comp <= t0_comp;
     t1_tile_x <= tile_x;
     t1_tile_y <= tile_y;
-    t1_block <= block;
+    t1_block_lsb <= block_lsb;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      t1_row_part[pixel] <= BASE_BITS'(tile_y[pixel][0][11:3]) << t0_pitch;
+    end
+    t1_step_select <= t0_step_select;
     t1_distinct <= distinct;
     t1_rows <= rows;
     t1_first_of <= first_of;
@@ -688,8 +634,8 @@ module tc_footprint
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      load_line_set[candidate] = {line_set(block[candidate][0], tile_x[candidate / 4][candidate % 2], tile_y[candidate / 4][(candidate % 4) / 2])[SET_BITS-1:1], group[candidate]};
-      t1_line_set[candidate] = line_set(t1_block[candidate][0], t1_tile_x[candidate / 4][candidate % 2], t1_tile_y[candidate / 4][(candidate % 4) / 2]);
+      load_line_set[candidate] = {line_set(block_lsb[candidate], tile_x[candidate / 4][candidate % 2], tile_y[candidate / 4][(candidate % 4) / 2])[SET_BITS-1:1], group[candidate]};
+      t1_line_set[candidate] = line_set(t1_block_lsb[candidate], t1_tile_x[candidate / 4][candidate % 2], t1_tile_y[candidate / 4][(candidate % 4) / 2]);
     end
     load_sets = first_two_sets(load_lookup_lines, load_line_set);
     issue_sets = first_two_sets(compatible_next, t1_line_set);
@@ -716,6 +662,49 @@ module tc_footprint
     end
   end
 
+  // Block numbers of the two lookups in pick order, from the T1 fields of
+  // the picked lines. The row steps of every pixel are decoded from
+  // registers while the picks select among them. An unused pick gives 0.
+  function automatic logic [1:0][BASE_BITS-1:0] carry_save(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second, input logic [BASE_BITS-1:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
+
+  logic [BASE_BITS-1:0] t1_step_one;
+  logic [BASE_BITS-1:0] t1_step_wrap;
+  logic [PIXELS-1:0][BASE_BITS-1:0] t1_row_step;
+  logic [1:0][BASE_BITS-1:0] lookup_block;
+
+  always_comb begin
+    for (int position = 0; position < BASE_BITS; position++) begin
+      t1_step_one[position] = int'(t1_pitch) == position;
+      t1_step_wrap[position] = (int'(t1_pitch) == position) | (int'(t1_pitch) + 9 <= position);
+    end
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      t1_row_step[pixel] = (t1_step_one & {BASE_BITS{t1_step_select[pixel][0]}}) | (t1_step_wrap & {BASE_BITS{t1_step_select[pixel][1]}});
+    end
+    for (int pick = 0; pick < 2; pick++) begin
+      logic [BASE_BITS-1:0] row_part;
+      logic [BASE_BITS-1:0] column_part;
+      logic [BASE_BITS-1:0] row_step;
+      logic [1:0][BASE_BITS-1:0] partial;
+      row_part = '0;
+      column_part = '0;
+      row_step = '0;
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        if (lookup_pick[pick][candidate]) begin
+          row_part = row_part | t1_row_part[candidate / 4];
+          column_part = column_part | BASE_BITS'(t1_tile_x[candidate / 4][candidate % 2][11:3]);
+          if ((candidate % 4) / 2 == 1) begin
+            row_step = row_step | t1_row_step[candidate / 4];
+          end
+        end
+      end
+      partial = carry_save(t1_base & {BASE_BITS{lookup_valid[pick]}}, row_part, column_part);
+      partial = carry_save(partial[0], partial[1], row_step);
+      lookup_block[pick] = block_sum(partial[0], partial[1]);
+    end
+  end
+
   // lines of the pass: port A and B lookups, then the reused lines
   logic [1:0][CANDIDATES-1:0] port_pick;
   logic [1:0] port_valid;
@@ -732,9 +721,9 @@ module tc_footprint
       pass.lookup[port] = '0;
       pass.lookup[port].valid = port_valid[port];
       pass.lookup[port].set = first_port ? pick_set[1 - port] : pick_set[port];
+      pass.lookup[port].tag = first_port ? lookup_block[1 - port][BASE_BITS-1:1] : lookup_block[port][BASE_BITS-1:1];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (port_pick[port][candidate]) begin
-          pass.lookup[port].tag = pass.lookup[port].tag | t1_block[candidate][BASE_BITS-1:1];
           pass.lookup[port].rows = pass.lookup[port].rows | t1_rows[candidate];
         end
       end
