@@ -173,14 +173,13 @@ Pipeline
    * - T0
      - request register, with the footprint stage's copy of the texture fields,
        the tiles of both texel offsets, the equal-tile checks between pixels,
-       the bank rows and groups, the texture match with the quad ahead and the
-       row step of texel offset 1
+       the bank rows and groups and the texture match with the quad ahead
    * - T1
      - set of each line, distinct lines and the split of a quad's first pass,
-       each pixel's block row times the pitch, slot allocation, pass issued
-       from registers with the block numbers of its lookups, tag RAM and feedback tag
-       reads issued, split of the quad's next pass, pins and miss entries of
-       the next T2 sets looked up, their valid and pseudo-LRU bits read
+       the block rows times the pitch, slot allocation, pass issued from
+       registers with the block numbers of its lookups, tag RAM and feedback
+       tag reads issued, split of the quad's next pass, pins and miss entries
+       of the next T2 sets looked up, their valid and pseudo-LRU bits read
    * - T2
      - tag compare and way select on both ports, allocation, all in one clock
    * - T3
@@ -214,22 +213,20 @@ up again.
 The footprint stage keeps its own copy of the texture fields of the request
 register, loaded with it. As the quad enters, the stage forms the tiles of both
 texel offsets of each pixel, the equal tiles of every pair of texel offsets of
-different pixels and the bank row and group of each texel. The row of texel
-offset 1 is one pitch further, or 511 pitches back where the block row wraps,
-and which of the two steps a pixel takes is also decoded on the way in. The
-tile checks do not wait for the increment, because they compare the carries
-that it would need. The stage also compares the texture (base and pitch) with
-that of the quad that will be in T1 when this quad loads: the quad now in T0 if
-it loads at the same edge, otherwise the quad in T1. From these registers it
-finds the distinct lines, their bank conflicts and the set of each line, and
-splits the quad's first pass, so that all of these are in the T1 registers when
-the quad reaches T1, together with the pass-ahead line that each reused line
-takes its result from and each pixel's block row shifted by the pitch. A split
-is held as one-hot picks of the first two lookups and the first two reused
-lines. Each later pass of the quad is split in the clock before it issues, from
-the lines that remain, so a pass leaves T1 from registers. Only the block
-numbers of its two lookups (the sum of the base, the block row, the tile column
-and the row step of the picked line) and the order of the lookups are formed in
+different pixels and the bank row and group of each texel. The tile checks do
+not wait for the increment, because they compare the carries that it would need.
+The stage also compares the texture (base and pitch) with that of the quad that
+will be in T1 when this quad loads: the quad now in T0 if it loads at the same
+edge, otherwise the quad in T1. From these registers it finds the distinct
+lines, their bank conflicts and the set of each line, and splits the quad's
+first pass, so that all of these are in the T1 registers when the quad reaches
+T1, together with the pass-ahead line that each reused line takes its result
+from and the block rows of both texel offsets of each pixel shifted by the
+pitch. A split is held as one-hot picks of the first two lookups and the first
+two reused lines. Each later pass of the quad is split in the clock before it
+issues, from the lines that remain, so a pass leaves T1 from registers. Only the
+block numbers of its two lookups (the sum of the base, the shifted block row and
+the tile column of the picked line) and the order of the lookups are formed in
 the cycle. The last pass of a quad is the one whose picks take every remaining
 line.
 

@@ -134,21 +134,9 @@ module tc_footprint
     end
   end
 
-  // The row of texel offset 1 adds a step of one pitch, less 512 pitches
-  // when the block row wraps, so that the sum does not wait for the
-  // increment. Less 511 pitches is one pitch and every bit from nine pitches
-  // up. Each pixel's choice of step is decoded on the way in.
-  logic [PIXELS-1:0][1:0] next_step_select;
-
-  always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      next_step_select[pixel][0] = (&request_next.v[pixel][4:0]) & ~(&request_next.v[pixel][13:5]);
-      next_step_select[pixel][1] = &request_next.v[pixel];
-    end
-  end
-
   logic t0_clk;
   logic [3:0] t0_pitch;
+  logic [PIXELS-1:0][3:0] t0_shift_pitch;
   logic [PIXELS-1:0] t0_mask;
   logic [PIXELS-1:0][PIXELS-1:0] t0_active;
   logic [PIXELS-1:0][3:0] t0_group;
@@ -160,7 +148,6 @@ module tc_footprint
   logic [CANDIDATES-1:0][CANDIDATES-1:0] t0_same_line;
   logic [PIXELS-1:0][PIXELS-1:0][1:0][3:0] t0_row_hot;
   logic [BASE_BITS-1:0] t0_base;
-  logic [PIXELS-1:0][1:0] t0_step_select;
 
   tc_icg u_t0_gate (
     .clk(clk),
@@ -182,17 +169,17 @@ module tc_footprint
     t0_base <= request_next.base;
     t0_same_line <= next_same_line;
     t0_group <= next_group;
-    t0_step_select <= next_step_select;
   end
 
-  // The bank rows and the active pixels are kept in one copy for the lines
-  // of each pixel, since synthesis merges equal registers. A single register
+  // The bank rows, the active pixels and the pitch are kept in one copy for
+  // the lines of each pixel, since synthesis merges equal registers. A single register
   // would drive loads spread over the whole split.
   for (genvar copy = 0; copy < PIXELS; copy++) begin : row_copy
     (* keep *)
     always_ff @(posedge t0_clk) begin
       t0_row_hot[copy] <= next_row_hot;
       t0_active[copy] <= request_next.mask;
+      t0_shift_pitch[copy] <= request_next.pitch;
     end
   end
 
@@ -247,8 +234,8 @@ module tc_footprint
   end
 
   // Bit 0 of each line's block number, the XOR of bits 0 of the base, the
-  // row part, the tile column and the row step. The whole block number is
-  // formed only for the two lookups of a pass, as the pass leaves T1.
+  // row part and the tile column. The whole block number is formed only for
+  // the two lookups of a pass, as the pass leaves T1.
   logic pitch_zero;
   logic [CANDIDATES-1:0] block_lsb;
 
@@ -258,8 +245,7 @@ module tc_footprint
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       int pixel;
       pixel = candidate / 4;
-      block_lsb[candidate] = t0_base[0] ^ (pitch_zero & tile_y[pixel][0][3]) ^ tile_x[pixel][candidate % 2][3]
-        ^ ((candidate % 4) / 2 == 1 && pitch_zero && (|t0_step_select[pixel]));
+      block_lsb[candidate] = t0_base[0] ^ (pitch_zero & tile_y[pixel][(candidate % 4) / 2][3]) ^ tile_x[pixel][candidate % 2][3];
     end
   end
 
@@ -372,8 +358,7 @@ module tc_footprint
   logic [PIXELS-1:0][1:0][11:0] t1_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_y;
   logic [CANDIDATES-1:0] t1_block_lsb;
-  logic [PIXELS-1:0][BASE_BITS-1:0] t1_row_part;
-  logic [PIXELS-1:0][1:0] t1_step_select;
+  logic [PIXELS-1:0][1:0][BASE_BITS-1:0] t1_row_part;
   logic [CANDIDATES-1:0] t1_distinct;
   logic [CANDIDATES-1:0][3:0] t1_rows;
   logic [CANDIDATES-1:0][3:0] t1_first_of;
@@ -381,8 +366,10 @@ module tc_footprint
   logic [CANDIDATES-1:0][1:0] t1_source;
 
   // Inverted copy of pass_valid for the stage's own logic, so that the port
-  // register drives only the tag stage. It is inverted to avoid a merge.
+  // register drives only the tag stage. It is inverted to avoid a merge, and
+  // a kept copy of it steers the record of the pass ahead.
   logic pass_empty;
+  logic ahead_empty;
 
   assign load = texture_valid & texture_accept;
 
@@ -432,7 +419,7 @@ module tc_footprint
   logic [CANDIDATES-1:0][1:0] earlier_source;
 
   // the pass ahead is recorded at this edge when the load is beside an issue
-  assign ahead_next = pass_empty ? ahead_source : issued_source;
+  assign ahead_next = ahead_empty ? ahead_source : issued_source;
 
   // Lines a loading quad can reuse, the last issued pass while T1 is empty
   // and else T1's remaining lines. The choice is registered a clock ahead, so
@@ -468,9 +455,10 @@ module tc_footprint
     t1_tile_y <= tile_y;
     t1_block_lsb <= block_lsb;
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      t1_row_part[pixel] <= BASE_BITS'(tile_y[pixel][0][11:3]) << t0_pitch;
+      for (int offset = 0; offset < 2; offset++) begin
+        t1_row_part[pixel][offset] <= BASE_BITS'(tile_y[pixel][offset][11:3]) << t0_shift_pitch[pixel];
+      end
     end
-    t1_step_select <= t0_step_select;
     t1_distinct <= distinct;
     t1_rows <= rows;
     t1_first_of <= first_of;
@@ -502,8 +490,12 @@ module tc_footprint
   // lookups and the first two reused lines, at the load from the new quad's
   // compatible lines and at an issue from the lines left compatible, so that
   // the pass leaves from registers. The lines of all four picks are also
-  // registered on their own, so that the picks drive only the pass fields.
+  // registered on their own, so that the picks drive only the pass fields,
+  // and so are the pixel rows and columns of the two lookups, which select
+  // the parts of their block numbers.
   logic [1:0][CANDIDATES-1:0] lookup_pick;
+  logic [1:0][PIXELS-1:0][1:0] row_pick;
+  logic [1:0][PIXELS-1:0][1:0] column_pick;
   logic [1:0][CANDIDATES-1:0] reuse_pick;
   logic [1:0] lookup_valid;
   logic [1:0] reuse_valid;
@@ -541,6 +533,27 @@ module tc_footprint
   assign load_reuses = first_two(load_reuse_lines);
   assign next_lookups = first_two(compatible_next);
 
+  // texel row and column of each pixel that a pick takes
+  function automatic logic [PIXELS-1:0][1:0] pixel_rows(input logic [CANDIDATES-1:0] pick);
+    logic [PIXELS-1:0][1:0] rows_of;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        rows_of[pixel][offset] = pick[4 * pixel + 2 * offset] | pick[4 * pixel + 2 * offset + 1];
+      end
+    end
+    return rows_of;
+  endfunction
+
+  function automatic logic [PIXELS-1:0][1:0] pixel_columns(input logic [CANDIDATES-1:0] pick);
+    logic [PIXELS-1:0][1:0] columns_of;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        columns_of[pixel][offset] = pick[4 * pixel + offset] | pick[4 * pixel + 2 + offset];
+      end
+    end
+    return columns_of;
+  endfunction
+
   // last pass: the picks take every remaining line
   assign last = ~|remaining_next;
 
@@ -549,6 +562,7 @@ module tc_footprint
   assign issue = ~pass_empty & pass_ready;
   assign texture_accept = pass_empty | (pass_ready & last);
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       pass_empty <= 1'b1;
@@ -559,11 +573,24 @@ module tc_footprint
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead_empty <= 1'b1;
+    end else if (load) begin
+      ahead_empty <= ~|distinct;
+    end else if (issue) begin
+      ahead_empty <= last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pass_valid <= 1'b0;
       remaining <= '0;
       lookup_pick <= '0;
+      row_pick <= '0;
+      column_pick <= '0;
       reuse_pick <= '0;
       selected <= '0;
       lookup_valid <= '0;
@@ -572,6 +599,10 @@ module tc_footprint
       pass_valid <= |distinct;
       remaining <= distinct;
       lookup_pick <= load_lookups;
+      for (int pick = 0; pick < 2; pick++) begin
+        row_pick[pick] <= pixel_rows(load_lookups[pick]);
+        column_pick[pick] <= pixel_columns(load_lookups[pick]);
+      end
       reuse_pick <= load_reuses;
       selected <= load_lookups[0] | load_lookups[1] | load_reuses[0] | load_reuses[1];
       lookup_valid <= count_lines(load_lookup_lines);
@@ -580,6 +611,10 @@ module tc_footprint
       pass_valid <= ~last;
       remaining <= remaining_next;
       lookup_pick <= next_lookups;
+      for (int pick = 0; pick < 2; pick++) begin
+        row_pick[pick] <= pixel_rows(next_lookups[pick]);
+        column_pick[pick] <= pixel_columns(next_lookups[pick]);
+      end
       reuse_pick <= '0;
       selected <= next_lookups[0] | next_lookups[1];
       lookup_valid <= {|next_lookups[1], |next_lookups[0]};
@@ -662,45 +697,33 @@ module tc_footprint
     end
   end
 
-  // Block numbers of the two lookups in pick order, from the T1 fields of
-  // the picked lines. The row steps of every pixel are decoded from
-  // registers while the picks select among them. An unused pick gives 0.
+  // Block numbers of the two lookups in pick order, the sum of the base,
+  // the block row times the pitch and the tile column of the picked line. An
+  // unused pick gives 0.
   function automatic logic [1:0][BASE_BITS-1:0] carry_save(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second, input logic [BASE_BITS-1:0] third);
     return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
   endfunction
 
-  logic [BASE_BITS-1:0] t1_step_one;
-  logic [BASE_BITS-1:0] t1_step_wrap;
-  logic [PIXELS-1:0][BASE_BITS-1:0] t1_row_step;
   logic [1:0][BASE_BITS-1:0] lookup_block;
 
   always_comb begin
-    for (int position = 0; position < BASE_BITS; position++) begin
-      t1_step_one[position] = int'(t1_pitch) == position;
-      t1_step_wrap[position] = (int'(t1_pitch) == position) | (int'(t1_pitch) + 9 <= position);
-    end
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      t1_row_step[pixel] = (t1_step_one & {BASE_BITS{t1_step_select[pixel][0]}}) | (t1_step_wrap & {BASE_BITS{t1_step_select[pixel][1]}});
-    end
     for (int pick = 0; pick < 2; pick++) begin
       logic [BASE_BITS-1:0] row_part;
       logic [BASE_BITS-1:0] column_part;
-      logic [BASE_BITS-1:0] row_step;
       logic [1:0][BASE_BITS-1:0] partial;
       row_part = '0;
       column_part = '0;
-      row_step = '0;
-      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-        if (lookup_pick[pick][candidate]) begin
-          row_part = row_part | t1_row_part[candidate / 4];
-          column_part = column_part | BASE_BITS'(t1_tile_x[candidate / 4][candidate % 2][11:3]);
-          if ((candidate % 4) / 2 == 1) begin
-            row_step = row_step | t1_row_step[candidate / 4];
+      for (int pixel = 0; pixel < PIXELS; pixel++) begin
+        for (int offset = 0; offset < 2; offset++) begin
+          if (row_pick[pick][pixel][offset]) begin
+            row_part = row_part | t1_row_part[pixel][offset];
+          end
+          if (column_pick[pick][pixel][offset]) begin
+            column_part = column_part | BASE_BITS'(t1_tile_x[pixel][offset][11:3]);
           end
         end
       end
       partial = carry_save(t1_base & {BASE_BITS{lookup_valid[pick]}}, row_part, column_part);
-      partial = carry_save(partial[0], partial[1], row_step);
       lookup_block[pick] = block_sum(partial[0], partial[1]);
     end
   end
