@@ -172,8 +172,8 @@ module tc_footprint
   end
 
   // The bank rows, the active pixels and the pitch are kept in one copy for
-  // the lines of each pixel, since synthesis merges equal registers. A single register
-  // would drive loads spread over the whole split.
+  // the lines of each pixel, since synthesis merges equal registers. A single
+  // register would drive loads spread over the whole split.
   for (genvar copy = 0; copy < PIXELS; copy++) begin : row_copy
     (* keep *)
     always_ff @(posedge t0_clk) begin
