@@ -50,15 +50,6 @@ module tc_footprint
     end
   end
 
-  // block row of each pixel times the pitch, also formed on the way in
-  logic [PIXELS-1:0][BASE_BITS-1:0] next_row_part;
-
-  always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      next_row_part[pixel] = BASE_BITS'(request_next.v[pixel][13:5]) << request_next.pitch;
-    end
-  end
-
   // Equal tiles of two pixels, and tiles one apart, at texel offset 0, also
   // formed on the way in. The check for one apart compares the carries that
   // the increment would need, so it does not wait for the increment.
@@ -119,27 +110,44 @@ module tc_footprint
     end
   end
 
-  // bank row of each texel, one-hot
-  logic [CANDIDATES-1:0][3:0] next_row_hot;
+  // bank row of each texel row of a pixel, one-hot, cleared for an
+  // inactive pixel
+  logic [PIXELS-1:0][1:0][3:0] next_row_hot;
 
   always_comb begin
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      next_row_hot[candidate] = 4'b1 << 2'(request_next.v[candidate / 4][1:0] + 2'((candidate % 4) / 2));
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        next_row_hot[pixel][offset] = (4'b1 << 2'(request_next.v[pixel][1:0] + 2'(offset))) & {4{request_next.mask[pixel]}};
+      end
+    end
+  end
+
+  // bank group of each texel, the XOR of its tile column and row bits 0
+  logic [PIXELS-1:0][3:0] next_group;
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int texel = 0; texel < 4; texel++) begin
+        next_group[pixel][texel] = request_next.u[pixel][2] ^ request_next.v[pixel][2]
+          ^ ((texel % 2 == 1) & (&request_next.u[pixel][1:0])) ^ ((texel / 2 == 1) & (&request_next.v[pixel][1:0]));
+      end
     end
   end
 
   logic t0_clk;
-  logic [BASE_BITS-1:0] t0_base;
   logic [3:0] t0_pitch;
+  logic [PIXELS-1:0][3:0] t0_shift_pitch;
   logic [PIXELS-1:0] t0_mask;
+  logic [PIXELS-1:0][PIXELS-1:0] t0_active;
+  logic [PIXELS-1:0][3:0] t0_group;
   logic [PIXELS-1:0][1:0] t0_u_low;
   logic [PIXELS-1:0][1:0] t0_v_low;
   logic [PIXELS-1:0][2:0] t0_comp;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
-  logic [PIXELS-1:0][BASE_BITS-1:0] t0_row_part;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] t0_same_line;
-  logic [CANDIDATES-1:0][3:0] t0_row_hot;
+  logic [PIXELS-1:0][PIXELS-1:0][1:0][3:0] t0_row_hot;
+  logic [BASE_BITS-1:0] t0_base;
 
   tc_icg u_t0_gate (
     .clk(clk),
@@ -149,7 +157,6 @@ module tc_footprint
   );
 
   always_ff @(posedge t0_clk) begin
-    t0_base <= request_next.base;
     t0_pitch <= request_next.pitch;
     t0_mask <= request_next.mask;
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
@@ -159,9 +166,21 @@ module tc_footprint
     t0_comp <= request_next.comp;
     t0_tile_x <= next_tile_x;
     t0_tile_y <= next_tile_y;
-    t0_row_part <= next_row_part;
+    t0_base <= request_next.base;
     t0_same_line <= next_same_line;
-    t0_row_hot <= next_row_hot;
+    t0_group <= next_group;
+  end
+
+  // The bank rows, the active pixels and the pitch are kept in one copy for
+  // the lines of each pixel, since synthesis merges equal registers. A single
+  // register would drive loads spread over the whole split.
+  for (genvar copy = 0; copy < PIXELS; copy++) begin : row_copy
+    (* keep *)
+    always_ff @(posedge t0_clk) begin
+      t0_row_hot[copy] <= next_row_hot;
+      t0_active[copy] <= request_next.mask;
+      t0_shift_pitch[copy] <= request_next.pitch;
+    end
   end
 
   // tiles of each pixel's footprint, texel offset 0 and 1
@@ -192,7 +211,7 @@ module tc_footprint
   end
 
   // candidate lines, one per texel
-  logic [CANDIDATES-1:0] active;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] active;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] same;
   logic [CANDIDATES-1:0] group;
 
@@ -200,8 +219,10 @@ module tc_footprint
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       int pixel;
       pixel = candidate / 4;
-      active[candidate] = t0_mask[pixel];
-      group[candidate] = tile_x[pixel][candidate % 2][0] ^ tile_y[pixel][(candidate % 4) / 2][0];
+      group[candidate] = t0_group[pixel][candidate % 4];
+      for (int other = 0; other < CANDIDATES; other++) begin
+        active[candidate][other] = t0_active[pixel][other / 4];
+      end
       for (int other = 0; other < CANDIDATES; other++) begin
         if (other / 4 == pixel) begin
           same[candidate][other] = same_inside[candidate][other];
@@ -212,61 +233,19 @@ module tc_footprint
     end
   end
 
-  // block number of each line, base plus row part plus tile column, and the
-  // row step on texel offset 1, in carry-save form ahead of one carry chain
-  function automatic logic [1:0][BASE_BITS-1:0] carry_save(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second, input logic [BASE_BITS-1:0] third);
-    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
-  endfunction
+  // Bit 0 of each line's block number, the XOR of bits 0 of the base, the
+  // row part and the tile column. The whole block number is formed only for
+  // the two lookups of a pass, as the pass leaves T1.
+  logic pitch_zero;
+  logic [CANDIDATES-1:0] block_lsb;
 
-  // Carry-select sum in sections of seven bits. Synthesis maps an adder with
-  // slack as a ripple chain, so the chain is cut to one section.
-  localparam int SECTION = 7;
-
-  function automatic logic [BASE_BITS-1:0] select_sum(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second);
-    logic [BASE_BITS-1:0] sum;
-    logic carry;
-    carry = 1'b0;
-    for (int section = 0; section < BASE_BITS / SECTION; section++) begin
-      logic [SECTION:0] without_carry;
-      logic [SECTION:0] with_carry;
-      without_carry = {1'b0, first[SECTION * section +: SECTION]} + {1'b0, second[SECTION * section +: SECTION]};
-      with_carry = {1'b0, first[SECTION * section +: SECTION]} + {1'b0, second[SECTION * section +: SECTION]} + (SECTION + 1)'(1);
-      sum[SECTION * section +: SECTION] = carry ? with_carry[SECTION-1:0] : without_carry[SECTION-1:0];
-      carry = carry ? with_carry[SECTION] : without_carry[SECTION];
-    end
-    return sum;
-  endfunction
-
-  // The row of texel offset 1 adds a step of one pitch, less 512 pitches
-  // when the block row wraps, so that the sum does not wait for the
-  // increment. The step is decoded from T0's registers, because less 511
-  // pitches is one pitch and every bit from nine pitches up.
-  logic [PIXELS-1:0][BASE_BITS-1:0] row_step;
-
-  always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      logic carry;
-      logic wrap;
-      carry = wrap_y[pixel] & (&tile_y[pixel][0][2:0]);
-      wrap = wrap_y[pixel] & (&tile_y[pixel][0]);
-      for (int position = 0; position < BASE_BITS; position++) begin
-        row_step[pixel][position] = carry & ((int'(t0_pitch) == position) | (wrap & (int'(t0_pitch) + 9 <= position)));
-      end
-    end
-  end
-
-  logic [CANDIDATES-1:0][BASE_BITS-1:0] block;
+  assign pitch_zero = t0_pitch == '0;
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      logic [BASE_BITS-1:0] column_part;
-      logic [1:0][BASE_BITS-1:0] partial;
-      column_part = BASE_BITS'(tile_x[candidate / 4][candidate % 2][11:3]);
-      partial = carry_save(t0_base, t0_row_part[candidate / 4], column_part);
-      if ((candidate % 4) / 2 == 1) begin
-        partial = carry_save(partial[0], partial[1], row_step[candidate / 4]);
-      end
-      block[candidate] = select_sum(partial[0], partial[1]);
+      int pixel;
+      pixel = candidate / 4;
+      block_lsb[candidate] = t0_base[0] ^ (pitch_zero & tile_y[pixel][(candidate % 4) / 2][3]) ^ tile_x[pixel][candidate % 2][3];
     end
   end
 
@@ -280,13 +259,13 @@ module tc_footprint
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       logic [CANDIDATES-1:0] members;
-      members = same[candidate] & active;
-      distinct[candidate] = active[candidate] & ~|(members & earlier_mask(candidate));
+      members = same[candidate] & active[candidate];
+      distinct[candidate] = active[candidate][candidate] & ~|(members & earlier_mask(candidate));
       first_of[candidate] = 4'(one_hot_index(lowest_request(64'(members))));
       rows[candidate] = '0;
       for (int other = 0; other < CANDIDATES; other++) begin
-        if (members[other]) begin
-          rows[candidate] = rows[candidate] | t0_row_hot[other];
+        if (same[candidate][other]) begin
+          rows[candidate] = rows[candidate] | t0_row_hot[candidate / 4][other / 4][(other % 4) / 2];
         end
       end
     end
@@ -378,7 +357,8 @@ module tc_footprint
   logic [PIXELS-1:0][2:0] t1_comp;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_y;
-  logic [CANDIDATES-1:0][BASE_BITS-1:0] t1_block;
+  logic [CANDIDATES-1:0] t1_block_lsb;
+  logic [PIXELS-1:0][1:0][BASE_BITS-1:0] t1_row_part;
   logic [CANDIDATES-1:0] t1_distinct;
   logic [CANDIDATES-1:0][3:0] t1_rows;
   logic [CANDIDATES-1:0][3:0] t1_first_of;
@@ -386,8 +366,10 @@ module tc_footprint
   logic [CANDIDATES-1:0][1:0] t1_source;
 
   // Inverted copy of pass_valid for the stage's own logic, so that the port
-  // register drives only the tag stage. It is inverted to avoid a merge.
+  // register drives only the tag stage. It is inverted to avoid a merge, and
+  // a kept copy of it steers the record of the pass ahead.
   logic pass_empty;
+  logic ahead_empty;
 
   assign load = texture_valid & texture_accept;
 
@@ -437,7 +419,7 @@ module tc_footprint
   logic [CANDIDATES-1:0][1:0] earlier_source;
 
   // the pass ahead is recorded at this edge when the load is beside an issue
-  assign ahead_next = pass_empty ? ahead_source : issued_source;
+  assign ahead_next = ahead_empty ? ahead_source : issued_source;
 
   // Lines a loading quad can reuse, the last issued pass while T1 is empty
   // and else T1's remaining lines. The choice is registered a clock ahead, so
@@ -471,7 +453,12 @@ module tc_footprint
     t1_comp <= t0_comp;
     t1_tile_x <= tile_x;
     t1_tile_y <= tile_y;
-    t1_block <= block;
+    t1_block_lsb <= block_lsb;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        t1_row_part[pixel][offset] <= BASE_BITS'(tile_y[pixel][offset][11:3]) << t0_shift_pitch[pixel];
+      end
+    end
     t1_distinct <= distinct;
     t1_rows <= rows;
     t1_first_of <= first_of;
@@ -502,8 +489,13 @@ module tc_footprint
   // The pass is split one clock ahead into one-hot picks of the first two
   // lookups and the first two reused lines, at the load from the new quad's
   // compatible lines and at an issue from the lines left compatible, so that
-  // the pass leaves from registers.
+  // the pass leaves from registers. The lines of all four picks are also
+  // registered on their own, so that the picks drive only the pass fields,
+  // and so are the pixel rows and columns of the two lookups, which select
+  // the parts of their block numbers.
   logic [1:0][CANDIDATES-1:0] lookup_pick;
+  logic [1:0][PIXELS-1:0][1:0] row_pick;
+  logic [1:0][PIXELS-1:0][1:0] column_pick;
   logic [1:0][CANDIDATES-1:0] reuse_pick;
   logic [1:0] lookup_valid;
   logic [1:0] reuse_valid;
@@ -515,7 +507,6 @@ module tc_footprint
   logic [CANDIDATES-1:0] compatible_next;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] blocking;
 
-  assign selected = lookup_pick[0] | lookup_pick[1] | reuse_pick[0] | reuse_pick[1];
   assign remaining_next = remaining & ~selected;
 
   // remaining earlier lines that conflict with each line, known before the
@@ -530,11 +521,38 @@ module tc_footprint
     end
   end
 
-  // a loading quad is split both with and without reused lines, so that the
-  // tag queue's state only selects a split
-  assign load_lookups = reuse_allowed ? first_two(first_compatible & ~earlier_reuse) : first_two(first_compatible);
-  assign load_reuses = reuse_allowed ? first_two(first_compatible & earlier_reuse) : '0;
+  // lines of a loading quad taken from the pass ahead and looked up
+  logic [CANDIDATES-1:0] load_reused;
+  logic [CANDIDATES-1:0] load_lookup_lines;
+  logic [CANDIDATES-1:0] load_reuse_lines;
+
+  assign load_reused = earlier_reuse & {CANDIDATES{reuse_allowed}};
+  assign load_lookup_lines = first_compatible & ~load_reused;
+  assign load_reuse_lines = first_compatible & load_reused;
+  assign load_lookups = first_two(load_lookup_lines);
+  assign load_reuses = first_two(load_reuse_lines);
   assign next_lookups = first_two(compatible_next);
+
+  // texel row and column of each pixel that a pick takes
+  function automatic logic [PIXELS-1:0][1:0] pixel_rows(input logic [CANDIDATES-1:0] pick);
+    logic [PIXELS-1:0][1:0] rows_of;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        rows_of[pixel][offset] = pick[4 * pixel + 2 * offset] | pick[4 * pixel + 2 * offset + 1];
+      end
+    end
+    return rows_of;
+  endfunction
+
+  function automatic logic [PIXELS-1:0][1:0] pixel_columns(input logic [CANDIDATES-1:0] pick);
+    logic [PIXELS-1:0][1:0] columns_of;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        columns_of[pixel][offset] = pick[4 * pixel + offset] | pick[4 * pixel + 2 + offset];
+      end
+    end
+    return columns_of;
+  endfunction
 
   // last pass: the picks take every remaining line
   assign last = ~|remaining_next;
@@ -544,6 +562,7 @@ module tc_footprint
   assign issue = ~pass_empty & pass_ready;
   assign texture_accept = pass_empty | (pass_ready & last);
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       pass_empty <= 1'b1;
@@ -554,26 +573,50 @@ module tc_footprint
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead_empty <= 1'b1;
+    end else if (load) begin
+      ahead_empty <= ~|distinct;
+    end else if (issue) begin
+      ahead_empty <= last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pass_valid <= 1'b0;
       remaining <= '0;
       lookup_pick <= '0;
+      row_pick <= '0;
+      column_pick <= '0;
       reuse_pick <= '0;
+      selected <= '0;
       lookup_valid <= '0;
       reuse_valid <= '0;
     end else if (load) begin
       pass_valid <= |distinct;
       remaining <= distinct;
       lookup_pick <= load_lookups;
+      for (int pick = 0; pick < 2; pick++) begin
+        row_pick[pick] <= pixel_rows(load_lookups[pick]);
+        column_pick[pick] <= pixel_columns(load_lookups[pick]);
+      end
       reuse_pick <= load_reuses;
-      lookup_valid <= reuse_allowed ? count_lines(first_compatible & ~earlier_reuse) : count_lines(first_compatible);
-      reuse_valid <= reuse_allowed ? count_lines(first_compatible & earlier_reuse) : '0;
+      selected <= load_lookups[0] | load_lookups[1] | load_reuses[0] | load_reuses[1];
+      lookup_valid <= count_lines(load_lookup_lines);
+      reuse_valid <= count_lines(load_reuse_lines);
     end else if (issue) begin
       pass_valid <= ~last;
       remaining <= remaining_next;
       lookup_pick <= next_lookups;
+      for (int pick = 0; pick < 2; pick++) begin
+        row_pick[pick] <= pixel_rows(next_lookups[pick]);
+        column_pick[pick] <= pixel_columns(next_lookups[pick]);
+      end
       reuse_pick <= '0;
+      selected <= next_lookups[0] | next_lookups[1];
       lookup_valid <= {|next_lookups[1], |next_lookups[0]};
       reuse_valid <= '0;
     end
@@ -626,10 +669,10 @@ module tc_footprint
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      load_line_set[candidate] = line_set(block[candidate][0], tile_x[candidate / 4][candidate % 2], tile_y[candidate / 4][(candidate % 4) / 2]);
-      t1_line_set[candidate] = line_set(t1_block[candidate][0], t1_tile_x[candidate / 4][candidate % 2], t1_tile_y[candidate / 4][(candidate % 4) / 2]);
+      load_line_set[candidate] = {line_set(block_lsb[candidate], tile_x[candidate / 4][candidate % 2], tile_y[candidate / 4][(candidate % 4) / 2])[SET_BITS-1:1], group[candidate]};
+      t1_line_set[candidate] = line_set(t1_block_lsb[candidate], t1_tile_x[candidate / 4][candidate % 2], t1_tile_y[candidate / 4][(candidate % 4) / 2]);
     end
-    load_sets = reuse_allowed ? first_two_sets(first_compatible & ~earlier_reuse, load_line_set) : first_two_sets(first_compatible, load_line_set);
+    load_sets = first_two_sets(load_lookup_lines, load_line_set);
     issue_sets = first_two_sets(compatible_next, t1_line_set);
     set_next = load ? load_sets : issue_sets;
   end
@@ -654,6 +697,37 @@ module tc_footprint
     end
   end
 
+  // Block numbers of the two lookups in pick order, the sum of the base,
+  // the block row times the pitch and the tile column of the picked line. An
+  // unused pick gives 0.
+  function automatic logic [1:0][BASE_BITS-1:0] carry_save(input logic [BASE_BITS-1:0] first, input logic [BASE_BITS-1:0] second, input logic [BASE_BITS-1:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
+
+  logic [1:0][BASE_BITS-1:0] lookup_block;
+
+  always_comb begin
+    for (int pick = 0; pick < 2; pick++) begin
+      logic [BASE_BITS-1:0] row_part;
+      logic [BASE_BITS-1:0] column_part;
+      logic [1:0][BASE_BITS-1:0] partial;
+      row_part = '0;
+      column_part = '0;
+      for (int pixel = 0; pixel < PIXELS; pixel++) begin
+        for (int offset = 0; offset < 2; offset++) begin
+          if (row_pick[pick][pixel][offset]) begin
+            row_part = row_part | t1_row_part[pixel][offset];
+          end
+          if (column_pick[pick][pixel][offset]) begin
+            column_part = column_part | BASE_BITS'(t1_tile_x[pixel][offset][11:3]);
+          end
+        end
+      end
+      partial = carry_save(t1_base & {BASE_BITS{lookup_valid[pick]}}, row_part, column_part);
+      lookup_block[pick] = block_sum(partial[0], partial[1]);
+    end
+  end
+
   // lines of the pass: port A and B lookups, then the reused lines
   logic [1:0][CANDIDATES-1:0] port_pick;
   logic [1:0] port_valid;
@@ -670,9 +744,9 @@ module tc_footprint
       pass.lookup[port] = '0;
       pass.lookup[port].valid = port_valid[port];
       pass.lookup[port].set = first_port ? pick_set[1 - port] : pick_set[port];
+      pass.lookup[port].tag = first_port ? lookup_block[1 - port][BASE_BITS-1:1] : lookup_block[port][BASE_BITS-1:1];
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (port_pick[port][candidate]) begin
-          pass.lookup[port].tag = pass.lookup[port].tag | t1_block[candidate][BASE_BITS-1:1];
           pass.lookup[port].rows = pass.lookup[port].rows | t1_rows[candidate];
         end
       end
