@@ -171,6 +171,7 @@ module hilltop_tc
   localparam int FILL_COPIES = 4;
 
   logic command_valid;
+  logic [BANKS-1:0] command_read;
   data_command_t command;
   logic data_stall;
   logic rd_valid;
@@ -327,6 +328,7 @@ module hilltop_tc
     .allocate_way(allocate_way),
     .command_valid(command_valid),
     .command(command),
+    .command_read(command_read),
     .data_stall(data_stall),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
@@ -356,6 +358,7 @@ module hilltop_tc
     .scan_en(scan_en),
     .command_valid(command_valid),
     .command(command),
+    .command_read(command_read),
     .data_stall(data_stall),
     .fill_valid(l2_fill_valid),
     .fill_ready(l2_fill_ready),

@@ -8,6 +8,7 @@ module tc_data
   input logic scan_en,
   input logic command_valid,
   input data_command_t command,
+  input logic [BANKS-1:0] command_read,
   output logic data_stall,
   input logic fill_valid,
   output logic fill_ready,
@@ -118,12 +119,13 @@ module tc_data
     assign entry_data[entry] = data;
   end
 
-  // bank use at T3
+  // bank use at T3, the reads taken from their own copy of the command's
+  // valid and bank bits, so the fill writes wait on no command select
   logic command_take;
   logic [BANKS-1:0] bank_read;
 
   assign command_take = command_valid & ~data_stall;
-  assign bank_read = command_take ? command.bank_read : '0;
+  assign bank_read = command_read & {BANKS{~data_stall}};
 
   // row writes into idle banks, aged entries first
   // the entry for each bank is chosen from the buffer's registers alone, and the bank read of T3 only

@@ -33,6 +33,7 @@ module tc_miss
   input logic [1:0][1:0] allocate_way,
   output logic command_valid,
   output data_command_t command,
+  output logic [BANKS-1:0] command_read,
   input logic data_stall,
   output logic rd_valid,
   input logic rd_ready,
@@ -302,8 +303,11 @@ module tc_miss
     end
   end
 
-  // T3, whose pass register is the tag stage's output
+  // T3, whose pass register is the tag stage's output. The valid bit has
+  // copies for the table and for the bank reads that the fill writes see.
   logic t3_valid;
+  logic t3_table;
+  logic t3_data;
 
   assign t3_occupied = t3_valid;
 
@@ -353,20 +357,44 @@ module tc_miss
     end
   end
 
-  // insert target, chosen a cycle ahead as the first entry that is free after
-  // this edge's insert and replay
+  // Insert target, the first free entry, chosen a cycle ahead. The first and
+  // second free entries are found from the registered table, and the insert
+  // and the replay of this edge only choose among them and the replayed
+  // entry, so T3 reaches no search over the table.
   logic [TABLE-1:0] valid_next;
-  logic [TABLE-1:0] free_next;
-  logic [TABLE-1:0] free_below;
+  logic [TABLE-1:0] free_now;
+  logic [TABLE-1:0] free_now_below;
+  logic [TABLE-1:0] free_rest;
+  logic [TABLE-1:0] free_rest_below;
+  logic [TABLE-1:0] second_target;
+  logic has_second;
+  logic replay_below_first;
+  logic replay_below_second;
+  logic [TABLE-1:0] target_kept;
+  logic [TABLE-1:0] target_moved;
+  logic [TABLE-1:0] target_next;
 
-  assign insert = t3_valid & ~t3_all_hit & table_has_free;
+  assign insert = t3_table & ~t3_all_hit & table_has_free;
+
+  assign free_now = ~table_valid;
+  assign free_rest = free_now & ~insert_target;
 
   tc_priority #(
     .WIDTH(TABLE)
-  ) u_insert_priority (
-    .request(free_next),
-    .below(free_below)
+  ) u_first_priority (
+    .request(free_now),
+    .below(free_now_below)
   );
+
+  tc_priority #(
+    .WIDTH(TABLE)
+  ) u_second_priority (
+    .request(free_rest),
+    .below(free_rest_below)
+  );
+
+  assign second_target = free_rest & ~free_rest_below;
+  assign has_second = |free_rest;
 
   for (genvar index = 0; index < TABLE; index++) begin : deferred
     logic entry_clk;
@@ -446,14 +474,20 @@ module tc_miss
   // The replay register's valid bit and the pick are copied for the table's
   // own state and for T3, because the originals select the wide command and
   // the replayed pass.
-  assign copy_use = replay_copy & (~t3_valid | ~t3_all_hit | replay_age[4]);
+  assign copy_use = replay_copy & (~t3_table | ~t3_all_hit | replay_age[4]);
   assign copy_leave = copy_use & ~data_stall;
   assign t3_leave = t3_valid & (t3_all_hit ? (~copy_use & ~data_stall) : table_has_free);
   assign t3_free = ~t3_valid | t3_leave;
   assign replay_load = (~replay_copy | copy_leave) & pick_valid;
 
   assign valid_next = (insert_target & {TABLE{insert}}) | (table_valid & ~(pick_copy & {TABLE{replay_load}}));
-  assign free_next = ~valid_next;
+
+  // the replayed entry is the next target when it lies below the kept one
+  assign replay_below_first = |(pick_copy & ~free_now_below);
+  assign replay_below_second = |(pick_copy & ~free_rest_below);
+  assign target_kept = (replay_load & replay_below_first) ? pick_copy : insert_target;
+  assign target_moved = (replay_load & replay_below_second) ? pick_copy : second_target;
+  assign target_next = insert ? target_moved : target_kept;
 
   always_comb begin
     replay_pass = '0;
@@ -471,6 +505,13 @@ module tc_miss
     .gated_clk(replay_clk)
   );
 
+  // bank reads of the command, from their own copies of the valid bits
+  logic replay_data;
+  logic data_use_replay;
+
+  assign data_use_replay = replay_data & (~t3_data | ~t3_all_hit | replay_age[4]);
+  assign command_read = data_use_replay ? replay_command.bank_read : (t3_command.bank_read & {BANKS{t3_data & t3_all_hit}});
+
   always_ff @(posedge replay_clk) begin
     for (int line = 0; line < PASS_LINES; line++) begin
       replay_line[line] <= restore_line(replay_pass.line[line]);
@@ -487,8 +528,8 @@ module tc_miss
       table_valid <= '0;
       table_pending <= '0;
       table_ready <= '0;
-      insert_target <= '0;
-      table_has_free <= 1'b0;
+      insert_target <= TABLE'(1);
+      table_has_free <= 1'b1;
       pick_valid <= 1'b0;
       pick_above <= ~TABLE'(1);
       replay_age <= '0;
@@ -496,8 +537,8 @@ module tc_miss
       t3_valid <= commit | (t3_valid & ~t3_leave);
       t3_filled <= (t3_valid & ~t3_leave) ? (t3_filled | t3_fill) : '0;
       table_valid <= valid_next;
-      insert_target <= free_next & ~free_below;
-      table_has_free <= |free_next;
+      insert_target <= target_next;
+      table_has_free <= (insert ? has_second : table_has_free) | replay_load;
       for (int index = 0; index < TABLE; index++) begin
         if (insert && insert_target[index]) begin
           table_pending[index] <= pending_in;
@@ -539,11 +580,24 @@ module tc_miss
     if (reset) begin
       pick_copy <= '0;
       replay_copy <= 1'b0;
+      t3_table <= 1'b0;
     end else begin
       if (pick_load) begin
         pick_copy <= replay_grant;
       end
       replay_copy <= replay_load | (replay_copy & ~copy_leave);
+      t3_table <= commit | (t3_table & ~t3_leave);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_data <= 1'b0;
+      t3_data <= 1'b0;
+    end else begin
+      replay_data <= replay_load | (replay_data & ~copy_leave);
+      t3_data <= commit | (t3_data & ~t3_leave);
     end
   end
 
