@@ -328,10 +328,11 @@ module tc_feedback
   logic [SLOT_BITS-1:0] op_slot;
   logic op_valid_next;
   logic look_hold;
+  logic op_hold;
   logic [INDEX_BITS-1:0] op_index_next;
   logic [LINES-1:0] op_select_next;
 
-  assign op_free = ~op_valid | ~look_hold;
+  assign op_free = ~op_valid | ~op_hold;
   assign op_index_next = issue ? issue_line[INDEX_BITS-1:0] : flush_pointer;
 
   // the line is also carried one-hot to the lookup, to keep the index off the wide read fan-out
@@ -636,6 +637,7 @@ module tc_feedback
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       wb_tail_valid <= 1'b0;
@@ -648,7 +650,39 @@ module tc_feedback
     end
   end
 
-  assign look_hold = hold_full | (hold_evict & ~wb_taken);
+  // The take and the wait are copied for the lookup stage and for the stages
+  // ahead of it, each copy kept, so that the sampled ready drives one small
+  // group of loads. The queue itself uses the originals.
+  logic look_offered;
+  logic look_ready_seen;
+  logic op_offered;
+  logic op_ready_seen;
+  logic op_hold_full;
+  logic op_hold_evict;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    look_ready_seen <= wb_ready;
+    op_ready_seen <= wb_ready;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      look_offered <= 1'b0;
+      op_offered <= 1'b0;
+      op_hold_full <= 1'b0;
+      op_hold_evict <= 1'b0;
+    end else begin
+      look_offered <= wb_head_valid;
+      op_offered <= wb_head_valid;
+      op_hold_full <= look_valid_next & (wb_tail_valid_next | (wb_head_load & (wb_tail_valid | wb_push) & look_advance & look_evict));
+      op_hold_evict <= look_valid_next & wb_head_valid & look_advance & look_evict;
+    end
+  end
+
+  assign look_hold = hold_full | (hold_evict & ~(look_offered & look_ready_seen));
+  assign op_hold = op_hold_full | (op_hold_evict & ~(op_offered & op_ready_seen));
 
   always_ff @(posedge clk) begin
     if (wb_head_load) begin
