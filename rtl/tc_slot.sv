@@ -198,40 +198,58 @@ module tc_slot
   logic [SLOTS-1:0] in_flight_from;
   logic in_flight;
   logic [SLOTS-1:0] candidate;
-  logic [1:0][SLOTS-1:0] request;
-  logic [1:0][SLOTS-1:0] request_below;
-  logic [1:0][SLOTS-1:0] request_grant;
+  logic [SLOTS-1:0] request;
   logic [SLOTS-1:0] below;
   logic [SLOTS-1:0] grant;
 
   assign candidate = slot_complete & ~in_flight_slot & ~queued_grant & ~fresh_hit;
-  assign request[0] = candidate;
-  assign request[1] = candidate & search_mask;
+  assign request = candidate & search_mask;
 
-  // lowest request from the search start, else from slot 0
-  logic [1:0] request_any;
-  logic [1:0][SLOT_BITS-1:0] request_index;
+  // lowest request from the search start, else from slot 0. Whether the
+  // search side has a request is formed at each slot from the requests below
+  // and at or above it, so no single flag selects between the two sides.
+  logic [SLOTS-1:0] search_below;
+  logic [SLOTS-1:0] search_reversed;
+  logic [SLOTS-1:0] search_reversed_below;
+  logic [SLOTS-1:0] search_from;
+  logic [SLOTS-1:0] first_grant;
+  logic [SLOTS-1:0] first_above;
+  logic first_any;
+  logic [SLOT_BITS-1:0] first_index;
 
-  for (genvar side = 0; side < 2; side++) begin : search
-    tc_slot_pick #(
-      .WIDTH(SLOTS),
-      .INDEX_BITS(SLOT_BITS)
-    ) u_pick (
-      .request(request[side]),
-      .grant(request_grant[side]),
-      .above(request_below[side]),
-      .index(request_index[side]),
-      .any(request_any[side])
-    );
-  end
+  tc_slot_pick #(
+    .WIDTH(SLOTS),
+    .INDEX_BITS(SLOT_BITS)
+  ) u_pick (
+    .request(candidate),
+    .grant(first_grant),
+    .above(first_above),
+    .index(first_index),
+    .any(first_any)
+  );
+
+  tc_priority #(
+    .WIDTH(SLOTS)
+  ) u_search_below (
+    .request(request),
+    .below(search_below)
+  );
+
+  tc_priority #(
+    .WIDTH(SLOTS)
+  ) u_search_above (
+    .request(search_reversed),
+    .below(search_reversed_below)
+  );
 
   always_comb begin
-    if (request_any[1]) begin
-      below = request_below[1];
-      grant = request_grant[1];
-    end else begin
-      below = request_below[0];
-      grant = request_grant[0];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      search_reversed[slot] = request[SLOTS - 1 - slot];
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      search_from[slot] = request[slot] | search_reversed_below[SLOTS - 1 - slot];
+      grant[slot] = (request[slot] & ~search_below[slot]) | (first_grant[slot] & ~search_below[slot] & ~search_from[slot]);
+      below[slot] = first_above[slot] & (search_below[slot] | ~search_from[slot]);
     end
   end
 
@@ -341,7 +359,7 @@ module tc_slot
         slot_offer <= free_grant;
       end
       fresh_valid <= write_complete;
-      queued_valid <= request_any[0];
+      queued_valid <= first_any;
       if (in_flight && !capture) begin
         search_mask <= in_flight_from;
       end else if (queued_valid) begin
