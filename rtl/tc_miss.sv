@@ -632,13 +632,14 @@ module tc_miss
     end
   end
 
-  // front empty
+  // Front empty. The reset reaches the flag through a register of its own,
+  // because the reset tree arrives too late to enter the wide AND, so the
+  // flag rises a cycle later after a reset.
+  logic awake;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      front_idle <= 1'b0;
-    end else begin
-      front_idle <= request_idle & footprint_idle & tag_idle & ~t3_valid & ~replay_valid & ~|table_valid & ~|taken;
-    end
+    awake <= ~reset;
+    front_idle <= awake & request_idle & footprint_idle & tag_idle & ~t3_valid & ~replay_valid & ~|table_valid & ~|taken;
   end
 
 endmodule
