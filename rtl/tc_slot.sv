@@ -111,10 +111,30 @@ module tc_slot
   assign count_left = count_before - lanes_written;
   assign write_complete = write_valid & (count_before == lanes_written);
 
+  // The count of a new slot is loaded one edge after its take, from
+  // registers, so the request port's mask reaches no slot's count. The first
+  // read of the count comes at T5 of the quad's first pass.
+  logic count_load;
+  logic [SLOT_BITS-1:0] count_slot;
+  logic [4:0] count_needed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_load <= 1'b0;
+    end else begin
+      count_load <= slot_take & slot_available;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_slot <= slot_free_id;
+    count_needed <= lanes_needed;
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (take_hit[slot]) begin
-        slot_count[slot] <= lanes_needed;
+      if (count_load && (count_slot == SLOT_BITS'(slot))) begin
+        slot_count[slot] <= count_needed;
       end else if (write_hit[slot]) begin
         slot_count[slot] <= count_left;
       end
