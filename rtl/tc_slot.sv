@@ -350,6 +350,8 @@ module tc_slot
   );
 
   assign offer_kept = slot_available & ~slot_take;
+
+  // the idle flag sees the take as one bit, after the reduction
   assign output_valid_next = (flt_valid & ~return_pop) | capture;
 
   // control state
@@ -388,7 +390,7 @@ module tc_slot
       in_flight_slot <= read_grant;
       in_flight <= read_enable;
       flt_valid <= output_valid_next;
-      slots_idle <= (&free_next) & ~output_valid_next;
+      slots_idle <= (&(slot_free | released)) & ~(slot_take & |(slot_offer & ~released)) & ~output_valid_next;
       event_quad_out <= return_pop;
     end
   end
