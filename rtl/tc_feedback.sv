@@ -23,6 +23,11 @@ module tc_feedback
   localparam int LINE_TAG_BITS = 14;
   localparam int REGIONS = 16;
   localparam int MAP_LINE_BITS = REGION_BITS - 4;
+  localparam int WAITS = 4;
+  localparam int WAIT_LOOK = 0;
+  localparam int WAIT_OPERATION = 1;
+  localparam int WAIT_REDUCE = 2;
+  localparam int WAIT_HEAD = 3;
 
   typedef enum logic [1:0] {
     FLUSH_IDLE,
@@ -65,14 +70,15 @@ module tc_feedback
   logic tail_valid;
   logic take;
   logic pop;
+  logic head_pop;
   logic head_load;
   logic head_valid_next;
   logic tail_valid_next;
 
   assign feedback_ready = ~tail_valid;
   assign take = feedback_valid & feedback_ready;
-  assign head_load = ~head_valid | pop;
-  assign head_valid_next = tail_valid | take | (head_valid & ~pop);
+  assign head_load = ~head_valid | head_pop;
+  assign head_valid_next = tail_valid | take | (head_valid & ~head_pop);
   assign tail_valid_next = ~head_load & (tail_valid | take);
 
   always_ff @(posedge clk) begin
@@ -178,6 +184,7 @@ module tc_feedback
   logic [MAP_LINE_BITS-1:0] issue_line;
   logic [PIXELS-1:0] issue_winner;
   logic issue;
+  logic reduce_issue;
   logic op_free;
   flush_state_t flush_state;
 
@@ -205,20 +212,19 @@ module tc_feedback
   end
 
   assign issue = (remaining != '0) & op_free & (flush_state == FLUSH_IDLE);
-  assign pop = head_valid & ((remaining == '0) | (issue & last_line));
 
   // kept a cycle ahead, so the release of the reduced quad waits on no compare
   always_ff @(posedge clk) begin
     if (pop) begin
       last_line <= single_line(head.mask, head_same_matrix);
-    end else if (issue) begin
+    end else if (reduce_issue) begin
       last_line <= single_line(remaining & ~members, reduce_same_matrix);
     end
   end
 
   always_comb begin
     remaining_next = remaining;
-    if (issue) begin
+    if (reduce_issue) begin
       remaining_next = remaining & ~members;
     end
     if (pop) begin
@@ -328,11 +334,11 @@ module tc_feedback
   logic [SLOT_BITS-1:0] op_slot;
   logic op_valid_next;
   logic look_hold;
-  logic op_hold;
+  logic [WAITS-1:0] wait_hold;
   logic [INDEX_BITS-1:0] op_index_next;
   logic [LINES-1:0] op_select_next;
 
-  assign op_free = ~op_valid | ~op_hold;
+  assign op_free = ~op_valid | ~wait_hold[WAIT_OPERATION];
   assign op_index_next = issue ? issue_line[INDEX_BITS-1:0] : flush_pointer;
 
   // the line is also carried one-hot to the lookup, to keep the index off the wide read fan-out
@@ -637,52 +643,55 @@ module tc_feedback
     end
   end
 
-  (* keep *)
+  assign hold_full = look_valid_next & (wb_tail_valid_next | (wb_head_load & (wb_tail_valid | wb_push) & look_advance & look_evict));
+  assign hold_evict = look_valid_next & wb_head_valid & look_advance & look_evict;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       wb_tail_valid <= 1'b0;
-      hold_full <= 1'b0;
-      hold_evict <= 1'b0;
     end else begin
       wb_tail_valid <= wb_tail_valid_next;
-      hold_full <= look_valid_next & (wb_tail_valid_next | (wb_head_load & (wb_tail_valid | wb_push) & look_advance & look_evict));
-      hold_evict <= look_valid_next & wb_head_valid & look_advance & look_evict;
     end
   end
 
-  // The take and the wait are copied for the lookup stage and for the stages
-  // ahead of it, each copy kept, so that the sampled ready drives one small
-  // group of loads. The queue itself uses the originals.
-  logic look_offered;
-  logic look_ready_seen;
-  logic op_offered;
-  logic op_ready_seen;
-  logic op_hold_full;
-  logic op_hold_evict;
+  // The wait, the last offer and the sampled ready are kept once for each
+  // group of loads: the lookup stage, the operation register, the reduced
+  // quad and the input skid. Each copy of the sampled ready then drives one
+  // small group, and no wait passes through another group's enable.
+  logic [WAITS-1:0] wait_full;
+  logic [WAITS-1:0] wait_evict;
+  logic [WAITS-1:0] wait_offered;
+  logic [WAITS-1:0] wait_ready_seen;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    look_ready_seen <= wb_ready;
-    op_ready_seen <= wb_ready;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      look_offered <= 1'b0;
-      op_offered <= 1'b0;
-      op_hold_full <= 1'b0;
-      op_hold_evict <= 1'b0;
-    end else begin
-      look_offered <= wb_head_valid;
-      op_offered <= wb_head_valid;
-      op_hold_full <= look_valid_next & (wb_tail_valid_next | (wb_head_load & (wb_tail_valid | wb_push) & look_advance & look_evict));
-      op_hold_evict <= look_valid_next & wb_head_valid & look_advance & look_evict;
+  for (genvar copy = 0; copy < WAITS; copy++) begin : wait_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      wait_ready_seen[copy] <= wb_ready;
     end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        wait_full[copy] <= 1'b0;
+        wait_evict[copy] <= 1'b0;
+        wait_offered[copy] <= 1'b0;
+      end else begin
+        wait_full[copy] <= hold_full;
+        wait_evict[copy] <= hold_evict;
+        wait_offered[copy] <= wb_head_valid;
+      end
+    end
+
+    assign wait_hold[copy] = wait_full[copy] | (wait_evict[copy] & ~(wait_offered[copy] & wait_ready_seen[copy]));
   end
 
-  assign look_hold = hold_full | (hold_evict & ~(look_offered & look_ready_seen));
-  assign op_hold = op_hold_full | (op_hold_evict & ~(op_offered & op_ready_seen));
+  assign look_hold = wait_hold[WAIT_LOOK];
+
+  // the reduced quad and the input skid form the issue and the release again
+  // from their own copies of the wait
+  assign reduce_issue = (remaining != '0) & (~op_valid | ~wait_hold[WAIT_REDUCE]) & (flush_state == FLUSH_IDLE);
+  assign pop = head_valid & ((remaining == '0) | (reduce_issue & last_line));
+  assign head_pop = head_valid & ((remaining == '0) | ((remaining != '0) & (~op_valid | ~wait_hold[WAIT_HEAD]) & (flush_state == FLUSH_IDLE) & last_line));
 
   always_ff @(posedge clk) begin
     if (wb_head_load) begin
