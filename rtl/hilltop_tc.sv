@@ -172,6 +172,7 @@ module hilltop_tc
 
   logic command_valid;
   logic [BANKS-1:0] command_read;
+  logic [BANKS-1:0][7:0] command_address;
   data_command_t command;
   logic data_stall;
   logic rd_valid;
@@ -329,6 +330,7 @@ module hilltop_tc
     .command_valid(command_valid),
     .command(command),
     .command_read(command_read),
+    .command_address(command_address),
     .data_stall(data_stall),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
@@ -359,6 +361,7 @@ module hilltop_tc
     .command_valid(command_valid),
     .command(command),
     .command_read(command_read),
+    .command_address(command_address),
     .data_stall(data_stall),
     .fill_valid(l2_fill_valid),
     .fill_ready(l2_fill_ready),

@@ -9,6 +9,7 @@ module tc_data
   input logic command_valid,
   input data_command_t command,
   input logic [BANKS-1:0] command_read,
+  input logic [BANKS-1:0][7:0] command_address,
   output logic data_stall,
   input logic fill_valid,
   output logic fill_ready,
@@ -119,8 +120,8 @@ module tc_data
     assign entry_data[entry] = data;
   end
 
-  // bank use at T3, the reads taken from their own copy of the command's
-  // valid and bank bits, so the fill writes wait on no command select
+  // bank use at T3, the reads and addresses taken from their own copies of
+  // the command's select, so the fill writes wait on no command select
   logic command_take;
   logic [BANKS-1:0] bank_read;
 
@@ -182,7 +183,7 @@ module tc_data
         fill_address[bank] = fill_address[bank] | ({entry_set[entry][6:1], entry_way[entry]} & {8{choice[entry][bank]}});
         bank_write_data[bank] = bank_write_data[bank] | (entry_data[entry][bank % 4] & {128{choice[entry][bank]}});
       end
-      bank_address[bank] = bank_write[bank] ? fill_address[bank] : command.bank_address[bank];
+      bank_address[bank] = bank_write[bank] ? fill_address[bank] : command_address[bank];
     end
   end
 

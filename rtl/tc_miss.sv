@@ -34,6 +34,7 @@ module tc_miss
   output logic command_valid,
   output data_command_t command,
   output logic [BANKS-1:0] command_read,
+  output logic [BANKS-1:0][7:0] command_address,
   input logic data_stall,
   output logic rd_valid,
   input logic rd_ready,
@@ -304,10 +305,12 @@ module tc_miss
   end
 
   // T3, whose pass register is the tag stage's output. The valid bit has
-  // copies for the table and for the bank reads that the fill writes see.
+  // copies for the table, for the bank reads that the fill writes see and for
+  // the bank addresses.
   logic t3_valid;
   logic t3_table;
   logic t3_data;
+  logic t3_address;
 
   assign t3_occupied = t3_valid;
 
@@ -505,12 +508,17 @@ module tc_miss
     .gated_clk(replay_clk)
   );
 
-  // bank reads of the command, from their own copies of the valid bits
+  // bank reads and addresses of the command, from their own copies of the
+  // valid bits
   logic replay_data;
+  logic replay_address;
   logic data_use_replay;
+  logic address_use_replay;
 
   assign data_use_replay = replay_data & (~t3_data | ~t3_all_hit | replay_age[4]);
   assign command_read = data_use_replay ? replay_command.bank_read : (t3_command.bank_read & {BANKS{t3_data & t3_all_hit}});
+  assign address_use_replay = replay_address & (~t3_address | ~t3_all_hit | replay_age[4]);
+  assign command_address = address_use_replay ? replay_command.bank_address : t3_command.bank_address;
 
   always_ff @(posedge replay_clk) begin
     for (int line = 0; line < PASS_LINES; line++) begin
@@ -598,6 +606,17 @@ module tc_miss
     end else begin
       replay_data <= replay_load | (replay_data & ~copy_leave);
       t3_data <= commit | (t3_data & ~t3_leave);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_address <= 1'b0;
+      t3_address <= 1'b0;
+    end else begin
+      replay_address <= replay_load | (replay_address & ~copy_leave);
+      t3_address <= commit | (t3_address & ~t3_leave);
     end
   end
 
