@@ -359,7 +359,10 @@ A wait bit clears when the fill of the line's set and way is written. A set and
 way has at most one busy miss entry, because the line is pinned from its
 allocation until its pass replays, so that fill is the one that the line waits
 for. The deferred table has ``SLOTS`` entries, each holding what the replay
-needs to rebuild the bank command and the pins.
+needs to rebuild the bank command and the pins. The entry for the next insert
+is chosen a cycle ahead among the entries that were free at the last edge, so
+an entry emptied by a replay can take a new pass at the second edge after the
+replay.
 
 .. list-table:: Deferred table entry
    :header-rows: 1

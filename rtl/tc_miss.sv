@@ -360,44 +360,33 @@ module tc_miss
     end
   end
 
-  // Insert target, the first free entry, chosen a cycle ahead. The first and
-  // second free entries are found from the registered table, and the insert
-  // and the replay of this edge only choose among them and the replayed
-  // entry, so T3 reaches no search over the table.
+  // Insert target, a registered free entry that stays until an insert takes
+  // it. The next one is searched in every cycle among the entries that were
+  // free at the last edge, without the current target, and the insert only
+  // selects it, so T3 reaches no search over the table. With the table full
+  // the target is none and the search result is taken in every cycle. An
+  // entry that a replay empties counts as free from the edge after.
   logic [TABLE-1:0] valid_next;
-  logic [TABLE-1:0] free_now;
-  logic [TABLE-1:0] free_now_below;
   logic [TABLE-1:0] free_rest;
   logic [TABLE-1:0] free_rest_below;
-  logic [TABLE-1:0] second_target;
-  logic has_second;
-  logic replay_below_first;
-  logic replay_below_second;
-  logic [TABLE-1:0] target_kept;
-  logic [TABLE-1:0] target_moved;
-  logic [TABLE-1:0] target_next;
+  logic [TABLE-1:0] next_target;
+  logic has_next;
+  logic target_move;
 
   assign insert = t3_table & ~t3_all_hit & table_has_free;
 
-  assign free_now = ~table_valid;
-  assign free_rest = free_now & ~insert_target;
+  assign free_rest = ~table_valid & ~insert_target;
 
   tc_priority #(
     .WIDTH(TABLE)
-  ) u_first_priority (
-    .request(free_now),
-    .below(free_now_below)
-  );
-
-  tc_priority #(
-    .WIDTH(TABLE)
-  ) u_second_priority (
+  ) u_insert_priority (
     .request(free_rest),
     .below(free_rest_below)
   );
 
-  assign second_target = free_rest & ~free_rest_below;
-  assign has_second = |free_rest;
+  assign next_target = free_rest & ~free_rest_below;
+  assign has_next = |free_rest;
+  assign target_move = insert | ~table_has_free;
 
   for (genvar index = 0; index < TABLE; index++) begin : deferred
     logic entry_clk;
@@ -485,13 +474,6 @@ module tc_miss
 
   assign valid_next = (insert_target & {TABLE{insert}}) | (table_valid & ~(pick_copy & {TABLE{replay_load}}));
 
-  // the replayed entry is the next target when it lies below the kept one
-  assign replay_below_first = |(pick_copy & ~free_now_below);
-  assign replay_below_second = |(pick_copy & ~free_rest_below);
-  assign target_kept = (replay_load & replay_below_first) ? pick_copy : insert_target;
-  assign target_moved = (replay_load & replay_below_second) ? pick_copy : second_target;
-  assign target_next = insert ? target_moved : target_kept;
-
   always_comb begin
     replay_pass = '0;
     for (int index = 0; index < TABLE; index++) begin
@@ -536,8 +518,8 @@ module tc_miss
       table_valid <= '0;
       table_pending <= '0;
       table_ready <= '0;
-      insert_target <= TABLE'(1);
-      table_has_free <= 1'b1;
+      insert_target <= '0;
+      table_has_free <= 1'b0;
       pick_valid <= 1'b0;
       pick_above <= ~TABLE'(1);
       replay_age <= '0;
@@ -545,8 +527,8 @@ module tc_miss
       t3_valid <= commit | (t3_valid & ~t3_leave);
       t3_filled <= (t3_valid & ~t3_leave) ? (t3_filled | t3_fill) : '0;
       table_valid <= valid_next;
-      insert_target <= target_next;
-      table_has_free <= (insert ? has_second : table_has_free) | replay_load;
+      insert_target <= target_move ? next_target : insert_target;
+      table_has_free <= ~target_move | has_next;
       for (int index = 0; index < TABLE; index++) begin
         if (insert && insert_target[index]) begin
           table_pending[index] <= pending_in;
