@@ -153,8 +153,8 @@ package ``tc_pkg``.
      - feedback write cache, 64 tags in flops, merge loop, eviction and flush
        write-backs
    * - ``tc_l2``
-     - L2 read queue of two entries with the port at its head, write-back port
-       driven from the head of the feedback queue, L2 event counts
+     - L2 read register and skid, write-back port driven from the head of the
+       feedback queue, L2 event counts
    * - ``tc_ctl``
      - control registers and port on ``ctl_clk``, crossings, working copies of
        enable and the feedback map base on ``clk``, counters
@@ -278,13 +278,6 @@ out of the next choice, so an entry that a commit takes is never offered again
 in the cycle after. The two entries offered in the cycle before come last in
 that choice, because the allocation of the same cycle shows whether a commit
 took them.
-
-Reads wait in ``tc_l2`` in a queue of two entries whose head drives the
-``l2_rd_`` port. ``l2_rd_ready`` goes straight into registers, and the take of
-an edge is seen from them in the next cycle, where it moves the head to the
-other entry and frees the taken one. A read is offered in the cycle after the
-miss unit issues it, and the queue takes one read per clock while the L2 is
-ready, as an output register with one skid entry would.
 
 The T3 register, with the lines, their fill state, the all-hit flag and the
 bank command of the pass, sits at the output of the tag stage, so that the

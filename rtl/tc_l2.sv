@@ -25,92 +25,48 @@ module tc_l2
   output logic event_write_back
 );
 
-  // Read requests wait in a queue of two entries whose head is the l2_rd_ port.
-  // l2_rd_ready goes straight into registers, so a take is known one cycle
-  // late, and the head and its valid bit are chosen by that registered take.
-  // The port has its own copies of the choice, and the entries keep their
-  // valid bits until the take is known.
-  logic [1:0] read_valid;
-  logic [1:0][LINE_BITS-1:0] read_address;
-  logic [1:0][MSHR_BITS-1:0] read_id;
-  logic read_last;
-  logic read_offered;
-  logic read_ready_seen;
-  logic read_taken;
-  logic read_head;
-  logic [1:0] read_left;
+  // Read requests: output register and one skid entry. The skid entry takes
+  // every read that arrives while the port is busy and holds it only when the
+  // port did not take, so l2_rd_ready reaches the skid's valid bit and not its
+  // payload.
   logic read_take;
-  logic read_target;
+  logic read_pop;
+  logic read_load;
+  logic read_skid_load;
+  logic read_skid_valid;
+  logic [LINE_BITS-1:0] read_skid_address;
+  logic [MSHR_BITS-1:0] read_skid_id;
 
-  assign read_taken = read_offered & read_ready_seen;
-  assign read_head = read_last ^ read_taken;
-  assign read_left[0] = read_valid[0] & ~(read_taken & ~read_last);
-  assign read_left[1] = read_valid[1] & ~(read_taken & read_last);
-  assign rd_ready = ~&read_left;
+  assign rd_ready = ~read_skid_valid;
   assign read_take = rd_valid & rd_ready;
-  assign read_target = read_head ^ read_left[read_head];
+  assign read_pop = l2_rd_valid & l2_rd_ready;
+  assign read_load = (~l2_rd_valid | read_pop) & (read_skid_valid | read_take);
+  assign read_skid_load = read_take & l2_rd_valid;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    read_ready_seen <= l2_rd_ready;
-  end
-
-  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_valid <= '0;
-      read_last <= 1'b0;
-      read_offered <= 1'b0;
+      l2_rd_valid <= 1'b0;
+      read_skid_valid <= 1'b0;
     end else begin
-      read_valid <= read_left | ({1'b0, read_take} << read_target);
-      read_last <= read_head;
-      read_offered <= read_left[read_head];
+      l2_rd_valid <= (l2_rd_valid & ~read_pop) | read_load;
+      read_skid_valid <= (read_skid_valid & ~read_load) | (read_skid_load & ~read_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (read_take && (read_target == 1'(entry))) begin
-        read_address[entry] <= rd_address;
-        read_id[entry] <= rd_id;
-      end
+    if (read_load) begin
+      l2_rd_addr <= read_skid_valid ? read_skid_address : rd_address;
+      l2_rd_id <= read_skid_valid ? read_skid_id : rd_id;
+    end
+    if (read_skid_load) begin
+      read_skid_address <= rd_address;
+      read_skid_id <= rd_id;
     end
   end
-
-  // port copies; a take at the last edge always moves the head to the other
-  // entry, whose valid bit is still current
-  logic [1:0] port_valid;
-  logic port_last;
-  logic port_offered;
-  logic port_ready_seen;
-  logic port_head;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    port_ready_seen <= l2_rd_ready;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      port_valid <= '0;
-      port_last <= 1'b0;
-      port_offered <= 1'b0;
-    end else begin
-      port_valid <= read_left | ({1'b0, read_take} << read_target);
-      port_last <= read_head;
-      port_offered <= read_left[read_head];
-    end
-  end
-
-  assign port_head = port_last ^ (port_offered & port_ready_seen);
-  assign l2_rd_valid = port_valid[port_head];
-  assign l2_rd_addr = read_address[port_head];
-  assign l2_rd_id = read_id[port_head];
 
   // write-backs leave from the head register of the feedback queue
   logic back_offered;
-  logic back_ready_seen;
+  logic read_offered;
 
   assign l2_wb_valid = wb_valid;
   assign wb_ready = l2_wb_ready;
@@ -122,19 +78,26 @@ module tc_l2
     if (reset) begin
       write_backs_idle <= 1'b0;
       back_offered <= 1'b0;
+      read_offered <= 1'b0;
     end else begin
       write_backs_idle <= ~wb_valid;
       back_offered <= wb_valid;
+      read_offered <= l2_rd_valid;
     end
   end
 
+  // counter events, each a take of the last edge, from the offers and the
+  // sampled ready bits
+  logic read_ready_seen;
+  logic back_ready_seen;
+
   (* keep *)
   always_ff @(posedge clk) begin
+    read_ready_seen <= l2_rd_ready;
     back_ready_seen <= l2_wb_ready;
   end
 
-  // counter events, each a take of the last edge
-  assign event_l2_read = read_taken;
+  assign event_l2_read = read_offered & read_ready_seen;
   assign event_write_back = back_offered & back_ready_seen;
 
 endmodule
