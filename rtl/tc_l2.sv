@@ -25,7 +25,10 @@ module tc_l2
   output logic event_write_back
 );
 
-  // read requests: output register and one skid entry
+  // Read requests: output register and one skid entry. The skid entry takes
+  // every read that arrives while the port is busy and holds it only when the
+  // port did not take, so l2_rd_ready reaches the skid's valid bit and not its
+  // payload.
   logic read_take;
   logic read_pop;
   logic read_load;
@@ -38,7 +41,7 @@ module tc_l2
   assign read_take = rd_valid & rd_ready;
   assign read_pop = l2_rd_valid & l2_rd_ready;
   assign read_load = (~l2_rd_valid | read_pop) & (read_skid_valid | read_take);
-  assign read_skid_load = read_take & l2_rd_valid & ~read_pop;
+  assign read_skid_load = read_take & l2_rd_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -46,7 +49,7 @@ module tc_l2
       read_skid_valid <= 1'b0;
     end else begin
       l2_rd_valid <= (l2_rd_valid & ~read_pop) | read_load;
-      read_skid_valid <= (read_skid_valid & ~read_load) | read_skid_load;
+      read_skid_valid <= (read_skid_valid & ~read_load) | (read_skid_load & ~read_pop);
     end
   end
 
@@ -62,32 +65,39 @@ module tc_l2
   end
 
   // write-backs leave from the head register of the feedback queue
-  logic back_pop;
+  logic back_offered;
+  logic read_offered;
 
   assign l2_wb_valid = wb_valid;
   assign wb_ready = l2_wb_ready;
   assign l2_wb_addr = wb.address;
   assign l2_wb_data = wb.data;
   assign l2_wb_mask = wb.mask;
-  assign back_pop = wb_valid & l2_wb_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_backs_idle <= 1'b0;
+      back_offered <= 1'b0;
+      read_offered <= 1'b0;
     end else begin
       write_backs_idle <= ~wb_valid;
+      back_offered <= wb_valid;
+      read_offered <= l2_rd_valid;
     end
   end
 
-  // counter events
+  // counter events, each a take of the last edge, from the offers and the
+  // sampled ready bits
+  logic read_ready_seen;
+  logic back_ready_seen;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (reset) begin
-      event_l2_read <= 1'b0;
-      event_write_back <= 1'b0;
-    end else begin
-      event_l2_read <= read_pop;
-      event_write_back <= back_pop;
-    end
+    read_ready_seen <= l2_rd_ready;
+    back_ready_seen <= l2_wb_ready;
   end
+
+  assign event_l2_read = read_offered & read_ready_seen;
+  assign event_write_back = back_offered & back_ready_seen;
 
 endmodule

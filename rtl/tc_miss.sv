@@ -33,6 +33,8 @@ module tc_miss
   input logic [1:0][1:0] allocate_way,
   output logic command_valid,
   output data_command_t command,
+  output logic [BANKS-1:0] command_read,
+  output logic [BANKS-1:0][7:0] command_address,
   input logic data_stall,
   output logic rd_valid,
   input logic rd_ready,
@@ -302,8 +304,13 @@ module tc_miss
     end
   end
 
-  // T3, whose pass register is the tag stage's output
+  // T3, whose pass register is the tag stage's output. The valid bit has
+  // copies for the table, for the bank reads that the fill writes see and for
+  // the bank addresses.
   logic t3_valid;
+  logic t3_table;
+  logic t3_data;
+  logic t3_address;
 
   assign t3_occupied = t3_valid;
 
@@ -353,20 +360,33 @@ module tc_miss
     end
   end
 
-  // insert target, chosen a cycle ahead as the first entry that is free after
-  // this edge's insert and replay
+  // Insert target, a registered free entry that stays until an insert takes
+  // it. The next one is searched in every cycle among the entries that were
+  // free at the last edge, without the current target, and the insert only
+  // selects it, so T3 reaches no search over the table. With the table full
+  // the target is none and the search result is taken in every cycle. An
+  // entry that a replay empties counts as free from the edge after.
   logic [TABLE-1:0] valid_next;
-  logic [TABLE-1:0] free_next;
-  logic [TABLE-1:0] free_below;
+  logic [TABLE-1:0] free_rest;
+  logic [TABLE-1:0] free_rest_below;
+  logic [TABLE-1:0] next_target;
+  logic has_next;
+  logic target_move;
 
-  assign insert = t3_valid & ~t3_all_hit & table_has_free;
+  assign insert = t3_table & ~t3_all_hit & table_has_free;
+
+  assign free_rest = ~table_valid & ~insert_target;
 
   tc_priority #(
     .WIDTH(TABLE)
   ) u_insert_priority (
-    .request(free_next),
-    .below(free_below)
+    .request(free_rest),
+    .below(free_rest_below)
   );
+
+  assign next_target = free_rest & ~free_rest_below;
+  assign has_next = |free_rest;
+  assign target_move = insert | ~table_has_free;
 
   for (genvar index = 0; index < TABLE; index++) begin : deferred
     logic entry_clk;
@@ -446,14 +466,13 @@ module tc_miss
   // The replay register's valid bit and the pick are copied for the table's
   // own state and for T3, because the originals select the wide command and
   // the replayed pass.
-  assign copy_use = replay_copy & (~t3_valid | ~t3_all_hit | replay_age[4]);
+  assign copy_use = replay_copy & (~t3_table | ~t3_all_hit | replay_age[4]);
   assign copy_leave = copy_use & ~data_stall;
   assign t3_leave = t3_valid & (t3_all_hit ? (~copy_use & ~data_stall) : table_has_free);
   assign t3_free = ~t3_valid | t3_leave;
   assign replay_load = (~replay_copy | copy_leave) & pick_valid;
 
   assign valid_next = (insert_target & {TABLE{insert}}) | (table_valid & ~(pick_copy & {TABLE{replay_load}}));
-  assign free_next = ~valid_next;
 
   always_comb begin
     replay_pass = '0;
@@ -470,6 +489,18 @@ module tc_miss
     .test_enable(scan_en),
     .gated_clk(replay_clk)
   );
+
+  // bank reads and addresses of the command, from their own copies of the
+  // valid bits
+  logic replay_data;
+  logic replay_address;
+  logic data_use_replay;
+  logic address_use_replay;
+
+  assign data_use_replay = replay_data & (~t3_data | ~t3_all_hit | replay_age[4]);
+  assign command_read = data_use_replay ? replay_command.bank_read : (t3_command.bank_read & {BANKS{t3_data & t3_all_hit}});
+  assign address_use_replay = replay_address & (~t3_address | ~t3_all_hit | replay_age[4]);
+  assign command_address = address_use_replay ? replay_command.bank_address : t3_command.bank_address;
 
   always_ff @(posedge replay_clk) begin
     for (int line = 0; line < PASS_LINES; line++) begin
@@ -496,8 +527,8 @@ module tc_miss
       t3_valid <= commit | (t3_valid & ~t3_leave);
       t3_filled <= (t3_valid & ~t3_leave) ? (t3_filled | t3_fill) : '0;
       table_valid <= valid_next;
-      insert_target <= free_next & ~free_below;
-      table_has_free <= |free_next;
+      insert_target <= target_move ? next_target : insert_target;
+      table_has_free <= ~target_move | has_next;
       for (int index = 0; index < TABLE; index++) begin
         if (insert && insert_target[index]) begin
           table_pending[index] <= pending_in;
@@ -539,11 +570,35 @@ module tc_miss
     if (reset) begin
       pick_copy <= '0;
       replay_copy <= 1'b0;
+      t3_table <= 1'b0;
     end else begin
       if (pick_load) begin
         pick_copy <= replay_grant;
       end
       replay_copy <= replay_load | (replay_copy & ~copy_leave);
+      t3_table <= commit | (t3_table & ~t3_leave);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_data <= 1'b0;
+      t3_data <= 1'b0;
+    end else begin
+      replay_data <= replay_load | (replay_data & ~copy_leave);
+      t3_data <= commit | (t3_data & ~t3_leave);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_address <= 1'b0;
+      t3_address <= 1'b0;
+    end else begin
+      replay_address <= replay_load | (replay_address & ~copy_leave);
+      t3_address <= commit | (t3_address & ~t3_leave);
     end
   end
 
@@ -578,13 +633,14 @@ module tc_miss
     end
   end
 
-  // front empty
+  // Front empty. The reset reaches the flag through a register of its own,
+  // because the reset tree arrives too late to enter the wide AND, so the
+  // flag rises a cycle later after a reset.
+  logic awake;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      front_idle <= 1'b0;
-    end else begin
-      front_idle <= request_idle & footprint_idle & tag_idle & ~t3_valid & ~replay_valid & ~|table_valid & ~|taken;
-    end
+    awake <= ~reset;
+    front_idle <= awake & request_idle & footprint_idle & tag_idle & ~t3_valid & ~replay_valid & ~|table_valid & ~|taken;
   end
 
 endmodule

@@ -111,10 +111,30 @@ module tc_slot
   assign count_left = count_before - lanes_written;
   assign write_complete = write_valid & (count_before == lanes_written);
 
+  // The count of a new slot is loaded one edge after its take, from
+  // registers, so the request port's mask reaches no slot's count. The first
+  // read of the count comes at T5 of the quad's first pass.
+  logic count_load;
+  logic [SLOT_BITS-1:0] count_slot;
+  logic [4:0] count_needed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_load <= 1'b0;
+    end else begin
+      count_load <= slot_take & slot_available;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_slot <= slot_free_id;
+    count_needed <= lanes_needed;
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (take_hit[slot]) begin
-        slot_count[slot] <= lanes_needed;
+      if (count_load && (count_slot == SLOT_BITS'(slot))) begin
+        slot_count[slot] <= count_needed;
       end else if (write_hit[slot]) begin
         slot_count[slot] <= count_left;
       end
@@ -198,40 +218,58 @@ module tc_slot
   logic [SLOTS-1:0] in_flight_from;
   logic in_flight;
   logic [SLOTS-1:0] candidate;
-  logic [1:0][SLOTS-1:0] request;
-  logic [1:0][SLOTS-1:0] request_below;
-  logic [1:0][SLOTS-1:0] request_grant;
+  logic [SLOTS-1:0] request;
   logic [SLOTS-1:0] below;
   logic [SLOTS-1:0] grant;
 
   assign candidate = slot_complete & ~in_flight_slot & ~queued_grant & ~fresh_hit;
-  assign request[0] = candidate;
-  assign request[1] = candidate & search_mask;
+  assign request = candidate & search_mask;
 
-  // lowest request from the search start, else from slot 0
-  logic [1:0] request_any;
-  logic [1:0][SLOT_BITS-1:0] request_index;
+  // lowest request from the search start, else from slot 0. Whether the
+  // search side has a request is formed at each slot from the requests below
+  // and at or above it, so no single flag selects between the two sides.
+  logic [SLOTS-1:0] search_below;
+  logic [SLOTS-1:0] search_reversed;
+  logic [SLOTS-1:0] search_reversed_below;
+  logic [SLOTS-1:0] search_from;
+  logic [SLOTS-1:0] first_grant;
+  logic [SLOTS-1:0] first_above;
+  logic first_any;
+  logic [SLOT_BITS-1:0] first_index;
 
-  for (genvar side = 0; side < 2; side++) begin : search
-    tc_slot_pick #(
-      .WIDTH(SLOTS),
-      .INDEX_BITS(SLOT_BITS)
-    ) u_pick (
-      .request(request[side]),
-      .grant(request_grant[side]),
-      .above(request_below[side]),
-      .index(request_index[side]),
-      .any(request_any[side])
-    );
-  end
+  tc_slot_pick #(
+    .WIDTH(SLOTS),
+    .INDEX_BITS(SLOT_BITS)
+  ) u_pick (
+    .request(candidate),
+    .grant(first_grant),
+    .above(first_above),
+    .index(first_index),
+    .any(first_any)
+  );
+
+  tc_priority #(
+    .WIDTH(SLOTS)
+  ) u_search_below (
+    .request(request),
+    .below(search_below)
+  );
+
+  tc_priority #(
+    .WIDTH(SLOTS)
+  ) u_search_above (
+    .request(search_reversed),
+    .below(search_reversed_below)
+  );
 
   always_comb begin
-    if (request_any[1]) begin
-      below = request_below[1];
-      grant = request_grant[1];
-    end else begin
-      below = request_below[0];
-      grant = request_grant[0];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      search_reversed[slot] = request[SLOTS - 1 - slot];
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      search_from[slot] = request[slot] | search_reversed_below[SLOTS - 1 - slot];
+      grant[slot] = (request[slot] & ~search_below[slot]) | (first_grant[slot] & ~search_below[slot] & ~search_from[slot]);
+      below[slot] = first_above[slot] & (search_below[slot] | ~search_from[slot]);
     end
   end
 
@@ -312,6 +350,8 @@ module tc_slot
   );
 
   assign offer_kept = slot_available & ~slot_take;
+
+  // the idle flag sees the take as one bit, after the reduction
   assign output_valid_next = (flt_valid & ~return_pop) | capture;
 
   // control state
@@ -341,7 +381,7 @@ module tc_slot
         slot_offer <= free_grant;
       end
       fresh_valid <= write_complete;
-      queued_valid <= request_any[0];
+      queued_valid <= first_any;
       if (in_flight && !capture) begin
         search_mask <= in_flight_from;
       end else if (queued_valid) begin
@@ -350,7 +390,7 @@ module tc_slot
       in_flight_slot <= read_grant;
       in_flight <= read_enable;
       flt_valid <= output_valid_next;
-      slots_idle <= (&free_next) & ~output_valid_next;
+      slots_idle <= (&(slot_free | released)) & ~(slot_take & |(slot_offer & ~released)) & ~output_valid_next;
       event_quad_out <= return_pop;
     end
   end
