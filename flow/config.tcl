@@ -71,6 +71,7 @@ set slot_channel 10.0
 set tag_channel 12.0
 set crossbar_area 2700.0
 set pin_margin 4.0
+set south_pin_pitch 0.40
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set site asap7sc7p5t

@@ -307,8 +307,14 @@ for {set row 0} {$row < 4} {incr row} {
   lassign [lindex $channels $row] channel_left channel_right
   place_pin_row $names south 0 $channel_left $channel_right {M5 M7}
 }
-set l2_other [concat [ports l2_rd_*] [ports l2_wb_*]]
-place_pin_row $l2_other south 0 [expr {$bank_end + $pin_margin}] [expr {$width - $pin_margin}] {M5 M7}
+# The write-back pins sit next to the banks at the south edge's planned pitch, with valid and ready
+# first. Spread over the whole stretch, l2_wb_valid ended 400 um from the feedback unit in the upper
+# west part and missed by 230 ps (run r12).
+set l2_other [concat [ports l2_rd_*] [ports l2_wb_valid] [ports l2_wb_ready] [ports l2_wb_addr*] \
+  [ports l2_wb_data*] [ports l2_wb_mask*]]
+set l2_start [expr {$bank_end + $pin_margin}]
+set l2_end [expr {min($l2_start + [llength $l2_other] * $south_pin_pitch, $width - $pin_margin)}]
+place_pin_row $l2_other south 0 $l2_start $l2_end {M5 M7}
 
 foreach bterm [$block getBTerms] {
   if {![llength [$bterm getBPins]]} {
