@@ -96,6 +96,9 @@ set drive_buffer_reach 20
 set max_fanout 32
 set cap_margin 10
 set max_displacement {120 60}
+# eight macro pins of 5 fF behind a BUFx16f slew about 45 ps at the slow corner
+set macro_pin_group 8
+set macro_pin_buffer BUFx16f_ASAP7_75t_L
 
 # power grid
 set supply_pin_layer M9

@@ -34,6 +34,67 @@ foreach name $centred_registers {
     [microns [expr {$sum_y / $count}]] $count]
 }
 
+# buffers at the macro pins of wide nets
+# A macro input weighs 5 fF, so repair isolates one macro pin at each junction of a net that runs along
+# a macro's pin edge. The write mask of a slot macro (32 pins on one net) became a chain of 30
+# buffers in series, 870 ps (run r12). Each group of neighbouring pins on one macro gets its own
+# strong buffer first, which leaves repair a short net to the buffers' inputs.
+set macro_loads [dict create]
+foreach master $macro_masters {
+  foreach cell [get_cells -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && ![string match *clk [get_property $pin lib_pin_name]]} {
+        dict lappend macro_loads [get_full_name $net] $pin
+      }
+    }
+  }
+}
+set macro_nets 0
+set grouped 0
+dict for {net_name pins} $macro_loads {
+  set net [get_nets $net_name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $pins] <= $macro_pin_group || ![llength $driver] ||
+      [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  incr macro_nets
+  set places {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend places [list $pin [get_full_name [get_cells -of_objects $pin]] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set places [lsort -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $places]]]
+  set groups {}
+  set group {}
+  foreach place $places {
+    if {[llength $group] == $macro_pin_group || ([llength $group] && [lindex $group end 1] ne [lindex $place 1])} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $place
+  }
+  lappend groups $group
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    set loads {}
+    foreach place $group {
+      lassign $place pin cell x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads $pin
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $macro_pin_buffer -net $net -load_pins $loads -buffer_name macro_pin \
+      -net_name macro_pin_net -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+    incr grouped
+  }
+}
+puts "$macro_nets nets to macro pins buffered in $grouped groups"
+
 # electrical repair
 estimate_parasitics -placement
 
