@@ -34,6 +34,54 @@ foreach name $centred_registers {
     [microns [expr {$sum_y / $count}]] $count]
 }
 
+# port copies at their port
+# The feedback unit keeps its own copies of the registers behind l2_wb_valid, so that the port is one
+# gate away from them. Global placement leaves them by the feedback macros in the upper west part,
+# 300 um of wire from the pin on the south edge, which missed by 156 ps with the pins next to the banks
+# (run fp6_a). The gate and its registers go to the pin, and the wire moves to their inputs, which had
+# 620 ps of slack. Every register of the cone must drive nothing but the cone and its scan successor.
+set port_cones {l2_wb_valid}
+foreach port_name $port_cones {
+  set bterm [$block findBTerm $port_name]
+  set cone [dict create]
+  set registers {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  foreach register $registers {
+    foreach load [[[$register findITerm QN] getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI" && ![dict exists $cone [[$load getInst] getName]]} {
+        error "[$register getName] behind $port_name also drives [[$load getInst] getName]"
+      }
+    }
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [dbu [expr {$core_margin + 1.0}]]
+  dict for {name inst} $cone {
+    $inst setLocation $x $y
+  }
+  puts "$port_name: [dict size $cone] cells with [llength $registers] registers moved to its pin"
+}
+
 # buffers at the macro pins of wide nets
 # A macro input weighs 5 fF, so repair isolates one macro pin at each junction of a net that runs along
 # a macro's pin edge. The write mask of a slot macro (32 pins on one net) became a chain of 30
