@@ -360,9 +360,15 @@ M4 and M6, horizontal edges M5 and M7.
    * - ``l2_fill_data`` row r, and the fill handshake with row 0
      - south
      - the mouth of bank channel r
-   * - ``l2_rd_*``, ``l2_wb_*``
+   * - ``l2_rd_*``, then ``l2_wb_valid``, ``l2_wb_ready``, ``l2_wb_addr``,
+       ``l2_wb_data`` and ``l2_wb_mask``
      - south
-     - east of the bank row
+     - from the east end of the bank row at 0.40 um per pin
+
+The read and write-back pins are packed at the south edge's planned pitch
+next to the banks rather than spread to the east corner. Spread, they put
+``l2_wb_valid`` 400 um of wire from the feedback unit, which stays near its
+macros in the upper west part, and that output missed by 230 ps in run r12.
 
 Taps go in every 25 um of each row, with end caps, after the macros.
 Signals route on M1 to M7, and ``set_routing_layers`` gives M2 to M7 to the
@@ -430,10 +436,20 @@ stitching is kept as ``4_1_global.odb``, and one that fails detailed placement
 as ``4_place.failed.odb``. ``repair_design`` runs with 10 % margins
 on slew and load. ``scan_en`` is constant in both modes and the timer skips the
 nets of constants, so its case analysis is lifted while ``repair_design``
-buffers its net. Three steps come before it. The second stage of the ``clk``
+buffers its net. Five steps come before it. The second stage of the ``clk``
 reset synchronizer moves to the mean position of its loads, since global
 placement leaves it beside its first stage at the ``rst_n`` pin and the reset
-tree would otherwise grow from the die's edge. A fanout limit of 32, the flow's own
+tree would otherwise grow from the die's edge. The gate of ``l2_wb_valid`` and
+the three port registers of the feedback unit behind it move to the pin, so
+that the wire from the feedback unit in the upper west part lies on the
+registers' inputs rather than within the output's budget. The step stops if a
+register of that cone drives anything but the cone and its scan successor.
+Every net with more than eight macro inputs, clocks and tie cells aside, gets
+a BUFx16f for each group of up to eight neighbouring pins of one macro. A
+macro input weighs 5 fF, so the repair otherwise isolated one pin at each
+junction along the macro's pin edge, and the 32 write-mask pins of a slot
+lane became a chain of 30 buffers (870 ps in run r12, run record *Slot write
+masks and the write-back port*). A fanout limit of 32, the flow's own
 and not a sign-off constraint, makes the repair build a tree for each wide net
 instead of a chain along its Steiner tree. A BUFx4 is put at the output of every
 driver whose slew is over the margined limit and whose farthest load is 20 um

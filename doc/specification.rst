@@ -721,7 +721,9 @@ banks, and the control registers sit at the west edge.
      - 742
      - 0.40 um
 
-The fill pins meet the bank channels at about 130 pins per channel. A 16 um
+The ``l2_rd_`` and ``l2_wb_`` pins are packed at 0.40 um per pin from the
+east end of the bank row, which keeps the write-back pins close to the feedback
+cache. The fill pins meet the bank channels at about 130 pins per channel. A 16 um
 channel mouth offers 166 pin positions on M5 (pitch 48 nm) and 125 on M7 (pitch
 64 nm) at two tracks per pin, so the ``l2_fill_`` pins use M5 and M7. A 12 um
 channel would offer only 125 positions on M5.

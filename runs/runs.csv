@@ -55,3 +55,5 @@ cts,r11_62d3b7f,-633.9,-773768.5,-143.7,,,,,tree legalization fell back after th
 stitch,r11_62d3b7f,,,,,,,,6946 hold endpoints with scan_en free
 hold,r11_62d3b7f,-743.5,-1048145.2,-82.0,,,,,9224 delay cells and 13930 cells in all; hold endpoints 5623/6937 -> 807/1093 (slow/fast)
 grt,r11_62d3b7f,-970.8,-1713043.4,-82.0,60509,,,,global routing 1332 s at 6 threads; not detail-routed
+place,fp6_a_8feb969,-695.2,-667671.9,,,,23107.9,162931,r12's netlist; south L2 pins packed next to the banks and a BUFx16f per eight macro pins of a wide net; own global placement
+repair,fp6_a_8feb969,-235.1,-127881.5,,,,23204.3,164049,slot write masks out of the 3000 worst endpoints (r12 -247.3); l2_wb_valid -156.3 (r12 -230.4); worst fresh_entry -> tN_command
