@@ -57,3 +57,5 @@ hold,r11_62d3b7f,-743.5,-1048145.2,-82.0,,,,,9224 delay cells and 13930 cells in
 grt,r11_62d3b7f,-970.8,-1713043.4,-82.0,60509,,,,global routing 1332 s at 6 threads; not detail-routed
 place,fp6_a_8feb969,-695.2,-667671.9,,,,23107.9,162931,r12's netlist; south L2 pins packed next to the banks and a BUFx16f per eight macro pins of a wide net; own global placement
 repair,fp6_a_8feb969,-235.1,-127881.5,,,,23204.3,164049,slot write masks out of the 3000 worst endpoints (r12 -247.3); l2_wb_valid -156.3 (r12 -230.4); worst fresh_entry -> tN_command
+place,fp6_b_afda5fd,-700.3,-646320.9,,,,23112.4,162984,fp6_a's global placement with the l2_wb_valid gate and its three port registers moved to the pin before repair
+repair,fp6_b_afda5fd,-252.5,-98883.9,,,,23210.6,164101,l2_wb_valid +156.0 (fp6_a -156.3); reset -> u_feedback.port_held_reg -68.9; worst fresh_entry -> tN_command; repair spread about 20 ps and 30 ns against fp6_a
