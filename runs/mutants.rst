@@ -470,3 +470,34 @@ mutants check               794 s               933 s
 The new case adds about 161,000 cycles (151 us) to ``hazards``. The simulation times are the wall times
 that Verilator reports for the bench check's runs. The change by hand to ``update_match`` was checked
 outside signoff only, and its bits at entries 0 and 5 still survive.
+
+Figures on the RTL of commit 95e9dea
+------------------------------------
+
+``signoff run signoff/hilltop_tc.toml -j 3 --only design,bench,coverage,mutants`` (signoff 1.6d,
+default draw) on the RTL of commit 95e9dea, which holds the kept register copies of the tag stage,
+the footprint's block numbers at T1 and the miss unit's registered free entry:
+
+==========================  ==================
+figure                      RTL of 95e9dea
+==========================  ==================
+mutants, all modules        29 of 30
+mutants, control logic      20 of 20
+survivors                   10
+lines covered               2002 of 2002
+branches covered            627 of 627
+bench check                 125 s
+coverage check              137 s
+mutants check               779 s
+==========================  ==================
+
+Survivor 10 is the sequencer mutant listed above (``rtl/tc_ctl_sequencer.sv`` line 55, the reset
+term of the holding register's gate), renumbered because the draw changed with the design.
+
+An intermediate draw on the RTL of commit a02b443 (the miss unit's changes without the footprint's)
+had a second survivor: ``u_footprint.block[364]`` stuck at 1 in the footprint's load of the lookup
+sets (then line 612 of ``rtl/tc_footprint.sv``). The draw on the RTL before the miss unit's
+registered free entry caught it, through ``reset_ctl`` only. The bench therefore catches a stuck
+block-number bit of that load by chance and not by a directed case, and this is a weakness of the
+bench, listed here. The footprint computes that bit at T1 since commit 8a29d1b, and the draw on
+95e9dea holds no mutant there. No case was added for it in this round.
