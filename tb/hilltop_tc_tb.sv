@@ -2780,6 +2780,200 @@ module hilltop_tc_tb;
     end_case();
   endtask
 
+  function automatic int reads_of(logic [33:0] line);
+    return u_l2.line_reads.exists(line) ? u_l2.line_reads[line] : 0;
+  endfunction
+
+  // each line of a quad takes block 0 and block 2^28 - 1 in turn, with one pixel's footprint across a
+  // block edge or the texture edge in x, y or both. The other pixels read the first or the last line of
+  // that footprint, or two lines of another tile ahead of it, or a quad reading the upper half of the
+  // footprint goes just ahead, so that every texel of every pixel is the first of its line in some quad,
+  // as the first or a later lookup. The first send may read only the quads' own lines, each at most
+  // once and exactly once if new since the flush, and the repeat must hit
+  task automatic block_number_bits();
+    quad_t quad;
+    quad_t group[$];
+    logic [13:0] x;
+    logic [13:0] y;
+    logic [13:0] corner_x;
+    logic [13:0] corner_y;
+    logic [13:0] texel_x;
+    logic [13:0] texel_y;
+    logic [8:0] column;
+    logic [8:0] row;
+    logic [3:0] pitch;
+    logic [3:0] pitches[3] = '{4'd0, 4'd8, 4'd15};
+    logic [27:0] target;
+    logic [27:0] targets[$];
+    logic [27:0] row_part;
+    logic [33:0] line;
+    logic [33:0] lines[$];
+    logic [33:0] quad_lines[$];
+    int earlier[$];
+    int count;
+    int variant;
+    bit listed[logic [27:0]];
+    bit loaded[logic [33:0]];
+    bit seen_block[16][28][2];
+    bit seen_row[16][24][2];
+    bit seen_column[16][9][2];
+    int reads;
+    int read_lines;
+    int missing;
+    bit known;
+    begin_case("block_number_bits");
+    set_l2(1, 6, 1);
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      for (int edge_kind = 1; edge_kind < 4; edge_kind++) begin
+        for (int others = 0; others < 4; others++) begin
+          if ((others == 2 && pixel == 0) || (others == 3 && edge_kind != 3))
+            continue;
+          flush();
+          loaded.delete();
+          variant = others < 2 ? others : others - 1;
+          for (int placement = 0; placement < 3; placement++) begin
+
+            // block column and row, pitch, and the edge pixel's top-left texel
+            column = placement == 0 ? 9'h1FE : placement == 1 ? 9'h1FF : 9'h000;
+            row = column;
+            pitch = placement < 2 ? pitches[(variant + edge_kind + placement) % 3] : 4'((5 * pixel + 3 * edge_kind + 7 * others) % 16);
+            x = {column, edge_kind[0] ? 5'd31 : 5'(4 * ((pixel + placement) % 8) + placement)};
+            y = {row, edge_kind[1] ? 5'd31 : 5'(4 * ((edge_kind + placement) % 8) + 2 - placement)};
+
+            // the other pixels: inside the tile of texel 0 or texel 3 of the edge pixel, ahead of it
+            // across two tiles of its block, or ahead of it over rows 2 and 3 of the upper lines
+            corner_x = others == 1 ? (x + 14'd1) & 14'h3FFC : x & 14'h3FFC;
+            corner_y = others == 1 ? (y + 14'd1) & 14'h3FFC : y & 14'h3FFC;
+            quad = new_quad(28'h0, pitch);
+            for (int p = 0; p < 4; p++) begin
+              quad.u[p] = corner_x + 14'((p + placement) % 3);
+              quad.v[p] = corner_y + 14'((2 * p + placement) % 3);
+              if (p == pixel || (others >= 2 && p > pixel)) begin
+                quad.u[p] = x;
+                quad.v[p] = y;
+              end else if (others == 2) begin
+                quad.u[p] = {column, 5'd11};
+                quad.v[p] = {row, 5'd13};
+              end else if (others == 3) begin
+                quad.u[p] = x;
+                quad.v[p] = y - 14'd1;
+              end
+            end
+            group.delete();
+            if (others == 3) begin
+              group.push_back(quad);
+              for (int p = 0; p < 4; p++)
+                group[0].v[p] = y - 14'd1;
+            end
+            group.push_back(quad);
+
+            // distinct lines of the group, with base 0
+            lines.delete();
+            foreach (group[g]) begin
+              for (int texel = 0; texel < 16; texel++) begin
+                line = texel_line(28'h0, pitch, group[g].u[texel / 4] + 14'(texel % 2), group[g].v[texel / 4] + 14'(texel % 4 / 2));
+                known = 0;
+                foreach (lines[i])
+                  known |= lines[i] == line;
+                if (!known)
+                  lines.push_back(line);
+              end
+            end
+
+            // bases that give each line block 0 and block 2^28 - 1
+            targets.delete();
+            listed.delete();
+            foreach (lines[i]) begin
+              for (int ones = 0; ones < 2; ones++) begin
+                target = (ones ? 28'hFFFFFFF : 28'h0) - lines[i][33:6];
+                if (!listed.exists(target)) begin
+                  listed[target] = 1;
+                  targets.push_back(target);
+                end
+              end
+            end
+
+            foreach (targets[t]) begin
+              earlier.delete();
+              foreach (lines[i]) begin
+                line = {lines[i][33:6] + targets[t], lines[i][5:0]};
+                earlier.push_back(reads_of(line));
+              end
+
+              // block number, block row times pitch and block column of the first texel of each line
+              foreach (group[g]) begin
+                group[g].base = targets[t];
+                quad_lines.delete();
+                for (int texel = 0; texel < 16; texel++) begin
+                  texel_x = group[g].u[texel / 4] + 14'(texel % 2);
+                  texel_y = group[g].v[texel / 4] + 14'(texel % 4 / 2);
+                  line = texel_line(targets[t], pitch, texel_x, texel_y);
+                  known = 0;
+                  foreach (quad_lines[i])
+                    known |= quad_lines[i] == line;
+                  if (known)
+                    continue;
+                  quad_lines.push_back(line);
+                  row_part = 28'(texel_y[13:5]) << pitch;
+                  for (int b = 0; b < 28; b++)
+                    seen_block[texel][b][line[6 + b]] = 1;
+                  for (int b = 0; b < 24; b++)
+                    seen_row[texel][b][row_part[b]] = 1;
+                  for (int b = 0; b < 9; b++)
+                    seen_column[texel][b][texel_x[5 + b]] = 1;
+                end
+              end
+
+              // cold
+              reads = u_l2.reads;
+              foreach (group[g])
+                u_quads.send(group[g]);
+              wait_idle(4000);
+              read_lines = 0;
+              foreach (lines[i]) begin
+                line = {lines[i][33:6] + targets[t], lines[i][5:0]};
+                count = reads_of(line) - earlier[i];
+                read_lines += count;
+                if (count > 1 || (!loaded.exists(line) && count != 1))
+                  fail($sformatf("line %h read %0d times by its first quad (pixel %0d at edge %0d, others %0d, base %h, pitch %0d)",
+                                 line, count, pixel, edge_kind, others, targets[t], pitch));
+                loaded[line] = 1;
+              end
+              if (u_l2.reads - reads != read_lines)
+                fail($sformatf("%0d L2 reads of other lines (pixel %0d at edge %0d, others %0d, base %h, pitch %0d)",
+                               u_l2.reads - reads - read_lines, pixel, edge_kind, others, targets[t], pitch));
+
+              // again, all hits
+              reads = u_l2.reads;
+              foreach (group[g])
+                u_quads.send(group[g]);
+              wait_idle(4000);
+              if (u_l2.reads != reads)
+                fail($sformatf("repeated quads caused %0d L2 reads (pixel %0d at edge %0d, others %0d, base %h, pitch %0d)",
+                               u_l2.reads - reads, pixel, edge_kind, others, targets[t], pitch));
+            end
+          end
+        end
+      end
+    end
+
+    // both values of every bit at every texel
+    missing = 0;
+    for (int texel = 0; texel < 16; texel++) begin
+      for (int value = 0; value < 2; value++) begin
+        for (int b = 0; b < 28; b++)
+          missing += !seen_block[texel][b][value];
+        for (int b = 0; b < 24; b++)
+          missing += !seen_row[texel][b][value];
+        for (int b = 0; b < 9; b++)
+          missing += !seen_column[texel][b][value];
+      end
+    end
+    if (missing != 0)
+      fail($sformatf("%0d values of a texel's block number, block row times pitch or block column bits never sent", missing));
+    end_case();
+  endtask
+
   task automatic run_edges();
     texture_edges();
     block_edges();
@@ -2787,6 +2981,7 @@ module hilltop_tc_tb;
     block_aliasing();
     reuse_across_textures();
     reuse_near_lines();
+    block_number_bits();
     address_top();
   endtask
 
