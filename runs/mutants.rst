@@ -501,3 +501,80 @@ registered free entry caught it, through ``reset_ctl`` only. The bench therefore
 block-number bit of that load by chance and not by a directed case, and this is a weakness of the
 bench, listed here. The footprint computes that bit at T1 since commit 8a29d1b, and the draw on
 95e9dea holds no mutant there. No case was added for it in this round.
+
+Block-number bits of lookups
+----------------------------
+
+``edges: block_number_bits`` is the directed case for the block numbers of lookups. In each quad one
+pixel's footprint crosses a 4 KB block edge or the texture edge (x or y at 16383) in x, in y or in
+both. The other pixels read the first or the last line of that footprint, or read two lines of
+another tile of the block ahead of it, or a quad over rows 2 and 3 of the upper lines goes just
+ahead, so that the lower lines are the lookups of the first pass. The block column and row are
+0x1FE, 0x1FF or 0, with pitches 0, 8, 15 and others, and the base is chosen so that each line of the
+quad takes block 0 and block 0xFFFFFFF in turn. Each group of quads starts after a flush, and each
+quad is sent twice. The first send may read only the quad's own lines, each at most once and
+exactly once when the line is new since the flush, and the repeat must not read the L2. The quad
+port checks the data of every lane against the reference, as in every case.
+
+The case ends by checking that each of the 16 texels of a quad (4 pixels of 4 texels) was the first
+of its line with every bit of the block number, of the block row times the pitch (bits 0 to 23)
+and of the block column at 0 and at 1. On the first version of the case this check failed with 37
+values never sent, mostly block column bits at 0 and the block rows of texel 3, and the block
+positions and pitches were changed until it passed. The case sends 1174 quads in 37 groups and
+adds 33,161 cycles to ``edges`` (16,726 cycles before, 49,887 after).
+
+Stuck bits were applied to a scratch copy of ``rtl/tc_footprint.sv`` that was not kept. A plusarg
+chose the bit and its value, so one build served every run, and each run was ``+test=edges`` of the
+new bench. The intermediate draw's survivor (bit 0 of the block number of texel 1 of pixel 3, in
+the load of the lookup sets) lies in the second row of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 14 12
+
+   * - Bits stuck at 0 and at 1
+     - Runs
+     - ``block_number_bits`` fails
+     - no other ``edges`` case fails
+     - survive
+   * - block number of each of the two lookups, formed at T1 (2 x 28 bits)
+     - 112
+     - 108
+     - 0
+     - 4
+   * - block bit 0 of each texel's line in the sets of a quad's first pass (16)
+     - 32
+     - 32
+     - 10
+     - 0
+   * - the same bit in the sets of later passes (16)
+     - 32
+     - 28
+     - 7
+     - 4
+   * - block row times pitch of each pixel and row offset, bits 0 to 23 (8 x 24)
+     - 384
+     - 384
+     - 52
+     - 0
+   * - block column of each pixel and column offset (8 x 9)
+     - 144
+     - 144
+     - 0
+     - 0
+
+The other cases of ``edges`` let 77 of these 704 stuck bits through, the 69 that only the new case
+catches and the 8 survivors. Among the 69 are both values of block bit 0 of texel 3 of pixels 1 and
+3 in the sets of the first pass, because no earlier quad made that line a lookup of a first pass.
+The other eleven runs were not run with these stuck bits. On pixel 1 the new case reports::
+
+  ERROR cycle 30262 quad port: tag 164 accepted at cycle 30236 returned wrong data (feedback 0, mask 1111, base f00fe01, pitch 15)
+  ERROR cycle 30271: line 000200000 read 0 times by its first quad (pixel 1 at edge 3, others 3, base f00fe01, pitch 15)
+  CASE block_number_bits FAIL
+
+Eight stuck bits survive. Bit 0 of either lookup's block number is not read, because a pass takes
+its tag from bits 27:1 and the top bit of its set from the line's block bit 0 formed at T0. The
+block bit 0 of texels 0 and 1 of pixel 0 is not used in the sets of later passes, since those two
+lines come first in pixel and texel order, lie in different bank groups whenever they differ, and
+so always leave with the first pass. No quad within the specification was found that sends either
+line to a later pass, and the two bits remain open.
