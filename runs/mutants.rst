@@ -578,3 +578,33 @@ block bit 0 of texels 0 and 1 of pixel 0 is not used in the sets of later passes
 lines come first in pixel and texel order, lie in different bank groups whenever they differ, and
 so always leave with the first pass. No quad within the specification was found that sends either
 line to a later pass, and the two bits remain open.
+
+Figures with ``block_number_bits``
+----------------------------------
+
+Both columns come from ``signoff run signoff/hilltop_tc.toml -j 2`` (signoff 1.6d, default draw) on
+the RTL of commit 4e295ef, which is that of 95e9dea. The first ran ``--only design,bench`` on the
+bench of 4e295ef, the second ``--only design,bench,coverage,mutants`` on the bench of commit
+e807cb3. The draw of the second run holds no mutant in the block numbers of the footprint stage.
+
+==========================  ==================  ==================
+figure                      bench of 4e295ef    bench of e807cb3
+==========================  ==================  ==================
+bench runs passed           12 of 12            12 of 12
+workload figure             0.875               0.875
+``edges`` cycles            16,726              49,887
+RTL simulation, 12 runs     15.1 s              17.7 s
+mutants, all modules        not run             29 of 30
+mutants, control logic      not run             20 of 20
+survivors                   not run             10
+lines covered               not run             2002 of 2002
+branches covered            not run             627 of 627
+bench check                 83 s                356 s
+coverage check              not run             366 s
+mutants check               not run             1080 s
+==========================  ==================  ==================
+
+Survivor 10 is the sequencer mutant described above (``rtl/tc_ctl_sequencer.sv`` line 55). The
+simulation times are the sums of the wall times that Verilator reports for the bench check's runs,
+and ``edges`` took 0.43 s and 1.63 s of them. The machine carried a load average of 16 to 19 while
+the second run built its bench, which accounts for most of its longer check times.
