@@ -606,5 +606,6 @@ mutants check               not run             1080 s
 
 Survivor 10 is the sequencer mutant described above (``rtl/tc_ctl_sequencer.sv`` line 55). The
 simulation times are the sums of the wall times that Verilator reports for the bench check's runs,
-and ``edges`` took 0.43 s and 1.63 s of them. The machine carried a load average of 16 to 19 while
-the second run built its bench, which accounts for most of its longer check times.
+and ``edges`` took 0.43 s and 1.63 s of them. The load average was near 6 during the first run and
+16 to 19 during the bench and coverage checks of the second, so the check times of the two runs
+are not comparable.
