@@ -86,10 +86,30 @@ proc delay_loads {net loads} {
   }
 }
 
+set cells_before [llength [$block getInsts]]
+
+# setup with the built tree
+# The placement stage repaired setup with ideal clocks. Once the tree is built, each clock gate's
+# pin runs 300 to 400 ps ahead of its flip-flops and the tree's legalization has moved cells, so
+# the worst endpoints are repaired again with propagated clocks, in func mode, before the delay
+# cells below take their share of the setup slack. The placement stage's flavour swap over every
+# failing endpoint is left out: with propagated clocks it had not ended after 35 minutes. On run
+# r12 the repair took -598.8 ps to -329.1 ps in 200 passes and to -317.5 ps in 364. Its last-gasp
+# phase over every endpoint is skipped, since it had not ended 20 minutes after the passes.
+set tree_setup_passes 250
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -placement
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set start [clock seconds]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes $tree_setup_passes -skip_last_gasp
+set tree_setup_line [format "setup with the tree: %.1f -> %.1f ps, %d cells added, %d s" $setup_before \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [expr {[llength [$block getInsts]] - $cells_before}] \
+  [expr {[clock seconds] - $start}]]
+puts $tree_setup_line
+
 estimate_parasitics -placement
 free_scan_enable
-set figures [list [hold_figures before]]
-set cells_before [llength [$block getInsts]]
+set figures [list $tree_setup_line [hold_figures before]]
 
 # delay cells sized from the measured slack, in ps
 # Each round gives every endpoint under the target as many cells as its worse corner asks for at the
