@@ -262,6 +262,36 @@ module tc_tag
     current <= head_pass;
   end
 
+  // Copies of the lookup tags for the RAM words, the held words and the
+  // pending words. Each tag bit feeds some thirty compares spread over the
+  // tag unit, and a single register reached the late RAM compare only
+  // through two buffer trees in series. The staged compares use the tags of
+  // the head register itself.
+  logic [1:0][TAG_BITS-1:0] read_tag_copy;
+  logic [1:0][TAG_BITS-1:0] held_tag_copy;
+  logic [1:0][TAG_BITS-1:0] write_tag_copy;
+
+  (* keep *)
+  always_ff @(posedge head_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      read_tag_copy[p] <= head_pass.lookup[p].tag;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge head_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      held_tag_copy[p] <= head_pass.lookup[p].tag;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge head_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      write_tag_copy[p] <= head_pass.lookup[p].tag;
+    end
+  end
+
   // pending tag writes, shared by both port copies
   logic [WRITES-1:0] write_valid;
   logic [WRITES-1:0][1:0] write_done;
@@ -1044,7 +1074,7 @@ module tc_tag
     for (int index = 0; index < 2; index++) begin
       for (int p = 0; p < 2; p++) begin
         for (int way_index = 0; way_index < WAYS; way_index++) begin
-          held_match[index][p][way_index] = held_stored[index][p][way_index] == tag[p];
+          held_match[index][p][way_index] = held_stored[index][p][way_index] == held_tag_copy[p];
         end
       end
     end
@@ -1054,7 +1084,7 @@ module tc_tag
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 2; k++) begin
         for (int index = 0; index < WRITES; index++) begin
-          write_match[p][index][k] = write_word[index][32 * k +: TAG_BITS] == tag[p];
+          write_match[p][index][k] = write_word[index][32 * k +: TAG_BITS] == write_tag_copy[p];
         end
         // the staged words are compared in parts, as they are built below
         for (int unit = 0; unit < 2; unit++) begin
@@ -1103,7 +1133,7 @@ module tc_tag
       for (int way_index = 0; way_index < WAYS; way_index++) begin
         logic [TAG_BITS-1:0] read_tag;
         read_tag = read_data[p][way_index / 2][32 * (way_index % 2) +: TAG_BITS];
-        match_read[p][way_index] = read_tag == tag[p];
+        match_read[p][way_index] = read_tag == read_tag_copy[p];
       end
     end
   end
@@ -1236,10 +1266,25 @@ module tc_tag
     fresh_match_entry <= fresh_entry_next;
   end
 
+  // A copy of the head valid bit selects the next staged sets for the set
+  // compares below. The reset is left out of these selects because a compare
+  // is used only with a staged word, and no word is staged in the first cycle
+  // after a reset.
+  logic staged_from_head;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_from_head <= 1'b0;
+    end else begin
+      staged_from_head <= count_next != 2'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < WRITES; index++) begin
       for (int unit = 0; unit < 2; unit++) begin
-        staged_write_match[unit][index] <= write_set_next[index] == ((head_valid | reset) ? set[unit] : staged[unit].set);
+        staged_write_match[unit][index] <= write_set_next[index] == (staged_from_head ? set[unit] : staged[unit].set);
       end
     end
   end
@@ -1287,7 +1332,7 @@ module tc_tag
     always_ff @(posedge clk) begin
       for (int unit = 0; unit < 2; unit++) begin
         for (int p = 0; p < 2; p++) begin
-          staged_match[unit][p] <= ((head_valid | reset) ? set[unit] : staged[unit].set) == (((issue && (write_slot == 1'(index))) || reset) ? pass.lookup[p].set : slot_pass[index].lookup[p].set);
+          staged_match[unit][p] <= (staged_from_head ? set[unit] : staged[unit].set) == ((issue && (write_slot == 1'(index))) ? pass.lookup[p].set : slot_pass[index].lookup[p].set);
         end
       end
     end
