@@ -258,6 +258,7 @@ module tc_tag
   logic [1:0][1:0] staged_here;
   logic [1:0][1:0] touch_here;
 
+  (* keep *)
   always_ff @(posedge head_clk) begin
     current <= head_pass;
   end
