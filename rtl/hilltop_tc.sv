@@ -129,6 +129,7 @@ module hilltop_tc
   // front internals
   logic request_load;
   texture_quad_t request_next;
+  logic request_feedback;
   logic texture_valid;
   logic [SLOT_BITS-1:0] texture_slot;
   logic texture_accept;
@@ -228,6 +229,7 @@ module hilltop_tc
     .feedback_quad(feedback_quad),
     .request_load(request_load),
     .request_next(request_next),
+    .request_feedback(request_feedback),
     .texture_valid(texture_valid),
     .texture_slot(texture_slot),
     .texture_accept(texture_accept),
@@ -245,6 +247,7 @@ module hilltop_tc
     .scan_en(scan_en),
     .request_load(request_load),
     .request_next(request_next),
+    .request_feedback(request_feedback),
     .texture_valid(texture_valid),
     .texture_slot(texture_slot),
     .texture_accept(texture_accept),

@@ -9,6 +9,7 @@ module tc_footprint
   input logic scan_en,
   input logic request_load,
   input texture_quad_t request_next,
+  input logic request_feedback,
   input logic texture_valid,
   input logic [SLOT_BITS-1:0] texture_slot,
   output logic texture_accept,
@@ -69,6 +70,23 @@ module tc_footprint
       return equal;
     end
     return first_moves ? second_follows : first_follows;
+  endfunction
+
+  // order of two tiles as {first one above, first one below, equal}, from
+  // the bits that an increment of either would flip
+  function automatic logic [2:0] tile_order(input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] differ;
+    differ = first ^ second;
+    return {differ == {second[10:0] & differ[10:0], 1'b1}, differ == {first[10:0] & differ[10:0], 1'b1}, differ == '0};
+  endfunction
+
+  // equal tiles of two texel offsets, from the order at offset 0 and the
+  // offsets that cross into the next tile
+  function automatic logic tile_match(input logic [2:0] order, input logic first_moves, input logic second_moves);
+    if (first_moves == second_moves) begin
+      return order[0];
+    end
+    return first_moves ? order[1] : order[2];
   endfunction
 
   logic [PIXELS-1:0][PIXELS-1:0] next_equal_x;
@@ -142,6 +160,8 @@ module tc_footprint
   logic [PIXELS-1:0][3:0] t0_group;
   logic [PIXELS-1:0][1:0] t0_u_low;
   logic [PIXELS-1:0][1:0] t0_v_low;
+  logic [PIXELS-1:0] t0_wrap_x;
+  logic [PIXELS-1:0] t0_wrap_y;
   logic [PIXELS-1:0][2:0] t0_comp;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
@@ -162,6 +182,8 @@ module tc_footprint
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       t0_u_low[pixel] <= request_next.u[pixel][1:0];
       t0_v_low[pixel] <= request_next.v[pixel][1:0];
+      t0_wrap_x[pixel] <= &request_next.u[pixel][1:0];
+      t0_wrap_y[pixel] <= &request_next.v[pixel][1:0];
     end
     t0_comp <= request_next.comp;
     t0_tile_x <= next_tile_x;
@@ -192,12 +214,8 @@ module tc_footprint
   assign tile_x = t0_tile_x;
   assign tile_y = t0_tile_y;
 
-  always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      wrap_x[pixel] = &t0_u_low[pixel];
-      wrap_y[pixel] = &t0_v_low[pixel];
-    end
-  end
+  assign wrap_x = t0_wrap_x;
+  assign wrap_y = t0_wrap_y;
 
   // equal tile columns and rows inside a pixel
   logic [CANDIDATES-1:0][CANDIDATES-1:0] same_inside;
@@ -354,6 +372,8 @@ module tc_footprint
   logic [PIXELS-1:0] t1_mask;
   logic [PIXELS-1:0][1:0] t1_u_low;
   logic [PIXELS-1:0][1:0] t1_v_low;
+  logic [PIXELS-1:0] t1_wrap_x;
+  logic [PIXELS-1:0] t1_wrap_y;
   logic [PIXELS-1:0][2:0] t1_comp;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_y;
@@ -393,11 +413,53 @@ module tc_footprint
     earlier_texture <= load ? next_texture_t0 : next_texture_t1;
   end
 
+  // The tiles of that quad are chosen before the compares, from a flag of
+  // the T0 copy rather than from the load. A texture quad in T0 is in T1
+  // or loads at the next request load, and a feedback or zero-mask quad
+  // never reaches T1.
+  logic t0_texture;
+  logic [PIXELS-1:0][11:0] ahead_tile_x;
+  logic [PIXELS-1:0][11:0] ahead_tile_y;
+
+  always_ff @(posedge t0_clk) begin
+    t0_texture <= |request_next.mask & ~request_feedback;
+  end
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      ahead_tile_x[pixel] = t0_texture ? t0_tile_x[pixel][0] : t1_tile_x[pixel][0];
+      ahead_tile_y[pixel] = t0_texture ? t0_tile_y[pixel][0] : t1_tile_y[pixel][0];
+    end
+  end
+
+  // Tile columns and rows of each pixel against those of each pixel of the
+  // quad ahead, compared at texel offset 0 as the quad enters and registered
+  // as equal, one below and one above. The texel offsets select among them
+  // at T0, so the compares leave the split's cone.
+  logic [PIXELS-1:0][PIXELS-1:0][2:0] next_ahead_x;
+  logic [PIXELS-1:0][PIXELS-1:0][2:0] next_ahead_y;
+  logic [PIXELS-1:0][PIXELS-1:0][2:0] t0_ahead_x;
+  logic [PIXELS-1:0][PIXELS-1:0][2:0] t0_ahead_y;
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int other = 0; other < PIXELS; other++) begin
+        next_ahead_x[pixel][other] = tile_order(request_next.u[pixel][13:2], ahead_tile_x[other]);
+        next_ahead_y[pixel][other] = tile_order(request_next.v[pixel][13:2], ahead_tile_y[other]);
+      end
+    end
+  end
+
+  always_ff @(posedge t0_clk) begin
+    t0_ahead_x <= next_ahead_x;
+    t0_ahead_y <= next_ahead_y;
+  end
+
   always_comb begin
     for (int first = 0; first < 2 * PIXELS; first++) begin
       for (int second = 0; second < 2 * PIXELS; second++) begin
-        earlier_x[first][second] = tile_x[first / 2][first % 2] == t1_tile_x[second / 2][second % 2];
-        earlier_y[first][second] = tile_y[first / 2][first % 2] == t1_tile_y[second / 2][second % 2];
+        earlier_x[first][second] = tile_match(t0_ahead_x[first / 2][second / 2], (first % 2 == 1) & wrap_x[first / 2], (second % 2 == 1) & t1_wrap_x[second / 2]);
+        earlier_y[first][second] = tile_match(t0_ahead_y[first / 2][second / 2], (first % 2 == 1) & wrap_y[first / 2], (second % 2 == 1) & t1_wrap_y[second / 2]);
       end
     end
     // at most one distinct line of the earlier quad has a line's tiles
@@ -450,6 +512,8 @@ module tc_footprint
     t1_mask <= t0_mask;
     t1_u_low <= t0_u_low;
     t1_v_low <= t0_v_low;
+    t1_wrap_x <= wrap_x;
+    t1_wrap_y <= wrap_y;
     t1_comp <= t0_comp;
     t1_tile_x <= tile_x;
     t1_tile_y <= tile_y;

@@ -31,6 +31,7 @@ module tc_req_in
   output feedback_quad_t feedback_quad,
   output logic request_load,
   output texture_quad_t request_next,
+  output logic request_feedback,
   output logic texture_valid,
   output logic [SLOT_BITS-1:0] texture_slot,
   input logic texture_accept,
@@ -144,6 +145,7 @@ module tc_req_in
   assign request_next.u = next_quad.u;
   assign request_next.v = next_quad.v;
   assign request_next.comp = next_quad.comp;
+  assign request_feedback = next_quad.feedback;
 
   always_ff @(posedge main_clk) begin
     main_quad <= next_quad;
