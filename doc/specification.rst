@@ -173,7 +173,8 @@ Pipeline
    * - T0
      - request register, with the footprint stage's copy of the texture fields,
        the tiles of both texel offsets, the equal-tile checks between pixels,
-       the bank rows and groups and the texture match with the quad ahead
+       the bank rows and groups, and the texture match and tile order with
+       the quad ahead
    * - T1
      - set of each line, distinct lines and the split of a quad's first pass,
        the block rows times the pitch, slot allocation, pass issued from
@@ -212,12 +213,22 @@ up again.
 
 The footprint stage keeps its own copy of the texture fields of the request
 register, loaded with it. As the quad enters, the stage forms the tiles of both
-texel offsets of each pixel, the equal tiles of every pair of texel offsets of
-different pixels and the bank row and group of each texel. The tile checks do
+texel offsets of each pixel, the equal tile columns and the equal tile rows of
+every pair of texel offsets of different pixels, and the bank row and group of
+each texel. Two texels are in the same line when both are equal, which is found
+at T0. The tile checks do
 not wait for the increment, because they compare the carries that it would need.
 The stage also compares the texture (base and pitch) with that of the quad that
 will be in T1 when this quad loads: the quad now in T0 if it loads at the same
-edge, otherwise the quad in T1. From these registers it finds the distinct
+edge, otherwise the quad in T1. The tile column and row of each pixel at texel
+offset 0 are compared with those of each pixel of that quad, and registered as
+equal, one below or one above. For these compares the quad ahead is chosen
+before the edge, by whether the quad in T0 is a texture quad, because a texture
+quad in T0 is already in T1 or loads at the edge that frees T0, and a feedback
+or zero-mask quad never reaches T1. The neighbouring tiles of the quad ahead
+are formed from its registers, so the compares on the way in are plain
+equalities. At T0 the texel offsets that cross into the next tile select among
+the three results. From these registers it finds the distinct
 lines, their bank conflicts and the set of each line, and splits the quad's
 first pass, so that all of these are in the T1 registers when the quad reaches
 T1, together with the pass-ahead line that each reused line takes its result

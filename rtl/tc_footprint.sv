@@ -72,14 +72,6 @@ module tc_footprint
     return first_moves ? second_follows : first_follows;
   endfunction
 
-  // order of two tiles as {first one above, first one below, equal}, from
-  // the bits that an increment of either would flip
-  function automatic logic [2:0] tile_order(input logic [11:0] first, input logic [11:0] second);
-    logic [11:0] differ;
-    differ = first ^ second;
-    return {differ == {second[10:0] & differ[10:0], 1'b1}, differ == {first[10:0] & differ[10:0], 1'b1}, differ == '0};
-  endfunction
-
   // equal tiles of two texel offsets, from the order at offset 0 and the
   // offsets that cross into the next tile
   function automatic logic tile_match(input logic [2:0] order, input logic first_moves, input logic second_moves);
@@ -111,19 +103,6 @@ module tc_footprint
           (first % 2 == 1) & (&request_next.u[first / 2][1:0]), (second % 2 == 1) & (&request_next.u[second / 2][1:0]));
         next_same_y[first][second] = same_tile(next_equal_y[first / 2][second / 2], next_follows_y[second / 2][first / 2], next_follows_y[first / 2][second / 2],
           (first % 2 == 1) & (&request_next.v[first / 2][1:0]), (second % 2 == 1) & (&request_next.v[second / 2][1:0]));
-      end
-    end
-  end
-
-  // same line of two texels of different pixels, so that T0 starts from
-  // the pair rather than from its column and row
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] next_same_line;
-
-  always_comb begin
-    for (int first = 0; first < CANDIDATES; first++) begin
-      for (int second = 0; second < CANDIDATES; second++) begin
-        next_same_line[first][second] = next_same_x[2 * (first / 4) + first % 2][2 * (second / 4) + second % 2]
-          & next_same_y[2 * (first / 4) + (first % 4) / 2][2 * (second / 4) + (second % 4) / 2];
       end
     end
   end
@@ -165,7 +144,8 @@ module tc_footprint
   logic [PIXELS-1:0][2:0] t0_comp;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] t0_same_line;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_x;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_y;
   logic [PIXELS-1:0][PIXELS-1:0][1:0][3:0] t0_row_hot;
   logic [BASE_BITS-1:0] t0_base;
 
@@ -189,7 +169,8 @@ module tc_footprint
     t0_tile_x <= next_tile_x;
     t0_tile_y <= next_tile_y;
     t0_base <= request_next.base;
-    t0_same_line <= next_same_line;
+    t0_same_x <= next_same_x;
+    t0_same_y <= next_same_y;
     t0_group <= next_group;
   end
 
@@ -228,6 +209,18 @@ module tc_footprint
     end
   end
 
+  // same line of two texels of different pixels
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] same_line;
+
+  always_comb begin
+    for (int first = 0; first < CANDIDATES; first++) begin
+      for (int second = 0; second < CANDIDATES; second++) begin
+        same_line[first][second] = t0_same_x[2 * (first / 4) + first % 2][2 * (second / 4) + second % 2]
+          & t0_same_y[2 * (first / 4) + (first % 4) / 2][2 * (second / 4) + (second % 4) / 2];
+      end
+    end
+  end
+
   // candidate lines, one per texel
   logic [CANDIDATES-1:0][CANDIDATES-1:0] active;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] same;
@@ -245,7 +238,7 @@ module tc_footprint
         if (other / 4 == pixel) begin
           same[candidate][other] = same_inside[candidate][other];
         end else begin
-          same[candidate][other] = candidate < other ? t0_same_line[candidate][other] : t0_same_line[other][candidate];
+          same[candidate][other] = candidate < other ? same_line[candidate][other] : same_line[other][candidate];
         end
       end
     end
@@ -397,7 +390,7 @@ module tc_footprint
   // quad is the pass ahead of this quad's first pass
   logic [2*PIXELS-1:0][2*PIXELS-1:0] earlier_x;
   logic [2*PIXELS-1:0][2*PIXELS-1:0] earlier_y;
-  logic earlier_texture;
+  logic [PIXELS-1:0] earlier_texture;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] earlier_line;
 
   // The texture match is found as the quad enters T0, against the quad that
@@ -409,8 +402,12 @@ module tc_footprint
   assign next_texture_t0 = (request_next.base == t0_base) & (request_next.pitch == t0_pitch);
   assign next_texture_t1 = (request_next.base == t1_base) & (request_next.pitch == t1_pitch);
 
-  always_ff @(posedge t0_clk) begin
-    earlier_texture <= load ? next_texture_t0 : next_texture_t1;
+  // kept in one copy for the lines of each pixel, like the bank rows
+  for (genvar copy = 0; copy < PIXELS; copy++) begin : texture_copy
+    (* keep *)
+    always_ff @(posedge t0_clk) begin
+      earlier_texture[copy] <= load ? next_texture_t0 : next_texture_t1;
+    end
   end
 
   // The tiles of that quad are chosen before the compares, from a flag of
@@ -420,6 +417,8 @@ module tc_footprint
   logic t0_texture;
   logic [PIXELS-1:0][11:0] ahead_tile_x;
   logic [PIXELS-1:0][11:0] ahead_tile_y;
+  logic [PIXELS-1:0][2:0][11:0] ahead_order_x;
+  logic [PIXELS-1:0][2:0][11:0] ahead_order_y;
 
   always_ff @(posedge t0_clk) begin
     t0_texture <= |request_next.mask & ~request_feedback;
@@ -429,13 +428,16 @@ module tc_footprint
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       ahead_tile_x[pixel] = t0_texture ? t0_tile_x[pixel][0] : t1_tile_x[pixel][0];
       ahead_tile_y[pixel] = t0_texture ? t0_tile_y[pixel][0] : t1_tile_y[pixel][0];
+      ahead_order_x[pixel] = {ahead_tile_x[pixel] + 12'd1, ahead_tile_x[pixel] - 12'd1, ahead_tile_x[pixel]};
+      ahead_order_y[pixel] = {ahead_tile_y[pixel] + 12'd1, ahead_tile_y[pixel] - 12'd1, ahead_tile_y[pixel]};
     end
   end
 
   // Tile columns and rows of each pixel against those of each pixel of the
   // quad ahead, compared at texel offset 0 as the quad enters and registered
-  // as equal, one below and one above. The texel offsets select among them
-  // at T0, so the compares leave the split's cone.
+  // as {one above, one below, equal}. The neighbours of the quad ahead's
+  // tiles come from registers, so the way in holds only equal compares. The
+  // texel offsets select among the three at T0.
   logic [PIXELS-1:0][PIXELS-1:0][2:0] next_ahead_x;
   logic [PIXELS-1:0][PIXELS-1:0][2:0] next_ahead_y;
   logic [PIXELS-1:0][PIXELS-1:0][2:0] t0_ahead_x;
@@ -444,8 +446,12 @@ module tc_footprint
   always_comb begin
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       for (int other = 0; other < PIXELS; other++) begin
-        next_ahead_x[pixel][other] = tile_order(request_next.u[pixel][13:2], ahead_tile_x[other]);
-        next_ahead_y[pixel][other] = tile_order(request_next.v[pixel][13:2], ahead_tile_y[other]);
+        for (int order = 0; order < 3; order++) begin
+          next_ahead_x[pixel][other][order] = request_next.u[pixel][13:2] == ahead_order_x[other][order];
+        end
+        for (int order = 0; order < 3; order++) begin
+          next_ahead_y[pixel][other][order] = request_next.v[pixel][13:2] == ahead_order_y[other][order];
+        end
       end
     end
   end
@@ -465,7 +471,7 @@ module tc_footprint
     // at most one distinct line of the earlier quad has a line's tiles
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       for (int other = 0; other < CANDIDATES; other++) begin
-        earlier_line[candidate][other] = earlier_texture & t1_distinct[other] & earlier_x[2 * (candidate / 4) + candidate % 2][2 * (other / 4) + other % 2] & earlier_y[2 * (candidate / 4) + (candidate % 4) / 2][2 * (other / 4) + (other % 4) / 2];
+        earlier_line[candidate][other] = earlier_texture[candidate / 4] & t1_distinct[other] & earlier_x[2 * (candidate / 4) + candidate % 2][2 * (other / 4) + other % 2] & earlier_y[2 * (candidate / 4) + (candidate % 4) / 2][2 * (other / 4) + (other % 4) / 2];
       end
     end
   end
