@@ -212,11 +212,10 @@ decision needs nothing from the compare at T2. Otherwise the lines are looked
 up again.
 
 The footprint stage keeps its own copy of the texture fields of the request
-register, loaded with it. As the quad enters, the stage forms the tiles of both
-texel offsets of each pixel, the equal tile columns and the equal tile rows of
-every pair of texel offsets of different pixels, and the bank row and group of
-each texel. Two texels are in the same line when both are equal, which is found
-at T0. The tile checks do
+register, loaded with it. As the quad enters, the stage forms the equal tile
+columns and the equal tile rows of every pair of texel offsets of different
+pixels, and the bank row and group of each texel. The tiles of texel offset 1
+and the same lines (both tiles equal) are formed at T0. The tile checks do
 not wait for the increment, because they compare the carries that it would need.
 The stage also compares the texture (base and pitch) with that of the quad that
 will be in T1 when this quad loads: the quad now in T0 if it loads at the same

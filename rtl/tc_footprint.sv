@@ -36,20 +36,8 @@ module tc_footprint
     return mask;
   endfunction
 
-  // Copy of the texture fields of the request register, loaded with it. The
-  // tiles of both texel offsets are formed on the way in, so that T0 starts
-  // from them and the copy sits beside the footprint logic.
-  logic [PIXELS-1:0][1:0][11:0] next_tile_x;
-  logic [PIXELS-1:0][1:0][11:0] next_tile_y;
-
-  always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      next_tile_x[pixel][0] = request_next.u[pixel][13:2];
-      next_tile_x[pixel][1] = request_next.u[pixel][13:2] + 12'(&request_next.u[pixel][1:0]);
-      next_tile_y[pixel][0] = request_next.v[pixel][13:2];
-      next_tile_y[pixel][1] = request_next.v[pixel][13:2] + 12'(&request_next.v[pixel][1:0]);
-    end
-  end
+  // Copy of the texture fields of the request register, loaded with it, so
+  // that the copy sits beside the footprint logic
 
   // Equal tiles of two pixels, and tiles one apart, at texel offset 0, also
   // formed on the way in. The check for one apart compares the carries that
@@ -142,8 +130,8 @@ module tc_footprint
   logic [PIXELS-1:0] t0_wrap_x;
   logic [PIXELS-1:0] t0_wrap_y;
   logic [PIXELS-1:0][2:0] t0_comp;
-  logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
-  logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
+  logic [PIXELS-1:0][11:0] t0_tile_x;
+  logic [PIXELS-1:0][11:0] t0_tile_y;
   logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_x;
   logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_y;
   logic [PIXELS-1:0][PIXELS-1:0][1:0][3:0] t0_row_hot;
@@ -166,8 +154,10 @@ module tc_footprint
       t0_wrap_y[pixel] <= &request_next.v[pixel][1:0];
     end
     t0_comp <= request_next.comp;
-    t0_tile_x <= next_tile_x;
-    t0_tile_y <= next_tile_y;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      t0_tile_x[pixel] <= request_next.u[pixel][13:2];
+      t0_tile_y[pixel] <= request_next.v[pixel][13:2];
+    end
     t0_base <= request_next.base;
     t0_same_x <= next_same_x;
     t0_same_y <= next_same_y;
@@ -192,8 +182,16 @@ module tc_footprint
   logic [PIXELS-1:0] wrap_x;
   logic [PIXELS-1:0] wrap_y;
 
-  assign tile_x = t0_tile_x;
-  assign tile_y = t0_tile_y;
+  // The tiles of texel offset 1 are formed at T0 rather than on the way in.
+  // They feed only the data side of the set selects and the T1 registers.
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      tile_x[pixel][0] = t0_tile_x[pixel];
+      tile_x[pixel][1] = t0_tile_x[pixel] + 12'(t0_wrap_x[pixel]);
+      tile_y[pixel][0] = t0_tile_y[pixel];
+      tile_y[pixel][1] = t0_tile_y[pixel] + 12'(t0_wrap_y[pixel]);
+    end
+  end
 
   assign wrap_x = t0_wrap_x;
   assign wrap_y = t0_wrap_y;
@@ -426,8 +424,8 @@ module tc_footprint
 
   always_comb begin
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      ahead_tile_x[pixel] = t0_texture ? t0_tile_x[pixel][0] : t1_tile_x[pixel][0];
-      ahead_tile_y[pixel] = t0_texture ? t0_tile_y[pixel][0] : t1_tile_y[pixel][0];
+      ahead_tile_x[pixel] = t0_texture ? t0_tile_x[pixel] : t1_tile_x[pixel][0];
+      ahead_tile_y[pixel] = t0_texture ? t0_tile_y[pixel] : t1_tile_y[pixel][0];
       ahead_order_x[pixel] = {ahead_tile_x[pixel] + 12'd1, ahead_tile_x[pixel] - 12'd1, ahead_tile_x[pixel]};
       ahead_order_y[pixel] = {ahead_tile_y[pixel] + 12'd1, ahead_tile_y[pixel] - 12'd1, ahead_tile_y[pixel]};
     end
