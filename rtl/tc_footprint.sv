@@ -9,6 +9,7 @@ module tc_footprint
   input logic scan_en,
   input logic request_load,
   input texture_quad_t request_next,
+  input logic request_feedback,
   input logic texture_valid,
   input logic [SLOT_BITS-1:0] texture_slot,
   output logic texture_accept,
@@ -35,20 +36,8 @@ module tc_footprint
     return mask;
   endfunction
 
-  // Copy of the texture fields of the request register, loaded with it. The
-  // tiles of both texel offsets are formed on the way in, so that T0 starts
-  // from them and the copy sits beside the footprint logic.
-  logic [PIXELS-1:0][1:0][11:0] next_tile_x;
-  logic [PIXELS-1:0][1:0][11:0] next_tile_y;
-
-  always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      next_tile_x[pixel][0] = request_next.u[pixel][13:2];
-      next_tile_x[pixel][1] = request_next.u[pixel][13:2] + 12'(&request_next.u[pixel][1:0]);
-      next_tile_y[pixel][0] = request_next.v[pixel][13:2];
-      next_tile_y[pixel][1] = request_next.v[pixel][13:2] + 12'(&request_next.v[pixel][1:0]);
-    end
-  end
+  // Copy of the texture fields of the request register, loaded with it, so
+  // that the copy sits beside the footprint logic
 
   // Equal tiles of two pixels, and tiles one apart, at texel offset 0, also
   // formed on the way in. The check for one apart compares the carries that
@@ -69,6 +58,15 @@ module tc_footprint
       return equal;
     end
     return first_moves ? second_follows : first_follows;
+  endfunction
+
+  // equal tiles of two texel offsets, from the order at offset 0 and the
+  // offsets that cross into the next tile
+  function automatic logic tile_match(input logic [2:0] order, input logic first_moves, input logic second_moves);
+    if (first_moves == second_moves) begin
+      return order[0];
+    end
+    return first_moves ? order[1] : order[2];
   endfunction
 
   logic [PIXELS-1:0][PIXELS-1:0] next_equal_x;
@@ -93,19 +91,6 @@ module tc_footprint
           (first % 2 == 1) & (&request_next.u[first / 2][1:0]), (second % 2 == 1) & (&request_next.u[second / 2][1:0]));
         next_same_y[first][second] = same_tile(next_equal_y[first / 2][second / 2], next_follows_y[second / 2][first / 2], next_follows_y[first / 2][second / 2],
           (first % 2 == 1) & (&request_next.v[first / 2][1:0]), (second % 2 == 1) & (&request_next.v[second / 2][1:0]));
-      end
-    end
-  end
-
-  // same line of two texels of different pixels, so that T0 starts from
-  // the pair rather than from its column and row
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] next_same_line;
-
-  always_comb begin
-    for (int first = 0; first < CANDIDATES; first++) begin
-      for (int second = 0; second < CANDIDATES; second++) begin
-        next_same_line[first][second] = next_same_x[2 * (first / 4) + first % 2][2 * (second / 4) + second % 2]
-          & next_same_y[2 * (first / 4) + (first % 4) / 2][2 * (second / 4) + (second % 4) / 2];
       end
     end
   end
@@ -142,10 +127,13 @@ module tc_footprint
   logic [PIXELS-1:0][3:0] t0_group;
   logic [PIXELS-1:0][1:0] t0_u_low;
   logic [PIXELS-1:0][1:0] t0_v_low;
+  logic [PIXELS-1:0] t0_wrap_x;
+  logic [PIXELS-1:0] t0_wrap_y;
   logic [PIXELS-1:0][2:0] t0_comp;
-  logic [PIXELS-1:0][1:0][11:0] t0_tile_x;
-  logic [PIXELS-1:0][1:0][11:0] t0_tile_y;
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] t0_same_line;
+  logic [PIXELS-1:0][11:0] t0_tile_x;
+  logic [PIXELS-1:0][11:0] t0_tile_y;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_x;
+  logic [2*PIXELS-1:0][2*PIXELS-1:0] t0_same_y;
   logic [PIXELS-1:0][PIXELS-1:0][1:0][3:0] t0_row_hot;
   logic [BASE_BITS-1:0] t0_base;
 
@@ -162,12 +150,17 @@ module tc_footprint
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       t0_u_low[pixel] <= request_next.u[pixel][1:0];
       t0_v_low[pixel] <= request_next.v[pixel][1:0];
+      t0_wrap_x[pixel] <= &request_next.u[pixel][1:0];
+      t0_wrap_y[pixel] <= &request_next.v[pixel][1:0];
     end
     t0_comp <= request_next.comp;
-    t0_tile_x <= next_tile_x;
-    t0_tile_y <= next_tile_y;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      t0_tile_x[pixel] <= request_next.u[pixel][13:2];
+      t0_tile_y[pixel] <= request_next.v[pixel][13:2];
+    end
     t0_base <= request_next.base;
-    t0_same_line <= next_same_line;
+    t0_same_x <= next_same_x;
+    t0_same_y <= next_same_y;
     t0_group <= next_group;
   end
 
@@ -189,15 +182,19 @@ module tc_footprint
   logic [PIXELS-1:0] wrap_x;
   logic [PIXELS-1:0] wrap_y;
 
-  assign tile_x = t0_tile_x;
-  assign tile_y = t0_tile_y;
-
+  // The tiles of texel offset 1 are formed at T0 rather than on the way in.
+  // They feed only the data side of the set selects and the T1 registers.
   always_comb begin
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      wrap_x[pixel] = &t0_u_low[pixel];
-      wrap_y[pixel] = &t0_v_low[pixel];
+      tile_x[pixel][0] = t0_tile_x[pixel];
+      tile_x[pixel][1] = t0_tile_x[pixel] + 12'(t0_wrap_x[pixel]);
+      tile_y[pixel][0] = t0_tile_y[pixel];
+      tile_y[pixel][1] = t0_tile_y[pixel] + 12'(t0_wrap_y[pixel]);
     end
   end
+
+  assign wrap_x = t0_wrap_x;
+  assign wrap_y = t0_wrap_y;
 
   // equal tile columns and rows inside a pixel
   logic [CANDIDATES-1:0][CANDIDATES-1:0] same_inside;
@@ -206,6 +203,18 @@ module tc_footprint
     for (int first = 0; first < CANDIDATES; first++) begin
       for (int second = 0; second < CANDIDATES; second++) begin
         same_inside[first][second] = ((first % 2 == second % 2) | ~wrap_x[first / 4]) & ((first % 4) / 2 == (second % 4) / 2 | ~wrap_y[first / 4]);
+      end
+    end
+  end
+
+  // same line of two texels of different pixels
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] same_line;
+
+  always_comb begin
+    for (int first = 0; first < CANDIDATES; first++) begin
+      for (int second = 0; second < CANDIDATES; second++) begin
+        same_line[first][second] = t0_same_x[2 * (first / 4) + first % 2][2 * (second / 4) + second % 2]
+          & t0_same_y[2 * (first / 4) + (first % 4) / 2][2 * (second / 4) + (second % 4) / 2];
       end
     end
   end
@@ -227,7 +236,7 @@ module tc_footprint
         if (other / 4 == pixel) begin
           same[candidate][other] = same_inside[candidate][other];
         end else begin
-          same[candidate][other] = candidate < other ? t0_same_line[candidate][other] : t0_same_line[other][candidate];
+          same[candidate][other] = candidate < other ? same_line[candidate][other] : same_line[other][candidate];
         end
       end
     end
@@ -354,6 +363,8 @@ module tc_footprint
   logic [PIXELS-1:0] t1_mask;
   logic [PIXELS-1:0][1:0] t1_u_low;
   logic [PIXELS-1:0][1:0] t1_v_low;
+  logic [PIXELS-1:0] t1_wrap_x;
+  logic [PIXELS-1:0] t1_wrap_y;
   logic [PIXELS-1:0][2:0] t1_comp;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_x;
   logic [PIXELS-1:0][1:0][11:0] t1_tile_y;
@@ -377,7 +388,7 @@ module tc_footprint
   // quad is the pass ahead of this quad's first pass
   logic [2*PIXELS-1:0][2*PIXELS-1:0] earlier_x;
   logic [2*PIXELS-1:0][2*PIXELS-1:0] earlier_y;
-  logic earlier_texture;
+  logic [PIXELS-1:0] earlier_texture;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] earlier_line;
 
   // The texture match is found as the quad enters T0, against the quad that
@@ -389,21 +400,76 @@ module tc_footprint
   assign next_texture_t0 = (request_next.base == t0_base) & (request_next.pitch == t0_pitch);
   assign next_texture_t1 = (request_next.base == t1_base) & (request_next.pitch == t1_pitch);
 
+  // kept in one copy for the lines of each pixel, like the bank rows
+  for (genvar copy = 0; copy < PIXELS; copy++) begin : texture_copy
+    (* keep *)
+    always_ff @(posedge t0_clk) begin
+      earlier_texture[copy] <= load ? next_texture_t0 : next_texture_t1;
+    end
+  end
+
+  // The tiles of that quad are chosen before the compares, from a flag of
+  // the T0 copy rather than from the load. A texture quad in T0 is in T1
+  // or loads at the next request load, and a feedback or zero-mask quad
+  // never reaches T1.
+  logic t0_texture;
+  logic [PIXELS-1:0][11:0] ahead_tile_x;
+  logic [PIXELS-1:0][11:0] ahead_tile_y;
+  logic [PIXELS-1:0][2:0][11:0] ahead_order_x;
+  logic [PIXELS-1:0][2:0][11:0] ahead_order_y;
+
   always_ff @(posedge t0_clk) begin
-    earlier_texture <= load ? next_texture_t0 : next_texture_t1;
+    t0_texture <= |request_next.mask & ~request_feedback;
+  end
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      ahead_tile_x[pixel] = t0_texture ? t0_tile_x[pixel] : t1_tile_x[pixel][0];
+      ahead_tile_y[pixel] = t0_texture ? t0_tile_y[pixel] : t1_tile_y[pixel][0];
+      ahead_order_x[pixel] = {ahead_tile_x[pixel] + 12'd1, ahead_tile_x[pixel] - 12'd1, ahead_tile_x[pixel]};
+      ahead_order_y[pixel] = {ahead_tile_y[pixel] + 12'd1, ahead_tile_y[pixel] - 12'd1, ahead_tile_y[pixel]};
+    end
+  end
+
+  // Tile columns and rows of each pixel against those of each pixel of the
+  // quad ahead, compared at texel offset 0 as the quad enters and registered
+  // as {one above, one below, equal}. The neighbours of the quad ahead's
+  // tiles come from registers, so the way in holds only equal compares. The
+  // texel offsets select among the three at T0.
+  logic [PIXELS-1:0][PIXELS-1:0][2:0] next_ahead_x;
+  logic [PIXELS-1:0][PIXELS-1:0][2:0] next_ahead_y;
+  logic [PIXELS-1:0][PIXELS-1:0][2:0] t0_ahead_x;
+  logic [PIXELS-1:0][PIXELS-1:0][2:0] t0_ahead_y;
+
+  always_comb begin
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int other = 0; other < PIXELS; other++) begin
+        for (int order = 0; order < 3; order++) begin
+          next_ahead_x[pixel][other][order] = request_next.u[pixel][13:2] == ahead_order_x[other][order];
+        end
+        for (int order = 0; order < 3; order++) begin
+          next_ahead_y[pixel][other][order] = request_next.v[pixel][13:2] == ahead_order_y[other][order];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge t0_clk) begin
+    t0_ahead_x <= next_ahead_x;
+    t0_ahead_y <= next_ahead_y;
   end
 
   always_comb begin
     for (int first = 0; first < 2 * PIXELS; first++) begin
       for (int second = 0; second < 2 * PIXELS; second++) begin
-        earlier_x[first][second] = tile_x[first / 2][first % 2] == t1_tile_x[second / 2][second % 2];
-        earlier_y[first][second] = tile_y[first / 2][first % 2] == t1_tile_y[second / 2][second % 2];
+        earlier_x[first][second] = tile_match(t0_ahead_x[first / 2][second / 2], (first % 2 == 1) & wrap_x[first / 2], (second % 2 == 1) & t1_wrap_x[second / 2]);
+        earlier_y[first][second] = tile_match(t0_ahead_y[first / 2][second / 2], (first % 2 == 1) & wrap_y[first / 2], (second % 2 == 1) & t1_wrap_y[second / 2]);
       end
     end
     // at most one distinct line of the earlier quad has a line's tiles
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
       for (int other = 0; other < CANDIDATES; other++) begin
-        earlier_line[candidate][other] = earlier_texture & t1_distinct[other] & earlier_x[2 * (candidate / 4) + candidate % 2][2 * (other / 4) + other % 2] & earlier_y[2 * (candidate / 4) + (candidate % 4) / 2][2 * (other / 4) + (other % 4) / 2];
+        earlier_line[candidate][other] = earlier_texture[candidate / 4] & t1_distinct[other] & earlier_x[2 * (candidate / 4) + candidate % 2][2 * (other / 4) + other % 2] & earlier_y[2 * (candidate / 4) + (candidate % 4) / 2][2 * (other / 4) + (other % 4) / 2];
       end
     end
   end
@@ -450,6 +516,8 @@ module tc_footprint
     t1_mask <= t0_mask;
     t1_u_low <= t0_u_low;
     t1_v_low <= t0_v_low;
+    t1_wrap_x <= wrap_x;
+    t1_wrap_y <= wrap_y;
     t1_comp <= t0_comp;
     t1_tile_x <= tile_x;
     t1_tile_y <= tile_y;
