@@ -407,6 +407,16 @@ bank (a pass entering the table, a feedback quad or a bubble), so each pass uses
 the data stage once. A replay that has waited 16 cycles goes ahead of the next
 all-hit pass.
 
+Ready entries are replayed in turn at two levels. The deferred table is split
+into six groups of eight entries, and each group has a registered flag that is
+set while it holds a ready entry. The choice takes the first flagged group
+after the group of the previous choice, wrapping round, and within that group the
+first ready entry after the group's own previous choice, again wrapping round. An
+entry takes part in the choice from the edge at which its last wait bit clears,
+but its group is flagged only from the next edge, so an entry alone in its group
+is chosen one cycle later than one whose group is already flagged. The choice is
+made one cycle ahead of the replay register.
+
 Feedback
 ========
 

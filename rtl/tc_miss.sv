@@ -407,44 +407,81 @@ module tc_miss
     assign table_pass[index] = stored_pass;
   end
 
-  // replay choice, one cycle ahead of the replay register, over the ready
-  // entries registered at the last edge: the first above the last pick, else
-  // the first
+  // Replay choice, one cycle ahead of the replay register, in turn over
+  // groups of eight entries and in turn within the chosen group. The group
+  // turn reads registered group flags, so no search runs over the whole
+  // table. A flag still counts the pick loaded at the last edge, so the
+  // chosen group can offer nothing when it holds only that pick. It is then
+  // the group of the last pick, which comes last in the turn, so no other
+  // group was flagged.
+  localparam int GROUP = 8;
+  localparam int GROUPS = TABLE / GROUP;
+
   logic pick_valid;
   logic [TABLE-1:0] picked;
   logic [TABLE-1:0] pick_copy;
   logic replay_copy;
   logic copy_use;
   logic copy_leave;
-  logic [TABLE-1:0] pick_above;
-  logic [TABLE-1:0] replay_request;
-  logic [TABLE-1:0] replay_upper;
-  logic [TABLE-1:0] replay_upper_below;
-  logic [TABLE-1:0] request_below;
+  logic [GROUPS-1:0] group_ready;
+  logic [GROUPS-1:0] group_above;
+  logic [GROUPS-1:0][GROUP-1:0] pick_above;
+  logic [GROUPS-1:0][GROUP-1:0] replay_request;
+  logic [GROUPS-1:0][GROUP-1:0] candidate;
+  logic [GROUPS-1:0][GROUP-1:0] candidate_above;
+  logic [GROUPS-1:0] candidate_any;
+  logic [GROUPS-1:0] group_grant;
+  logic [GROUPS-1:0] group_grant_above;
+  logic [GROUPS-1:0] group_take;
   logic [TABLE-1:0] replay_grant;
-  logic [TABLE-1:0] replay_above;
+  logic grant_any;
   logic pick_load;
   logic replay_load;
 
   assign replay_request = table_ready & ~pick_copy;
-  assign replay_upper = replay_request & pick_above;
 
-  tc_priority #(
-    .WIDTH(TABLE)
-  ) u_upper_priority (
-    .request(replay_upper),
-    .below(replay_upper_below)
-  );
+  // within each group, the first request above the group's last pick, else the first
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [2*GROUP-1:0] request;
+      logic [2*GROUP-1:0] below;
+      logic [2*GROUP-1:0] first;
 
-  tc_priority #(
-    .WIDTH(TABLE)
-  ) u_replay_priority (
-    .request(replay_request),
-    .below(request_below)
-  );
+      request = {replay_request[group], replay_request[group] & pick_above[group]};
+      for (int index = 0; index < 2 * GROUP; index++) begin
+        below[index] = |(request & (((2 * GROUP)'(1) << index) - (2 * GROUP)'(1)));
+      end
+      first = request & ~below;
+      candidate[group] = first[GROUP-1:0] | first[2*GROUP-1:GROUP];
+      candidate_above[group] = below[GROUP] ? below[GROUP-1:0] : below[2*GROUP-1:GROUP];
+      candidate_any[group] = |replay_request[group];
+    end
+  end
 
-  assign replay_grant = (|replay_upper) ? (replay_upper & ~replay_upper_below) : (replay_request & ~request_below);
-  assign replay_above = (|replay_upper) ? replay_upper_below : request_below;
+  // groups in the same way, over the registered flags
+  always_comb begin
+    logic [2*GROUPS-1:0] request;
+    logic [2*GROUPS-1:0] below;
+    logic [2*GROUPS-1:0] first;
+
+    request = {group_ready, group_ready & group_above};
+    for (int index = 0; index < 2 * GROUPS; index++) begin
+      below[index] = |(request & (((2 * GROUPS)'(1) << index) - (2 * GROUPS)'(1)));
+    end
+    first = request & ~below;
+    group_grant = first[GROUPS-1:0] | first[2*GROUPS-1:GROUPS];
+    group_grant_above = below[GROUPS] ? below[GROUPS-1:0] : below[2*GROUPS-1:GROUPS];
+  end
+
+  assign group_take = group_grant & candidate_any;
+  assign grant_any = |group_take;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      replay_grant[group * GROUP +: GROUP] = candidate[group] & {GROUP{group_grant[group]}};
+    end
+  end
+
   assign pick_load = ~pick_valid | replay_load;
 
   // replay register
@@ -521,7 +558,9 @@ module tc_miss
       insert_target <= '0;
       table_has_free <= 1'b0;
       pick_valid <= 1'b0;
-      pick_above <= ~TABLE'(1);
+      group_ready <= '0;
+      group_above <= '0;
+      pick_above <= '0;
       replay_age <= '0;
     end else begin
       t3_valid <= commit | (t3_valid & ~t3_leave);
@@ -538,10 +577,16 @@ module tc_miss
           table_ready[index] <= valid_next[index] & ~|(table_pending[index] & ~table_fill[index]);
         end
       end
+      for (int group = 0; group < GROUPS; group++) begin
+        group_ready[group] <= |replay_request[group];
+        if (pick_load && group_take[group]) begin
+          pick_above[group] <= candidate_above[group];
+        end
+      end
       if (pick_load) begin
-        pick_valid <= |replay_request;
-        if (|replay_request) begin
-          pick_above <= replay_above;
+        pick_valid <= grant_any;
+        if (grant_any) begin
+          group_above <= group_grant_above;
         end
       end
       if (replay_load) begin
