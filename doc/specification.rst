@@ -357,9 +357,15 @@ way has at most one busy miss entry, because the line is pinned from its
 allocation until its pass replays, so that fill is the one that the line waits
 for. The deferred table has ``SLOTS`` entries, each holding what the replay
 needs to rebuild the bank command and the pins. The entry for the next insert
-is chosen a cycle ahead among the entries that were free at the last edge, so
-an entry emptied by a replay can take a new pass at the second edge after the
-replay.
+is chosen a cycle ahead. Each group of eight entries has a registered flag that
+is set when the group held a free entry other than the target at the last edge,
+or two such entries for the group that now holds the target. The choice takes
+the first free entry other than the target in the first flagged group. An entry
+emptied by a replay can therefore take a new pass at the second edge after the
+replay if its group is already flagged, and at the third edge otherwise. When
+the group of the target is the only one with free entries and held only one
+besides the target, the table shows no free entry for one cycle after the
+insert that takes the target.
 
 .. list-table:: Deferred table entry
    :header-rows: 1

@@ -56,6 +56,8 @@ module tc_miss
 );
 
   localparam int TABLE = SLOTS;
+  localparam int GROUP = 8;
+  localparam int GROUPS = TABLE / GROUP;
 
   // first and last idle entry and whether there are two, each by a tree of
   // depth five, so that no choice waits for another
@@ -361,14 +363,21 @@ module tc_miss
   end
 
   // Insert target, a registered free entry that stays until an insert takes
-  // it. The next one is searched in every cycle among the entries that were
-  // free at the last edge, without the current target, and the insert only
-  // selects it, so T3 reaches no search over the table. With the table full
-  // the target is none and the search result is taken in every cycle. An
-  // entry that a replay empties counts as free from the edge after.
+  // it. The next one is chosen in every cycle, and the insert only selects
+  // it, so T3 reaches no search over the table. With the table full the
+  // target is none and the choice is taken in every cycle. The choice takes
+  // the first group of eight with a registered flag and then the first free
+  // entry of that group other than the target. The flags are formed from the
+  // free entries without the target at the last edge, and a target that has
+  // just moved into a group was counted there, so the group of the target is
+  // flagged only if it held two, which leaves a flagged group never empty.
   logic [TABLE-1:0] valid_next;
   logic [TABLE-1:0] free_rest;
-  logic [TABLE-1:0] free_rest_below;
+  logic [GROUPS-1:0][GROUP-1:0] free_group;
+  logic [GROUPS-1:0] free_one;
+  logic [GROUPS-1:0] free_two;
+  logic [GROUPS-1:0] free_flag;
+  logic [GROUPS-1:0] free_first_group;
   logic [TABLE-1:0] next_target;
   logic has_next;
   logic target_move;
@@ -376,16 +385,24 @@ module tc_miss
   assign insert = t3_table & ~t3_all_hit & table_has_free;
 
   assign free_rest = ~table_valid & ~insert_target;
+  assign free_group = free_rest;
 
-  tc_priority #(
-    .WIDTH(TABLE)
-  ) u_insert_priority (
-    .request(free_rest),
-    .below(free_rest_below)
-  );
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      free_flag[group] = (|insert_target[group * GROUP +: GROUP]) ? free_two[group] : free_one[group];
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      free_first_group[group] = free_flag[group] & ~|(free_flag & ((GROUPS'(1) << group) - GROUPS'(1)));
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int index = 0; index < GROUP; index++) begin
+        next_target[group * GROUP + index] = free_first_group[group] & free_group[group][index]
+          & ~|(free_group[group] & ((GROUP'(1) << index) - GROUP'(1)));
+      end
+    end
+  end
 
-  assign next_target = free_rest & ~free_rest_below;
-  assign has_next = |free_rest;
+  assign has_next = |free_flag;
   assign target_move = insert | ~table_has_free;
 
   for (genvar index = 0; index < TABLE; index++) begin : deferred
@@ -414,9 +431,6 @@ module tc_miss
   // chosen group can offer nothing when it holds only that pick. It is then
   // the group of the last pick, which comes last in the turn, so no other
   // group was flagged.
-  localparam int GROUP = 8;
-  localparam int GROUPS = TABLE / GROUP;
-
   logic pick_valid;
   logic [TABLE-1:0] picked;
   logic [TABLE-1:0] pick_copy;
@@ -557,6 +571,8 @@ module tc_miss
       table_ready <= '0;
       insert_target <= '0;
       table_has_free <= 1'b0;
+      free_one <= '0;
+      free_two <= '0;
       pick_valid <= 1'b0;
       group_ready <= '0;
       group_above <= '0;
@@ -568,6 +584,10 @@ module tc_miss
       table_valid <= valid_next;
       insert_target <= target_move ? next_target : insert_target;
       table_has_free <= ~target_move | has_next;
+      for (int group = 0; group < GROUPS; group++) begin
+        free_one[group] <= |free_group[group];
+        free_two[group] <= |(free_group[group] & ~(free_group[group] & -free_group[group]));
+      end
       for (int index = 0; index < TABLE; index++) begin
         if (insert && insert_target[index]) begin
           table_pending[index] <= pending_in;
