@@ -2784,6 +2784,83 @@ module hilltop_tc_tb;
     return u_l2.line_reads.exists(line) ? u_l2.line_reads[line] : 0;
   endfunction
 
+  // A quad right behind another, with one active pixel each, in the same tile row (or column) of the
+  // same texture. In each pair exactly one of the two footprints crosses into the next tile along the
+  // other axis, and the quad behind shares that crossing footprint's first or second line or lies one
+  // tile past it. Every pair of pixels is tried on a fresh block, so each line of the two quads is read
+  // from the L2 exactly once, and lines one tile apart are never taken from the pass ahead.
+  task automatic reuse_beside_crossing();
+    quad_t ahead;
+    quad_t behind;
+    logic [33:0] lines[$];
+    logic [33:0] line;
+    int reads;
+    int tile;
+    int row;
+    begin_case("reuse_beside_crossing");
+    set_l2(1, 10, 1);
+    for (int axis = 0; axis < 2; axis++) begin
+      for (int order = 0; order < 2; order++) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int q = 0; q < 4; q++) begin
+            for (int step = 0; step < 3; step++) begin
+              ahead = new_quad(28'h0E00000 + 28'(fresh_k(8)), 2);
+              behind = new_quad(ahead.base, 2);
+              ahead.mask = 4'(1 << q);
+              behind.mask = 4'(1 << p);
+
+              // tiles 5 to 8, so some crossings are also block edges
+              tile = 5 + (p + 2 * q) % 4;
+              row = 4 * (1 + (p + q) % 4);
+              if (order == 0) begin
+                ahead.u[q] = 14'(4 * tile + 3);
+                behind.u[p] = 14'(4 * (tile + step) + step);
+              end else begin
+                behind.u[p] = 14'(4 * tile + 3);
+                ahead.u[q] = 14'(4 * (tile + step) + 2 - step);
+              end
+              ahead.v[q] = 14'(row + q % 3);
+              behind.v[p] = 14'(row + p % 3);
+              if (axis == 1) begin
+                {ahead.u[q], ahead.v[q]} = {ahead.v[q], ahead.u[q]};
+                {behind.u[p], behind.v[p]} = {behind.v[p], behind.u[p]};
+              end
+
+              lines.delete();
+              for (int pixel = 0; pixel < 4; pixel++) begin
+                for (int texel = 0; texel < 4; texel++) begin
+                  if (ahead.mask[pixel]) begin
+                    line = texel_line(ahead.base, 2, ahead.u[pixel] + 14'(texel % 2), ahead.v[pixel] + 14'(texel / 2));
+                    if (!(line inside {lines}))
+                      lines.push_back(line);
+                  end
+                  if (behind.mask[pixel]) begin
+                    line = texel_line(behind.base, 2, behind.u[pixel] + 14'(texel % 2), behind.v[pixel] + 14'(texel / 2));
+                    if (!(line inside {lines}))
+                      lines.push_back(line);
+                  end
+                end
+              end
+
+              reads = u_l2.reads;
+              u_quads.send(ahead);
+              u_quads.send(behind);
+              wait_idle(4000);
+              if (u_l2.reads - reads != lines.size())
+                fail($sformatf("axis %0d order %0d, pixel %0d behind pixel %0d, step %0d: %0d L2 reads for %0d cold lines",
+                  axis, order, p, q, step, u_l2.reads - reads, lines.size()));
+              foreach (lines[i])
+                if (reads_of(lines[i]) != 1)
+                  fail($sformatf("axis %0d order %0d, pixel %0d behind pixel %0d, step %0d: line %h read %0d times",
+                    axis, order, p, q, step, lines[i], reads_of(lines[i])));
+            end
+          end
+        end
+      end
+    end
+    end_case();
+  endtask
+
   // each line of a quad takes block 0 and block 2^28 - 1 in turn, with one pixel's footprint across a
   // block edge or the texture edge in x, y or both. The other pixels read the first or the last line of
   // that footprint, or two lines of another tile ahead of it, or a quad reading the upper half of the
@@ -2981,6 +3058,7 @@ module hilltop_tc_tb;
     block_aliasing();
     reuse_across_textures();
     reuse_near_lines();
+    reuse_beside_crossing();
     block_number_bits();
     address_top();
   endtask
