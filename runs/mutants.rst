@@ -609,3 +609,76 @@ simulation times are the sums of the wall times that Verilator reports for the b
 and ``edges`` took 0.43 s and 1.63 s of them. The load average was near 6 during the first run and
 16 to 19 during the bench and coverage checks of the second, so the check times of the two runs
 are not comparable.
+
+Pass-ahead tile compares of the footprint
+-----------------------------------------
+
+The footprint stage now compares the tile column and row of each pixel with those of each pixel of
+the quad ahead as the quad enters T0, and the texel offsets that cross into the next tile select
+among the results at T0. The default draw on the RTL of commit e0b7a43 left survivor 23::
+
+  rtl/tc_footprint.sv:69: 'first_moves ? order[1] : order[2]' stuck at 1, in the logic of u_footprint.earlier_x
+
+The mutated netlist applies the change to one compare only, that of texel column 1 of pixel 0
+against texel column 1 of pixel 0 of the quad ahead. When exactly one of the two footprints crosses
+into the next tile column, that compare reports equal tile columns whatever the tiles are.
+
+``edges: reuse_beside_crossing`` sends pairs of back-to-back quads of one active pixel each on one
+texture, so the second quad loads beside the first quad's only pass. In each pair exactly one of the
+two footprints crosses a tile edge in x (or in y), and the other lies in the same tile row (or
+column) and reads the crossing footprint's first line, its second line, or the tile one past it. Both
+orders are sent (the quad ahead crossing and the quad behind crossing), for each of the 16 pairs of
+pixels, with tile columns 5 to 8 so that some crossings are also 4 KB block edges. Every pair starts
+on a block not used before, and each line of the two quads must be read from the L2 exactly once,
+whether the second quad reuses the line from the pass ahead or looks it up and finds it. The quad
+port checks the data of every lane, as in every case. The case sends 384 quads and adds 7,200 cycles
+to ``edges`` (49,887 cycles before, 57,035 after).
+
+The case passes on mutant 23. The mutated compare only counts when both its texels are the first of
+their lines in their quads, and a texel of column 1 is the first of its line only when its footprint
+crosses into the next tile column. Otherwise it shares the line of texel column 0 of the same pixel,
+and the reuse of that line is taken from the compare of column 0. With exactly one footprint
+crossing, one of the two texels is therefore never the first of its line, and the false match is
+dropped before a lookup or a reused line is chosen. No quad within the specification was found that
+makes this mutant visible at the ports, and it is listed as open. This follows from reading the RTL
+and the mutated netlist, and it was not proved.
+
+The same fault was applied by hand to a scratch copy of ``rtl/tc_footprint.sv`` that was not kept,
+on the compare of texel column 1 of pixel 0 against texel column 0 of pixel 0 ahead, where a single
+crossing leaves both texels first of their lines. The new case fails there in x, and the same change
+on the tile rows fails it in y::
+
+  ERROR cycle 17778 quad port: tag 38 accepted at cycle 17752 returned wrong data (feedback 0, mask 0001, base 0f008a0, pitch 2)
+  ERROR cycle 17787: axis 0 order 1, pixel 0 behind pixel 0, step 0: 1 L2 reads for 2 cold lines
+  ERROR cycle 17787: axis 0 order 1, pixel 0 behind pixel 0, step 0: line 03c022816 read 0 times
+  CASE reuse_beside_crossing FAIL
+
+Both scratch faults are also caught by other ``edges`` cases (``block_edges`` and
+``reuse_near_lines`` in x, ``texture_edges`` and ``address_top`` in y).
+
+The figures come from ``signoff run signoff/hilltop_tc.toml -j 2 --only
+design,bench,coverage,mutants`` (signoff 1.6d, default draw) on the RTL of commit 0c90d08 and the
+bench of commit 1d6e406. The tag stage changed after e0b7a43, so this draw numbers the same change
+24. It still holds the compare of pixel 0 against pixel 0 ahead, and it still survives. The load
+average was 7 to 9 during the run.
+
+==========================  ==================
+figure                      bench of 1d6e406
+==========================  ==================
+bench runs passed           12 of 12
+workload figure             0.875
+``edges`` cycles            57,035
+RTL simulation, 12 runs     19.5 s
+mutants, all modules        28 of 30
+mutants, control logic      20 of 20
+survivors                   10, 24
+lines covered               2039 of 2039
+branches covered            636 of 636
+bench check                 317 s
+coverage check              330 s
+mutants check               1036 s
+==========================  ==================
+
+Survivor 10 is the sequencer mutant described above (``rtl/tc_ctl_sequencer.sv`` line 55). The
+simulation time is the sum of the wall times that Verilator reports for the bench check's runs, of
+which ``edges`` took 1.9 s and ``hazards`` 10.4 s.
