@@ -51,8 +51,9 @@ same way.
        to 0.61 to 0.75 quads per clock.
      - serious
      - ``SLOTS`` is 48, the value of the sizing rule, where the workload
-       measures 0.876 quads per clock at an L2 of 40 to 60 clocks and 0.832
-       at 60 clocks.
+       measured 0.876 quads per clock at an L2 of 40 to 60 clocks and 0.832
+       at 60 clocks on the sizing run, and 0.869 at 40 to 60 clocks on the
+       RTL of commit 37488c4.
      - workload run at ``SLOTS`` = 48, and again at the longest L2 latency of
        the workload (run record *Slot sizing*)
    * - LM-1

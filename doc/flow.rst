@@ -636,8 +636,15 @@ Hold is mended after the stitch instead (Hold repair).
 Hold repair
 ===========
 
-``flow/hold.tcl`` reads the stitched database and mends hold at both corners
-with ``scan_en`` free. The shift paths are timed in func mode as well, because
+``flow/hold.tcl`` reads the stitched database and first mends setup with the
+built tree, in func mode. ``repair_design`` buffers the nets that the tree stage
+lengthened (cloned clock gates and moved cells), and ``repair_timing -setup``
+then works on the worst endpoint for 250 passes without its last-gasp phase. On
+run r12's tree this took setup from -598.8 to -365.9 ps. The placement stage's
+flavour swap over every failing endpoint is not repeated here, because with
+propagated clocks it had not ended after 35 minutes.
+
+The stage then mends hold at both corners with ``scan_en`` free. The shift paths are timed in func mode as well, because
 the SI hold check of ``SDFHx*`` carries no condition. The stage works in rounds.
 Each round finds the endpoints under the hold target of 15 ps at each corner,
 and every such endpoint pin is moved behind ``HB4xp67`` delay cells on its own

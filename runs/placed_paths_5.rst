@@ -98,9 +98,73 @@ compare matrix of the footprint split over T0 and T1, and a look-ahead pick in t
 Run to run, fp6_a and fp6_b (the same global placement, five cells moved) differed by about 20 ps of
 worst slack and 30 ns of total negative slack, so differences below that are not read as gains.
 
+Run r14: tag copies, tile compares on the way into T0, two-level replay pick
+---------------------------------------------------------------------------
+
+Run r14_9aca17d takes the RTL of commit 9aca17d (the next round: kept copies of the current tag
+bits for the RAM, held-word and pending-write compares and the reset taken off the staged-match
+selects; the footprint's tile compares made as the quad enters T0; a two-level round-robin replay
+pick and a registered per-group free choice in the miss unit) to the repair stage at eight threads.
+Its RTL is that of main at commit 47245e7, which adds only a bench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r13_764711e
+     - r14_9aca17d
+   * - cells at synthesis
+     - 105,951
+     - 106,503
+   * - instances after repair (SLVT)
+     - 171,933 (8,589)
+     - 171,356 (8,382)
+   * - worst setup slack
+     - -307.4 ps
+     - -288.8 ps
+   * - total negative slack
+     - -66.9 ns
+     - -46.2 ns
+   * - failing endpoints after the flavour swap
+     - 1,017
+     - 766
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (start -> end)
+     - r13_764711e
+     - r14_9aca17d
+   * - ``u_tag.current`` -> ``t3_command``
+     - -307.4 ps
+     - not among the 40 worst
+   * - tag RAM ``rd_out`` -> ``t3_command`` (estimate)
+     - not among the 40 worst
+     - -225.1 ps
+   * - footprint ``t0_tile_x`` -> ``lookup_set``
+     - -230.9 ps
+     - the register is gone; ``t0_same_x`` -> ``lookup_set`` -288.8 ps (84 endpoints)
+   * - ``from_pass`` -> ``query_pinned``
+     - -150.4 ps
+     - -283.6 ps
+   * - miss ``pick_copy`` -> ``pick_above``
+     - -197.5 ps
+     - not among the 40 worst
+   * - ``pending_write[].stored_word`` -> ``staged_same``, ``t3_all_hit``
+     - not among the 40 worst
+     - -207.4 ps, -195.7 ps
+
+The replay pick and the tag compare from ``current`` left the top of the list and the total fell by
+another 20.7 ns. The footprint's lookup sets now start from the registered compare results
+(``t0_same_x``) and still miss by 288.8 ps, so the cone after the compare is what needs splitting.
+``from_pass`` into the miss unit's pin query got worse by 133 ps with no change to it, which is
+within what the placement of its ten copies can move; it is the first candidate for a select moved
+into the miss unit. The tag RAM's read data into the T3 command rests on the typical-only macro
+model and is an estimate.
+
 What was not checked
 --------------------
 
-The RTL round was measured at placement only. Its tree, hold stage and global routing are in
+Both rounds were measured at placement only. Its tree, hold stage and global routing are in
 runs/full_pass_3.rst under run r13. The unit timings that the branches report are wire-load free
 and are not repeated here.

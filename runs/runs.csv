@@ -59,3 +59,17 @@ place,fp6_a_8feb969,-695.2,-667671.9,,,,23107.9,162931,r12's netlist; south L2 p
 repair,fp6_a_8feb969,-235.1,-127881.5,,,,23204.3,164049,slot write masks out of the 3000 worst endpoints (r12 -247.3); l2_wb_valid -156.3 (r12 -230.4); worst fresh_entry -> tN_command
 place,fp6_b_afda5fd,-700.3,-646320.9,,,,23112.4,162984,fp6_a's global placement with the l2_wb_valid gate and its three port registers moved to the pin before repair
 repair,fp6_b_afda5fd,-252.5,-98883.9,,,,23210.6,164101,l2_wb_valid +156.0 (fp6_a -156.3); reset -> u_feedback.port_held_reg -68.9; worst fresh_entry -> tN_command; repair spread about 20 ps and 30 ns against fp6_a
+cts,r12_5e63c70,-444.4,-454457.7,-116.7,,,,,fence step placed nothing; legalization within 30x15 um failed (DPL-0036); HPWL +7.7% after improve_placement; clk spread 93.5 ps; 232 clock pins over 40 ps
+stitch,r12_5e63c70,,,,,,,,15 chains on clk and one on ctl_clk; 6918 hold endpoints with scan_en free
+hold,r12_5e63c70,-602.4,-763115.5,-75.9,,,,,9351 delay cells and 13593 cells in all; hold endpoints 5573/6918 -> 786/1044 (slow/fast)
+grt,r12_5e63c70,-995.4,-1326919.0,-83.6,55793,,,,global routing 1397 s at 8 threads
+route,r12_5e63c70,,,,,398268,,,first detailed-routing iteration only; 3966 s; peak 30.8 GB
+final,r12_5e63c70,-1157.3,-1681595.1,-85.8,,,,,extracted; worst bank[0] rd_out[73] -> stage_texel[105] with 1238 ps of wire; third full pass to GDS and recorded sign-off run
+hold,post6_r12_tree_setup,-421.1,-563346.4,-81.7,,,,,r12's stitched block with setup repair on the built tree first (-598.8 -> -356.7 ps in 817 s at 4 threads); hold endpoints 826/1076
+grt,post6_r12_tree_setup,-884.0,-1099804.1,-94.6,56480,,,,global routing of the run above (r12 without it: -995.4 ps)
+synth,r13_764711e,,,,,,,105951,kept copies in the tag stage; footprint block numbers at T1; registered free entry in the miss unit; fp6 floorplan and macro-pin buffers
+repair,r13_764711e,-307.4,-66944.5,,,,,171933,instances with tap cells; 1017 failing endpoints; worst u_tag.current -> tN_command
+cts,r13_764711e,-434.1,-273958.3,-149.3,,,,,clk spread 120.9 ps (83.8 ps 1-99 pct); 316 clock pins over 40 ps; HPWL +5.0%
+hold,r13_764711e,,,,,,,,stopped at the supply check: a hold buffer on an M1 rail piece with no strap after the full legalization (PSM-0069)
+synth,r14_9aca17d,,,,,,,106503,current tag copies; footprint tile compares on the way into T0; two-level replay pick; 8 threads
+repair,r14_9aca17d,-288.8,-46210.5,,,,,171356,instances with tap cells; 766 failing endpoints; worst u_footprint.tN_same_x -> lookup_set
