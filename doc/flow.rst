@@ -637,10 +637,12 @@ Hold repair
 ===========
 
 ``flow/hold.tcl`` reads the stitched database and first mends setup with the
-built tree, in func mode. ``repair_design`` buffers the nets that the tree stage
-lengthened (cloned clock gates and moved cells), and ``repair_timing -setup``
-then works on the worst endpoint for 250 passes without its last-gasp phase. On
-run r12's tree this took setup from -598.8 to -365.9 ps. The placement stage's
+built tree, in func mode. ``repair_timing -setup`` works on the worst endpoint
+for 250 passes without its last-gasp phase. On run r12's tree this took setup
+from -598.8 to -356.7 ps. A ``repair_design`` ahead of it, for the nets that the
+tree stage lengthened, added 13,279 buffers that the legalization could not
+place near their nets, and was taken out (run record Third full pass to GDS).
+The placement stage's
 flavour swap over every failing endpoint is not repeated here, because with
 propagated clocks it had not ended after 35 minutes.
 

@@ -96,18 +96,14 @@ set cells_before [llength [$block getInsts]]
 # failing endpoint is left out: with propagated clocks it had not ended after 35 minutes. On run
 # r12 the repair took -598.8 ps to -329.1 ps in 200 passes and to -317.5 ps in 364. Its last-gasp
 # phase over every endpoint is skipped, since it had not ended 20 minutes after the passes.
+# A repair_design ahead of it was tried on the same block and taken out: its 13,279 buffers left the
+# incremental legalization no room, the full legalization grew HPWL to 2.35 mm (about 1.47 mm
+# without) in 2,681 s, and setup after the stage fell to -1,398 ps.
 set tree_setup_passes 250
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set start [clock seconds]
-
-# The tree stage clones clock gates and moves cells, so some nets grow long after the placement's
-# repair (a cloned gate's enable reached 1.2 ns of transition on run r12). On r12's stitched block
-# this found 6,108 slew misses and inserted 13,279 buffers in 59 s, taking setup from -598.8 to
-# -464.1 ps before legalization. After the setup repair below the stage reached -365.9 ps with it and
-# -356.7 ps without, so it stays for the transitions rather than for setup.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes $tree_setup_passes -skip_last_gasp
 set tree_setup_line [format "setup with the tree: %.1f -> %.1f ps, %d cells added, %d s" $setup_before \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [expr {[llength [$block getInsts]] - $cells_before}] \
