@@ -35,7 +35,7 @@ and M7 teal (`scripts/routed_picture.py`). No route crosses the notch (top right
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| cells | about 50,000 placed | 106,503 at synthesis and 171,356 instances (tap cells included) after setup repair (over); 106,8xx by the sign-off count (buffers and ties aside) on the third full pass | run `r14_9aca17d`; `runs/full_pass_3.rst` |
+| cells | about 50,000 placed | 106,503 at synthesis and 171,356 instances (tap cells included) after setup repair (over); 1.068e+05 by the sign-off count (buffers and ties aside) on the third full pass | run `r14_9aca17d`; `runs/full_pass_3.rst` |
 | `SLOTS` | 48 to 64, nearest 50,000 placed cells | 48 | `runs/slots_sizing.rst` |
 | quads per clock, workload | at least 0.8 | 0.869 (0.832 at an L2 of 60 clocks on the sizing run) | bench run test=workload on the RTL of commit 37488c4 (`signoff run --only design,bench`) |
 | hit latency | at most 10 clocks | 10 edges from acceptance to the filter's take | bench case hit_latency |
