@@ -682,3 +682,13 @@ mutants check               1036 s
 Survivor 10 is the sequencer mutant described above (``rtl/tc_ctl_sequencer.sv`` line 55). The
 simulation time is the sum of the wall times that Verilator reports for the bench check's runs, of
 which ``edges`` took 1.9 s and ``hazards`` 10.4 s.
+
+Replay pick order
+-----------------
+
+The miss unit's replay pick became a two-level round-robin in commit c5dcb89. A mutant run on that
+branch that read a mix of two commits (and so is not counted) showed two survivors in it: the enable
+of the group-level pointer and the enable of the pointer within a group, each stuck so that the
+pick stops rotating. The default draw on the merged RTL does not sample them. No bench case checks
+the order in which ready entries are replayed, so such a mutant would survive; this weakness is
+listed here and no case was added.
