@@ -65,7 +65,9 @@ Sign-off verdicts
 ``signoff run signoff/hilltop_tc.toml -j 8 --record`` on ``6_final.odb`` and ``6_final.gds``, started
 at 10:30 UTC at the end of the GDS stage, with the pending list of commit 55a500f. The lock check had
 nothing to compare in that build folder, so it is taken from CI, where it passes. The lines below are
-those that the run had printed by 13:35 UTC, 3 hours 5 minutes after its start.
+those of the run, which ended ``SIGNOFF OPEN hilltop_tc (not signed off): 19 passed; open: size,
+routing, ir, drc, lvs, slack, clocks, electrical`` after 11,297 s for its longest check (routing). Its
+figures are in ``runs/signoff.csv`` (power 217.1 mW on the workload, an estimate).
 
 .. list-table::
    :header-rows: 1
@@ -104,10 +106,15 @@ those that the run had printed by 13:35 UTC, 3 hours 5 minutes after its start.
      - OPEN
      - 23 of 26 rules (M4.S.2 8,905, M5.S.2 3,859, M4.AUX.3 3,158, M4.S.1 2,654 among them) on
        178 of the die's 888 windows
-   * - routing, levels, goals, faults
-     - not ended by 13:35 UTC
-     - the run was still working on them; its verdict and the figures that ``--record`` writes
-       to ``runs/signoff.csv`` are therefore not in this record
+   * - routing
+     - OPEN
+     - 4 of 47 items: corner-spacing and other markers on every layer of the one-iteration route
+   * - goals
+     - PASS
+     -
+   * - levels, faults
+     - N/A
+     - flat block; no fault listed
 
 Against the second pass, hold improved from -423 ps over 11,251 endpoints to -86 ps over 2,993, the
 lvs shorts grew from 4,017 to 5,885 and the drc markers on the sampled windows fell, with the route

@@ -10,9 +10,9 @@ outline.
 **Status: not signed off.** The last full pass to a GDS is the third one (run r12), which took the
 RTL of commit 5e63c70 from its placement through the tree, scan stitch, hold, global and detailed
 routing, final and GDS stages, and through a whole `signoff run --record` in both modes at every
-corner (`runs/full_pass_3.rst`; `runs/signoff.csv` still holds the second pass's figures). That run had not ended when this was written (routing, levels, goals and faults
-were still running after three hours); of the checks it had finished, 18 passed and size, slack,
-electrical, clocks, ir, lvs and drc are open. The detailed
+corner (`runs/full_pass_3.rst`, figures in `runs/signoff.csv`). It ended `SIGNOFF OPEN hilltop_tc
+(not signed off): 19 passed; open: size, routing, ir, drc, lvs, slack, clocks, electrical` after
+11,297 s for its longest check (routing). The detailed
 router still runs one iteration (398,268 violations left, against 1,280,856 on the second pass), so
 the route-based checks miss, and setup missed by 1.16 ns after extraction, led by a bank read net
 that the placement left unbuffered. Since that RTL, two more rounds of rework for placed timing
@@ -46,7 +46,7 @@ and M7 teal (`scripts/routed_picture.py`). No route crosses the notch (top right
 | setup at SS with the grade's derates | met; -47 ps at placement | -288.8 ps after setup repair at placement (TNS -46.2 ns); -1,157 ps after extraction on the third full pass | run `r14_9aca17d`; third full pass |
 | hold at SS | met | -82.4 ps at SS and -85.8 ps at FF, 1,523 and 2,993 endpoints, after the hold stage and extraction (second pass: -423 ps, 11,251 endpoints, no hold repair) | third full pass |
 | clock skew `clk` | 80 ps | register spread 93.5 ps (56.8 ps from the 1st to the 99th percentile) after the tree; port-register skew 91.6 ps at SS against 47 ps after extraction | third full pass |
-| whole `signoff run` | SIGNOFF PASS | not signed off: 18 checks pass, 7 open, 4 not ended when this was written | third full pass |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 19 pass; size, routing, ir, drc, lvs, slack, clocks, electrical open | third full pass |
 | SLVT share | at most 35% | 4.9% (8,382 of 171,356 instances) after setup repair with the flavour swap | run `r14_9aca17d` |
 | transitions | 60 ps data, 40 ps clock | 50,999 pins over 60 ps at SS, worst 1.2 ns on a cloned clock gate's enable | third full pass |
 
@@ -74,11 +74,9 @@ Closed:
   the power, placement, grid, corners and parasitics checks pass (`runs/full_pass_3.rst`).
 
 Open (each miss stands in `signoff/pending` or below):
-- The whole sign-off run of the third full pass had not ended when this was written; its routing,
-  levels, goals and faults checks and its verdict are not recorded, nor its `runs/signoff.csv`
-  figures, which still come from the second pass. The misses it had found are slack, electrical,
-  clocks, ir (4.46% drop), lvs (5,885 shorts) and drc, most of them from the one-iteration route,
-  and size.
+- The whole sign-off run of the third full pass ends SIGNOFF OPEN. The misses are slack,
+  electrical, clocks, ir (4.46% drop), lvs (5,885 shorts), drc and routing (43 of 47 items), most of
+  them from the one-iteration route, and size. Power on the workload is 217.1 mW (an estimate).
 - Routing: the detailed router runs one iteration, which leaves 398,268 violations on run r12. The
   global routes overflow by 55,793 (r5: 276,385), mostly at the crossbar's bank side.
 - Timing: placed setup after repair is -307.4 ps against the 5% target of -47 ps (run
