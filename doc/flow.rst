@@ -235,6 +235,19 @@ from the first stage's ``QN``, so the first stage drives nothing but the
 second, and no chain ends on a first stage. The chains invert at every
 flip-flop.
 
+A shift input joins the functional net of the flip-flop before it. Where the
+next stage of a chain lies more than 10 um away, and at the end of every
+chain, a ``BUFx2`` beside the flip-flop drives the hop, so that the functional
+net takes one input pin rather than the hop's wire. On run tf10_f7bfeb3 the
+``clk`` reset synchronizer's second stage ended chain 3 and drove
+``scan_out[3]`` on the west edge, 32.8 fF at 425 ps of slew, and the failing
+setup endpoints rose from 2,152 after the tree to 3,045 after the stitch. The
+same tree stitched with these buffers (run st11, 2,068 buffers) started the
+hold stage at -432.1 ps where tf10 started at -607.3 ps, and after its setup
+repair at -216.4 ps and -94.9 ns where tf10 stood at -362.5 ps and -239.2 ns.
+The buffers are legalized incrementally, within 30 by 15 um and then within
+120 by 60 um (on st11 the first failed and the second added no HPWL).
+
 Floorplan
 =========
 
@@ -438,9 +451,10 @@ as ``4_place.failed.odb``. ``repair_design`` runs with 10 % margins
 on slew and load. ``scan_en`` is constant in both modes and the timer skips the
 nets of constants, so its case analysis is lifted while ``repair_design``
 buffers its net. Eight steps come before it. The second stage of the ``clk``
-reset synchronizer moves to the mean position of its loads, since global
-placement leaves it beside its first stage at the ``rst_n`` pin and the reset
-tree would otherwise grow from the die's edge. The gate of ``l2_wb_valid`` and
+reset synchronizer and the seven unit reset registers that it feeds move to
+the mean position of their loads, since global placement leaves the second
+stage beside its first stage at the ``rst_n`` pin and a reset tree would
+otherwise grow from the die's edge. The step stops unless it finds all eight. The gate of ``l2_wb_valid`` and
 the three port registers of the feedback unit behind it move to the pin, so
 that the wire from the feedback unit in the upper west part lies on the
 registers' inputs rather than within the output's budget. The step stops if a
@@ -690,7 +704,17 @@ legalization last. After each legalization every cell is turned to its row's
 orientation, since ``check_placement`` does not look at orientation: on run
 r13_764711e a hold buffer kept the orientation of its old row after a failed
 incremental legalization, its supply pins met the other rail, and the supply
-check stopped the stage (PSM-0069). ``4_hold.hold.rpt`` lists the hold endpoints and the worst
+check stopped the stage (PSM-0069).
+
+The legalization moves many delay cells away from their pins: on run
+tf10_f7bfeb3 1,264 of 10,711 ended more than 20 um from their load, and the
+worst setup path after the stage, to a data bank's write pin, ran through two
+of them for 448 ps where the cap had allowed 100 ps a cell. After the
+legalization each failing setup endpoint at the slow corner loses the delay
+cells of its worst path, those with the largest delay first, until the delay
+taken off covers its miss plus the setup margin. This runs twice, and the hold
+misses that it reopens are counted in the figures at the end of the stage.
+``4_hold.hold.rpt`` lists the hold endpoints and the worst
 hold slack at each corner and the setup slack before the stage, after each
 round and at the end, and the cells added.
 

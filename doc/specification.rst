@@ -42,7 +42,15 @@ Each domain has an active-low reset input (``rst_n`` for ``clk``,
 ``ctl_rst_n`` for ``ctl_clk``). It passes through a two-flop synchronizer in
 that domain (``u_reset_sync``, ``u_ctl_reset_sync``) and is applied as a
 synchronous active-high reset to all flip-flops of the domain, because ASAP7
-has no scan flip-flop with an asynchronous reset. All clock gates are held open
+has no scan flip-flop with an asynchronous reset. In the ``clk`` domain the
+second stage resets the request, feedback and control units directly and
+drives one reset register for each of the other seven units (``g_reset``),
+so each of these trees starts among the flip-flops that it resets. Those seven
+units enter and leave reset one clock later, and the second stage itself holds
+their handshake outputs ``flt_valid``, ``l2_rd_valid`` and ``l2_fill_ready``
+at 0, so the ports keep the clocks of a direct reset. The counters, in the
+control unit, and the stall count, in the request unit, start on the clock
+after the second stage releases. All clock gates are held open
 while its domain's synchronized reset is asserted, so that flip-flops behind a
 closed gate are cleared as well. The miss entries, for example, sit behind
 gates that would otherwise stay closed through the reset.
@@ -55,8 +63,8 @@ gates that would otherwise stay closed through the reset.
      - What the length covers
    * - ``rst_n``
      - 16 ``clk`` cycles, with ``clk`` running
-     - two synchronizer stages, the latch cycle of the clock gates and the
-       clearing edge, with margin
+     - two synchronizer stages, a unit's reset register, the latch cycle of
+       the clock gates and the clearing edge, with margin
    * - ``ctl_rst_n``
      - 8 ``ctl_clk`` cycles, with ``ctl_clk`` running
      - two synchronizer stages and the clearing edge, with margin

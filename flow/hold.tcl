@@ -188,14 +188,69 @@ check_placement -verbose
 puts "legalization: [expr {[clock seconds] - $start}] s"
 check_supplies $report_dir/4_hold
 
+# setup given back by the delay cells of failing paths (arrivals and delays in ps)
+# The incremental legalization fails within the short reach on every run, and the delay cells that
+# the placement stage's reach then moves away from their pins drive the wire they were meant to sit
+# beside. On run tf10 1,264 of 10,711 delay cells ended over 20 um from their load, and the worst
+# setup path after the stage ran through two of them at the data banks' write pins, 486 ps in all
+# against the 100 ps each that the setup cap allows. Each failing setup endpoint loses those delay
+# cells of its worst path that are slower than the cap's late delay, slowest first, until the delay
+# taken off covers its miss; the hold misses this reopens are counted in the figures below. On tf10's
+# stage result, taking off every delay cell of the failing paths (1,704) took setup from -376.5 ps and
+# -410.3 ns to -363.1 ps and -293.0 ns at the slow corner, and reopened hold from 93 and 224 endpoints
+# to 729 and 1,647.
+set recovery_passes 2
+set recovered 0
+estimate_parasitics -placement
+for {set pass 1} {$pass <= $recovery_passes} {incr pass} {
+  set doomed {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set owed [expr {$setup_margin - [sta::time_sta_ui [$path_end slack]]}]
+    set cells {}
+    set arrival 0.0
+    foreach point [get_property $path_end points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      set previous $arrival
+      set arrival [get_property $point arrival]
+      if {[string match hold_delay_*/Y $pin_name] && $arrival - $previous > $hold_cell_late_delay} {
+        lappend cells [list [string range $pin_name 0 end-2] [expr {$arrival - $previous}]]
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 1 $cells] {
+      if {$owed <= 0} {
+        break
+      }
+      lassign $entry name delay
+      if {![dict exists $doomed $name]} {
+        dict set doomed $name 1
+        set owed [expr {$owed - $delay}]
+      }
+    }
+  }
+  unset -nocomplain path_end point
+  set count_before [llength [$block getInsts]]
+  if {[dict size $doomed]} {
+    remove_buffers {*}[get_cells [dict keys $doomed]]
+  }
+  set removed [expr {$count_before - [llength [$block getInsts]]}]
+  incr recovered $removed
+  estimate_parasitics -placement
+  puts [format "setup recovery pass %d: %d delay cells removed, setup wns %.1f ps" $pass $removed \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {!$removed} {
+    break
+  }
+}
+set delay_count_left [expr {$delay_count - $recovered}]
+
 estimate_parasitics -placement
 free_scan_enable
 lappend figures [hold_figures after]
 set_case_analysis 0 [get_ports $scan_enable_port]
 set channel [open $report_dir/4_hold.hold.rpt w]
 puts $channel [join $figures \n]
-puts $channel [format "%d delay cells (%s), %d cells added in all, %d endpoints held short by setup" $delay_count \
-  $hold_delay_cell [expr {[llength [$block getInsts]] - $cells_before}] [dict size $limited]]
+puts $channel [format "%d delay cells (%s), %d removed again for setup, %d cells added in all, %d endpoints held short by setup" \
+  $delay_count $hold_delay_cell $recovered [expr {[llength [$block getInsts]] - $cells_before}] [dict size $limited]]
 close $channel
 report_stage 4_hold
 puts "stage: [expr {[clock seconds] - $stage_start}] s"

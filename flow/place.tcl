@@ -7,17 +7,26 @@ read_timing constraints/func.sdc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 
-# reset register at the centre of its loads
+# reset registers at the centre of their loads
 # Global placement leaves the clk reset synchronizer's second stage beside its first stage at the
 # rst_n pin, since it weighs a net of 20,000 pins next to nothing. Repair then grew its tree from the
-# die's west edge as chains of up to 26 buffers, and the reset missed by 415 ps (run r11_62d3b7f). The
-# register goes to the mean position of its loads, so the tree starts in the middle.
-set centred_registers {u_reset_sync.q_reg}
+# die's west edge as chains of up to 26 buffers, and the reset missed by 415 ps (run r11_62d3b7f). Each
+# unit's reset register and the second stage that feeds them go to the mean position of their loads,
+# so each tree starts in the middle of what it resets.
+set centred_patterns {u_reset_sync.q_reg g_reset*unit_reset_reg}
+set centred_registers {}
+foreach inst [$block getInsts] {
+  foreach pattern $centred_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      lappend centred_registers [$inst getName]
+    }
+  }
+}
+if {[llength $centred_registers] != 8} {
+  error "[llength $centred_registers] reset registers to centre, against the second stage and seven units"
+}
 foreach name $centred_registers {
   set register [$block findInst $name]
-  if {$register eq "NULL"} {
-    error "no instance $name to centre"
-  }
   set sum_x 0
   set sum_y 0
   set count 0
@@ -40,6 +49,7 @@ foreach name $centred_registers {
 # 300 um of wire from the pin on the south edge, which missed by 156 ps with the pins next to the banks
 # (run fp6_a). The gate and its registers go to the pin, and the wire moves to their inputs, which had
 # 620 ps of slack. Every register of the cone must drive nothing but the cone and its scan successor.
+# The reset synchronizer's second stage, which holds the port at 0 in reset, stays centred.
 set port_cones {l2_wb_valid}
 foreach port_name $port_cones {
   set bterm [$block findBTerm $port_name]
@@ -52,6 +62,9 @@ foreach port_name $port_cones {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isOutputSignal] || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      if {[lsearch -exact $centred_registers [$inst getName]] >= 0} {
         continue
       }
       dict set cone [$inst getName] $inst

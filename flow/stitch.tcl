@@ -97,6 +97,29 @@ while {$changed} {
 }
 puts "removed $removed buffers of earlier chains"
 
+# a buffer at a flip-flop for a long shift hop and at each scan output
+# A shift input joins the functional net of the previous flip-flop's output, and a scan output port
+# joins the net of its chain's last flip-flop. On run tf10 the clk reset synchronizer's second stage
+# ended chain 3 and drove scan_out[3] on the west edge, 32.8 fF at 425 ps of slew, and the failing
+# setup endpoints grew from 2,152 after the tree to 3,045 after the stitch. A hop longer than the
+# reach and every scan output take a small buffer beside the flip-flop, so that the functional net
+# sees one more input pin and the buffer drives the hop.
+set scan_hop_reach 10
+set scan_hop_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set hop_buffers 0
+proc hop_buffer {flop net} {
+  set name scan_hop_$::hop_buffers
+  set buffer [odb::dbInst_create $::block $::scan_hop_buffer $name]
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $::block scan_hop_net_$::hop_buffers]
+  [$buffer findITerm Y] connect $output
+  incr ::hop_buffers
+  return $output
+}
+
 # flip-flops by clock domain
 set domains {}
 set followers {}
@@ -228,16 +251,21 @@ dict for {source members} $domains {
     set length 0.0
     set previous ""
     foreach inst $order {
+      if {$previous ne ""} {
+        set hop [expr {abs([lindex [$inst getLocation] 0] - [lindex [$previous getLocation] 0]) \
+          + abs([lindex [$inst getLocation] 1] - [lindex [$previous getLocation] 1])}]
+        set length [expr {$length + $hop}]
+        if {$hop > [dbu $scan_hop_reach]} {
+          set net [hop_buffer $previous $net]
+        }
+      }
       [$inst findITerm SI] connect $net
       set net [[$inst findITerm QN] getNet]
-      if {$previous ne ""} {
-        set length [expr {$length + abs([lindex [$inst getLocation] 0] - [lindex [$previous getLocation] 0]) \
-          + abs([lindex [$inst getLocation] 1] - [lindex [$previous getLocation] 1])}]
-      }
       set previous $inst
     }
     set output [$block findBTerm "scan_out\[$chain\]"]
     set tie [$output getNet]
+    set net [hop_buffer $previous $net]
     $output connect $net
     if {$tie ne "NULL" && ![llength [$tie getBTerms]] && [llength [$tie getITerms]] == 1} {
       odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
@@ -286,12 +314,27 @@ puts $channel "{\"scan_enable\": [quoted $scan_enable_port],\n  \"chains\": \[\n
 close $channel
 
 # electrical repair and legal placement
-# Stitching adds no cell, so without repair the placement stays legal
+# Stitching adds only the hop buffers, which are legalized incrementally, first within the short reach
+# and then within the placement stage's.
+puts "$hop_buffers buffers on shift hops over $scan_hop_reach um and at the scan outputs"
 if {$stitch_repair} {
   estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_connect
   legalize
+} elseif {$hop_buffers} {
+  global_connect
+  foreach reach [list $legalize_displacement $max_displacement] {
+    set failed [catch {detailed_placement -incremental -max_displacement $reach} message]
+    if {!$failed} {
+      break
+    }
+    puts "incremental legalization within $reach um failed: $message"
+  }
+  if {$failed} {
+    legalize
+  }
+  match_row_orientations
 }
 check_placement -verbose
 check_supplies $report_dir/4_stitch

@@ -56,9 +56,9 @@ module hilltop_tc
   assign scan_out = '0;
 
   // reset synchronizers
-  // One second stage drives the whole clk reset tree. Copies of it would each sample the first
-  // stage, which the crossing rule for a synchronizer forbids (every stage but the last feeds only
-  // the next flip-flop).
+  // One second stage feeds the reset registers of all units. Copies of it would each sample the
+  // first stage, which the crossing rule for a synchronizer forbids (every stage but the last feeds
+  // only the next flip-flop).
   localparam int UNITS = 10;
 
   logic reset_n_synced;
@@ -80,7 +80,44 @@ module hilltop_tc
     .q(ctl_reset_n_synced)
   );
 
-  assign reset = {UNITS{~reset_n_synced}};
+  // reset distribution
+  // The second stage drives one register per unit, and each unit's flip-flops and clock gates take
+  // their reset from their own register. A single tree from the second stage spanned the whole L
+  // and began the most failing setup paths once the clock tree was built; a unit's register is
+  // placed among its own loads. Each register is kept, so that synthesis does not merge them. Three
+  // units take the second stage directly: the request unit and the control unit, so that the stall
+  // count and the other counters start on the same clock as the ports that they count, and the
+  // feedback unit, whose l2_wb_valid is one gate at its pin from registers that drive only that
+  // gate, which a gate for the reset would break.
+  localparam logic [UNITS-1:0] DIRECT_UNITS = UNITS'(1 << 0) | UNITS'(1 << 7) | UNITS'(1 << 9);
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_reset
+    if (DIRECT_UNITS[u]) begin : g_direct
+      assign reset[u] = ~reset_n_synced;
+    end else begin : g_register
+      logic unit_reset;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        unit_reset <= ~reset_n_synced;
+      end
+
+      assign reset[u] = unit_reset;
+    end
+  end
+
+  // handshake outputs in reset
+  // The units behind a reset register enter and leave reset one clock after the second stage, so
+  // the handshake ports of those units that the interface holds at 0 during the reset are held by
+  // the second stage itself, over the same clocks as when the second stage reset the units
+  // directly.
+  logic flt_valid_unit;
+  logic l2_rd_valid_unit;
+  logic l2_fill_ready_unit;
+
+  assign flt_valid = flt_valid_unit & reset_n_synced;
+  assign l2_rd_valid = l2_rd_valid_unit & reset_n_synced;
+  assign l2_fill_ready = l2_fill_ready_unit & reset_n_synced;
   assign ctl_reset = ~ctl_reset_n_synced;
 
   // ctl_rst_n is also seen on clk, a few clk cycles after the pin and before ctl_clk's own
@@ -369,7 +406,7 @@ module hilltop_tc
     .command_address(command_address),
     .data_stall(data_stall),
     .fill_valid(l2_fill_valid),
-    .fill_ready(l2_fill_ready),
+    .fill_ready(l2_fill_ready_unit),
     .fill_id(l2_fill_id),
     .fill_data(l2_fill_data),
     .mshr_set(mshr_set),
@@ -419,7 +456,7 @@ module hilltop_tc
     .zero_done_slot(zero_done_slot),
     .feedback_done_valid(feedback_done_valid),
     .feedback_done_slot(feedback_done_slot),
-    .flt_valid(flt_valid),
+    .flt_valid(flt_valid_unit),
     .flt_ready(flt_ready),
     .flt_tag(flt_tag),
     .flt_feedback(flt_feedback),
@@ -457,7 +494,7 @@ module hilltop_tc
     .rd_ready(rd_ready),
     .rd_address(rd_address),
     .rd_id(rd_id),
-    .l2_rd_valid(l2_rd_valid),
+    .l2_rd_valid(l2_rd_valid_unit),
     .l2_rd_ready(l2_rd_ready),
     .l2_rd_addr(l2_rd_addr),
     .l2_rd_id(l2_rd_id),
