@@ -710,10 +710,14 @@ The legalization moves many delay cells away from their pins: on run
 tf10_f7bfeb3 1,264 of 10,711 ended more than 20 um from their load, and the
 worst setup path after the stage, to a data bank's write pin, ran through two
 of them for 448 ps where the cap had allowed 100 ps a cell. After the
-legalization each failing setup endpoint at the slow corner loses the delay
-cells of its worst path, those with the largest delay first, until the delay
-taken off covers its miss plus the setup margin. This runs twice, and the hold
-misses that it reopens are counted in the figures at the end of the stage.
+legalization each failing setup endpoint at the slow corner loses those delay
+cells of its worst path that are slower than the 100 ps of the cap, the
+slowest first, until the delay taken off covers its miss plus the setup margin.
+This runs twice, and the hold misses that it reopens are counted in the
+figures at the end of the stage. Probed on tf10's stage result, it took off
+1,668 cells and took setup from -376.5 ps and -410.3 ns to -363.1 ps and
+-293.2 ns at the slow corner (the clock gate enables now lead), and reopened
+hold from 93 and 224 endpoints to 709 and 1,599, worst -80.3 and -56.0 ps.
 ``4_hold.hold.rpt`` lists the hold endpoints and the worst
 hold slack at each corner and the setup slack before the stage, after each
 round and at the end, and the cells added.

@@ -196,9 +196,9 @@ check_supplies $report_dir/4_hold
 # against the 100 ps each that the setup cap allows. Each failing setup endpoint loses those delay
 # cells of its worst path that are slower than the cap's late delay, slowest first, until the delay
 # taken off covers its miss; the hold misses this reopens are counted in the figures below. On tf10's
-# stage result, taking off every delay cell of the failing paths (1,704) took setup from -376.5 ps and
-# -410.3 ns to -363.1 ps and -293.0 ns at the slow corner, and reopened hold from 93 and 224 endpoints
-# to 729 and 1,647.
+# stage result this took off 1,668 cells in two passes and took setup from -376.5 ps and -410.3 ns to
+# -363.1 ps and -293.2 ns at the slow corner, and reopened hold from 93 and 224 endpoints to 709 and
+# 1,599 (worst -80.3 and -56.0 ps); taking off every delay cell of those paths instead took off 1,704.
 set recovery_passes 2
 set recovered 0
 estimate_parasitics -placement
