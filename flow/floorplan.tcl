@@ -13,16 +13,23 @@ set tech [ord::get_db_tech]
 # outline
 # The core of the L holds the scanned cells and the macros at the starting utilization. The core keeps
 # a margin m inside every edge of the L, so its area is (aspect H - 2m)(H - 2m) less the notch, which is
-# solved here for the height H.
+# solved here for the height H. Since the RTL freeze the height is fixed in config.tcl at the value
+# that this gave for the frozen netlist, and the solved height is only reported beside it.
 set figures [area_figures]
 set needed [expr {([dict get $figures cell_area] + [dict get $figures macro_area]) / $utilization}]
 set cut [expr {$notch_width_share * $notch_height_share * $aspect_ratio}]
 set a [expr {$aspect_ratio - $cut}]
 set b [expr {-2.0 * $core_margin * ($aspect_ratio + 1.0)}]
 set c [expr {4.0 * $core_margin * $core_margin - $needed}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set solved_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-set height [expr {round($height / $outline_grid_y) * $outline_grid_y}]
+if {[info exists fixed_die_height]} {
+  set height $fixed_die_height
+  puts [format "die height %.2f um, fixed (the netlist at %.0f%% would give %.2f um)" $height \
+    [expr {100 * $utilization}] $solved_height]
+} else {
+  set height [expr {round($solved_height / $outline_grid_y) * $outline_grid_y}]
+}
 set width [expr {round($aspect_ratio * $height / $outline_grid_x) * $outline_grid_x}]
 set notch_width [expr {round($notch_width_share * $width / $outline_grid_x) * $outline_grid_x}]
 set notch_height [expr {round($notch_height_share * $height / $outline_grid_y) * $outline_grid_y}]
