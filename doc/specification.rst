@@ -46,9 +46,11 @@ has no scan flip-flop with an asynchronous reset. In the ``clk`` domain the
 second stage resets the request, feedback and control units directly and
 drives one reset register for each of the other seven units (``g_reset``),
 so each of these trees starts among the flip-flops that it resets. Those seven
-units enter and leave reset one clock later, and the second stage itself holds
-their handshake outputs ``flt_valid``, ``l2_rd_valid`` and ``l2_fill_ready``
-at 0, so the ports keep the clocks of a direct reset. The counters, in the
+units enter and leave reset one clock later. Their handshake outputs
+``flt_valid``, ``l2_rd_valid`` and ``l2_fill_ready`` are held at 0 by the
+unit's reset register from the clock at which it asserts, so these ports are
+0 from the same clock as with a direct reset and stay 0 one clock longer at
+the end of the reset. The counters, in the
 control unit, and the stall count, in the request unit, start on the clock
 after the second stage releases. All clock gates are held open
 while its domain's synchronized reset is asserted, so that flip-flops behind a
@@ -733,10 +735,33 @@ Measured outline
 ----------------
 
 The outline is recomputed by the derivation above from the cell area of the
-first scanned netlist at 48 %, and the growth to placement is taken from the
-first placed trial. Those measured figures and the outline that follows from
-them are entered in this section, and the outline is fixed at RTL freeze. Until
-then the sizes above stand as the planning estimate.
+scanned netlist at 48 %. The RTL is frozen at commit 3ca8ce5, and the outline
+that its scanned netlist gives is fixed (``fixed_die_height`` in the flow's
+configuration; run rst11_3ca8ce5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Frozen netlist
+   * - standard cells after scan
+     - 106,304 cells, 16,887.6 um2
+   * - macros
+     - 15,021.2 um2
+   * - bounding box (die)
+     - 367.20 x 229.50 um
+   * - notch
+     - 146.88 x 103.14 um (northeast corner)
+   * - L (die)
+     - 69,123.2 um2
+   * - core of the L (2.16 um inside every edge)
+     - 66,564.1 um2
+   * - utilization at the start of placement
+     - 47.9 %
+
+The standard-cell area is 2.6 times the planning estimate of 6,500 um2, so the
+box is 24 % wider and taller than the planned 296 x 185 um. The sizes in the
+table above stand as the planning estimate.
 
 Placement
 ---------

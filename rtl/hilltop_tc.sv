@@ -108,16 +108,18 @@ module hilltop_tc
 
   // handshake outputs in reset
   // The units behind a reset register enter and leave reset one clock after the second stage, so
-  // the handshake ports of those units that the interface holds at 0 during the reset are held by
-  // the second stage itself, over the same clocks as when the second stage reset the units
-  // directly.
+  // their handshake ports that the interface holds at 0 during the reset are held by the unit's own
+  // reset register as soon as it asserts, which is the clock at which a direct reset had cleared
+  // them. The register lies among the unit's loads, near its port. Held by the second stage, which
+  // lies among the loads of the units that it resets directly, l2_rd_valid missed its budget by
+  // 57.5 ps after placement.
   logic flt_valid_unit;
   logic l2_rd_valid_unit;
   logic l2_fill_ready_unit;
 
-  assign flt_valid = flt_valid_unit & reset_n_synced;
-  assign l2_rd_valid = l2_rd_valid_unit & reset_n_synced;
-  assign l2_fill_ready = l2_fill_ready_unit & reset_n_synced;
+  assign flt_valid = flt_valid_unit & ~reset[6];
+  assign l2_rd_valid = l2_rd_valid_unit & ~reset[8];
+  assign l2_fill_ready = l2_fill_ready_unit & ~reset[4];
   assign ctl_reset = ~ctl_reset_n_synced;
 
   // ctl_rst_n is also seen on clk, a few clk cycles after the pin and before ctl_clk's own
