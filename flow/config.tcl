@@ -63,10 +63,12 @@ set notch_width_share 0.40
 set notch_height_share 0.45
 set core_margin 2.16
 # fixed outline
-# The RTL is frozen at commit 3ca8ce5. Its scanned netlist (run rst11_3ca8ce5: 106,304 cells of
-# 16,887.6 um2 and 15,021.2 um2 of macros) at 48% gave a die of 367.20 by 229.50 um with a notch of
-# 146.88 by 103.14 um, an L of 69,123.2 um2 and a core of 66,564.1 um2 at 47.9%. The height is fixed
-# here; the width and the notch follow from it, the aspect ratio and the notch shares.
+# The RTL is frozen at commit eec8581. The scanned netlist of the reset rework just before it (commit
+# 3ca8ce5, run rst11: 106,304 cells of 16,887.6 um2 and 15,021.2 um2 of macros) at 48% gave a die of
+# 367.20 by 229.50 um with a notch of 146.88 by 103.14 um, an L of 69,123.2 um2 and a core of
+# 66,564.1 um2 at 47.9%. The height is fixed here; the width and the notch follow from it, the
+# aspect ratio and the notch shares. The floorplan stage reports the height that the netlist it reads
+# would give beside the fixed one.
 set fixed_die_height 229.5
 set outline_grid_x 0.432
 set outline_grid_y 0.54
