@@ -735,15 +735,17 @@ Measured outline
 ----------------
 
 The outline is recomputed by the derivation above from the cell area of the
-scanned netlist at 48 %. The RTL is frozen at commit 3ca8ce5, and the outline
-that its scanned netlist gives is fixed (``fixed_die_height`` in the flow's
-configuration; run rst11_3ca8ce5):
+scanned netlist at 48 %. The RTL is frozen at commit eec8581. The outline is
+fixed (``fixed_die_height`` in the flow's configuration) at the one that the
+scanned netlist of the reset rework just before the freeze gave (commit
+3ca8ce5, run rst11_3ca8ce5); the freeze commit changes three gates of the top
+level:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Frozen netlist
+     - Scanned netlist of 3ca8ce5
    * - standard cells after scan
      - 106,304 cells, 16,887.6 um2
    * - macros

@@ -158,4 +158,49 @@ clock gate enable; hold came back at 709 (SS) and 1,599 (FF) endpoints, worst -8
 Taking off every delay cell of the failing paths, whatever its delay, took off 1,704 cells for the
 same setup.
 
+Probe: clock gates split by location (not taken)
+------------------------------------------------
+
+A clock gate roots its own subtree, so its clock pin runs ahead of its flip-flops by that subtree's
+depth, and its enable loses as much. Probe icg11 ran the tree stage on tf10's repaired database with
+every gate of more than 64 loads copied, one copy for each group of up to 32 neighbouring loads (the
+loads halved along the longer side of their box), the copies sharing the gate's clock, enable and
+scan enable nets: 69 gates, 470 copies. Its stage report against tf10's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - tf10_f7bfeb3
+     - icg11
+   * - trim delay buffers
+     - 1,460
+     - 846
+   * - ``clk`` register arrivals
+     - 610.2 to 803.4 ps (193.1 ps)
+     - 617.8 to 706.7 ps (88.9 ps)
+   * - 1st to 99th percentile
+     - 71.5 ps
+     - 40.2 ps
+   * - clock pins over 40 ps
+     - 283
+     - 73
+   * - setup
+     - -421.7 ps, -114.3 ns
+     - -800.7 ps, -261.1 ns
+   * - hold
+     - -181.1 ps
+     - -102.6 ps
+
+The tree comes out much tighter, but setup is worse: each enable net now reaches its copies
+unbuffered, and the worst one drove 16 copies over 87.9 fF at 1,130.8 ps of slew::
+
+    16   87.9 1130.8  435.8 1758.9 ^ _163480_/Y (OR3x1_ASAP7_75t_L)
+               1285.3  229.6 1988.5 ^ u_tag.u_head_gate.u_cell_split15/ENA (ICGx3_ASAP7_75t_R)
+                       437.9 1375.4   clock network delay (propagated)
+
+The copies' clock pins still ran 206 ps ahead of the launching flip-flop (437.9 against 643.8 ps),
+since the builder gives a subtree of 17 to 32 sinks more than one level. Splitting would need the
+enable nets buffered and shallower subtrees under the copies; it is not in the flow.
+
 RUN_RST11
