@@ -16,6 +16,11 @@ the schedule.
 Everything that can be seen at the ports and registers is specified in
 *Hilltop-TC interface*. This document describes the design that implements it.
 
+RTL freeze: the RTL is frozen at commit eec8581. Later changes to ``rtl/`` are
+made only for a failing check of the frozen design, each with its reason, and
+the outline is fixed at the one that the frozen netlist gives (section
+"Measured outline").
+
 Clocks, resets and modes
 ========================
 
@@ -735,19 +740,20 @@ Measured outline
 ----------------
 
 The outline is recomputed by the derivation above from the cell area of the
-scanned netlist at 48 %. The RTL is frozen at commit eec8581. The outline is
-fixed (``fixed_die_height`` in the flow's configuration) at the one that the
-scanned netlist of the reset rework just before the freeze gave (commit
-3ca8ce5, run rst11_3ca8ce5); the freeze commit changes three gates of the top
-level:
+scanned netlist at 48 %. The RTL is frozen at commit eec8581, and the outline
+that its scanned netlist gives is fixed (``fixed_die_height`` in the flow's
+configuration). The floorplan stage solves the height 229.35 um for it, which
+rounds to 229.50 um on the 0.54 um grid, the height that the reset rework just
+before the freeze (commit 3ca8ce5, run rst11_3ca8ce5) had given (run
+frz11_eec8581):
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Scanned netlist of 3ca8ce5
+     - Frozen netlist
    * - standard cells after scan
-     - 106,304 cells, 16,887.6 um2
+     - 106,172 cells, 16,878.2 um2
    * - macros
      - 15,021.2 um2
    * - bounding box (die)

@@ -99,3 +99,9 @@ repair,v10_5815562,-20.1,-552.3,,,,,161952,tf10's RTL and global placement with 
 cts,tf10_f7bfeb3,-421.7,-114334.0,-181.1,,,,,1460 trim delay buffers; 30x15 um legalization failed (DPL-0036) and the full one grew HPWL by 1%; clk spread 193.1 ps (71.5 ps 1-99 pct); 283 clock pins over 40 ps; 2009 s
 stitch,tf10_f7bfeb3,,,,,,,,15 chains on clk of up to 1431 flip-flops and one of 120 on ctl_clk; 6682 hold endpoints with scan_en free; 434 s
 hold,tf10_f7bfeb3,-376.5,-376078.6,-47.8,,,,180143,setup on the tree -607.3 -> -362.5 ps (worst at clock gate enables); hold endpoints 5217/6741 -> 93/224 (slow/fast) worst -36.6/-47.8 ps; incremental legalization failed (DPL-0036) and at 120x60 um HPWL +4%; 2630 s
+stitch,st11_3ca8ce5,,,,,,,,tf10's tree stitched again with a BUFx2 at every shift hop over 10 um and at every scan output (2068 buffers); legalization within 30x15 um failed and within 120x60 um added no HPWL
+hold,st11_3ca8ce5,-523.6,-235129.5,-48.3,,,,,main's hold stage on st11: setup with the tree -432.1 -> -216.4 ps (tf10 -607.3 -> -362.5); hold 94/232 endpoints worst -37.6/-48.3 ps; worst setup path a bank write pin through two displaced delay cells (557 ps); 3045 s
+hold-probe,tf10_f7bfeb3,-363.1,-293247.7,-80.3,,,,,delay cell recovery on tf10's stage result: 1668 cells slower than 100 ps taken off failing paths in two passes; slow corner only; hold 93/224 -> 709/1599 endpoints
+cts-probe,icg11_f7bfeb3,-800.7,-261104.2,-102.6,,,,,tf10's repaired database with 69 clock gates of over 64 loads split into 470 copies of up to 32 loads; clk spread 88.9 ps (40.2 ps 1-99 pct); 73 clock pins over 40 ps; 846 trim buffers; enable nets left unbuffered (worst 87.9 fF 1130.8 ps slew); not taken
+synth,rst11_3ca8ce5,,,,,,,106306,a reset register for each of seven units; 21442 flip-flops; outline 367.20 x 229.50 um at 47.9%
+repair,rst11_3ca8ce5,-57.5,-5483.5,,,,,162994,rounds -122.5 -57.5 -57.5 ps; 257 failing endpoints; worst l2_rd_valid held in reset by the synchronizer's second stage; SLVT 5.0%
