@@ -818,3 +818,10 @@ lookahead lines on the T3 clock gate. CI's ``signoff run signoff/hilltop_tc.toml
 lock,design,bench,coverage,mutants`` on a clean clone of that commit caught 28 of 30 and 20 of 20
 mutants, with survivors 10 and 24 as above, and covered 100% of lines and of branches (bench 183 s,
 coverage 190 s, mutants 757 s).
+
+The frozen RTL of commit eec8581 adds a reset register for each of seven units and holds three
+handshake ports at 0 through them. ``signoff run signoff/hilltop_tc.toml -j 4 --only
+design,bench,coverage,mutants`` on that commit caught 28 of 30 and 20 of 20 mutants, with survivors
+10 and 24 as above, and covered 100% of lines and of branches (bench 224 s, coverage 298 s, mutants
+821 s). CI's run on a clean clone of commit 45ca49f, the same RTL, passed with the same survivors
+(bench 205 s, coverage 223 s, mutants 793 s).

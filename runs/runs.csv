@@ -105,3 +105,8 @@ hold-probe,tf10_f7bfeb3,-363.1,-293247.7,-80.3,,,,,delay cell recovery on tf10's
 cts-probe,icg11_f7bfeb3,-800.7,-261104.2,-102.6,,,,,tf10's repaired database with 69 clock gates of over 64 loads split into 470 copies of up to 32 loads; clk spread 88.9 ps (40.2 ps 1-99 pct); 73 clock pins over 40 ps; 846 trim buffers; enable nets left unbuffered (worst 87.9 fF 1130.8 ps slew); not taken
 synth,rst11_3ca8ce5,,,,,,,106306,a reset register for each of seven units; 21442 flip-flops; outline 367.20 x 229.50 um at 47.9%
 repair,rst11_3ca8ce5,-57.5,-5483.5,,,,,162994,rounds -122.5 -57.5 -57.5 ps; 257 failing endpoints; worst l2_rd_valid held in reset by the synchronizer's second stage; SLVT 5.0%
+cts,rst11_3ca8ce5,-448.2,-152344.9,-255.1,,,,,2329 trim delay buffers; clk spread 229.9 ps (90.7 ps 1-99 pct); 391 clock pins over 40 ps; reset synchronizer begins 193 failing endpoints (tf10: 641); 2414 s
+stitch,rst11_3ca8ce5,,,,,,,,2122 hop buffers; failing setup endpoints 2396 -> 2513 (tf10: 2152 -> 3045); 6506 hold endpoints with scan_en free
+hold,rst11_3ca8ce5,-313.8,-211940.6,-97.1,,,,,setup with the tree -519.4 -> -306.6 ps; 9581 delay cells of which 529 taken off by the recovery; hold 413/1041 endpoints worst -97.1/-66.1 ps; worst l2_fill_valid -> data buffer clock gate enable; 2701 s
+synth,frz11_eec8581,,,,,,,106174,frozen RTL; 21442 flip-flops; solved die height 229.35 um rounds to the fixed 229.50 um; 47.9%
+repair,frz11_eec8581,-92.5,-3356.4,,,,,162712,SLVT 4.5%; rounds -105.1 -94.2 -92.5 ps; 128 failing endpoints; worst u_tag.ahead_status and u_footprint.t0_same_y; held ports l2_rd_valid 88.5 ps and l2_fill_ready 87.9 ps; not taken through the tree

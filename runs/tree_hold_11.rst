@@ -203,4 +203,83 @@ The copies' clock pins still ran 206 ps ahead of the launching flip-flop (437.9 
 since the builder gives a subtree of 17 to 32 sinks more than one level. Splitting would need the
 enable nets buffered and shallower subtrees under the copies; it is not in the flow.
 
-RUN_RST11
+Run rst11 and the frozen RTL
+----------------------------
+
+Run rst11_3ca8ce5 took the reset rework (commit 3ca8ce5) through synthesis, placement, repair, tree,
+stitch and hold, with all three changes. Its figures, from the stage reports unless
+``scripts/failing_endpoints.tcl`` is named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - rst11_3ca8ce5
+     - tf10_f7bfeb3
+   * - repair: setup, failing endpoints
+     - -57.5 ps, -5.5 ns, 257
+     - -38.2 ps, -1.0 ns, 82
+   * - tree: setup, hold
+     - -448.2 ps, -152.3 ns; -255.1 ps
+     - -421.7 ps, -114.3 ns; -181.1 ps
+   * - tree: ``clk`` register arrivals
+     - 659.8 to 889.7 ps (229.9 ps; 90.7 ps from the 1st to the 99th percentile), 391 clock pins
+       over 40 ps, 2,329 trim buffers
+     - 610.2 to 803.4 ps (193.1 ps; 71.5 ps), 283 pins, 1,460 trim buffers
+   * - stitch (script): setup, failing endpoints
+     - -452.4 ps, -170.7 ns, 2,513 (tree: -452.5 ps, -153.7 ns, 2,396); 2,122 hop buffers
+     - -607.3 ps, -324.6 ns, 3,045 (tree: -421.7 ps, -113.1 ns, 2,152)
+   * - hold stage: setup with the tree, before and after its repair
+     - -519.4 to -306.6 ps
+     - -607.3 to -362.5 ps
+   * - hold stage: delay cells
+     - 9,581 placed, 529 taken off again by the recovery (525 and 4 in its two passes)
+     - 10,711
+   * - after the hold stage: setup
+     - -313.8 ps, -211.9 ns
+     - -376.5 ps, -376.1 ns
+   * - after the hold stage: hold endpoints (SS, FF)
+     - 413 (-97.1 ps), 1,041 (-66.1 ps)
+     - 93 (-36.6 ps), 224 (-47.8 ps)
+   * - after the hold stage (script): failing setup endpoints
+     - 2,769, of which 4 run through delay cells (-17.8 ps)
+     - 5,069, of which 1,916 run through delay cells
+
+The reset synchronizer's second stage now begins 193 failing endpoints after the tree (-10.7 ns),
+where it began 641 on tf10 and the most TNS; after the hold stage it begins 209 (-13.3 ns); which
+units those endpoints lie in was not read. The stitch now costs 117 endpoints and 17 ns instead of
+893 and 211 ns. Displaced delay cells no longer lead: 9,052 cells remain after the recovery,
+1,299 of them 20 um or more from their load. The tree of this run came out wider than tf10's
+(229.9 against 193.1 ps), and its hold misses before the delay cells were larger (-207.1 against
+-157.6 ps at SS), which with the recovery leaves more hold endpoints than on tf10. The worst setup
+path after the stage runs from the ``l2_fill_valid`` port, 515 ps after the mean register clock,
+to the enable of a data buffer's clock gate whose clock pin is 391 ps ahead of that mean::
+
+                        763.9  763.9   clock network delay (propagated)
+                        515.0 1278.9 ^ input external delay
+       1   18.9  109.9   52.9 1475.7 ^ _167778_/Y (NAND2x2_ASAP7_75t_SL)
+                 141.6   31.6 1507.2 ^ u_data.buffer[0].u_gate.u_cell/ENA (ICGx3_ASAP7_75t_R)
+                        372.5 1310.0   clock network delay (propagated)
+                               -313.8   slack (VIOLATED)
+
+The next largest groups start at ``u_tag.head_reg`` (319 endpoints, -30.9 ns), the slot unit's
+in-flight slots (240, -17.9 ns) and the data banks' read outputs (363, -17.3 ns).
+
+rst11's repair stage missed the placement target at ``l2_rd_valid`` (-57.5 ps): the second stage,
+which held the port at 0 in reset, lies among the loads of the units that it resets directly, far
+from the port. The freeze commit eec8581 holds the three ports by their own unit's reset register
+instead (bench 16 of 16, coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20 with
+survivors 10 and 24, ``signoff run --only design,bench,coverage,mutants -j 4``; CI on 45ca49f passed,
+"4 passed, 0 failed", in 33 minutes). Run frz11_eec8581, the frozen RTL, solved the height 229.35 um
+at 48%, which rounds to the fixed 229.50 um, and ended its repair stage at -92.5 ps and -3.4 ns with
+128 failing endpoints (rounds -105.1, -94.2, -92.5 ps), led by the tag unit's lookahead status
+(``u_tag.ahead_status[7]_reg``, -92.5 ps) and the footprint's ``t0_same_y`` (-72.1 ps).
+The three held ports have setup slack of 88.5 ps (``l2_rd_valid``), 294.4 ps (``flt_valid``) and
+87.9 ps (``l2_fill_ready``) on frz11, against -57.5, 118.0 and -13.3 ps on rst11 (ideal clocks,
+placement parasitics). Placed slack has moved by tens of
+picoseconds between runs of nearly one RTL before (run record Placed paths: fence release, T3 bank
+addresses and repair rounds); frz11 was not taken through the tree.
+
+The legal placement of rst11 after the hold stage, drawn by ``scripts/layout_picture.py``:
+
+.. image:: hold_rst11.png

@@ -15,15 +15,20 @@ corner (`runs/full_pass_3.rst`, figures in `runs/signoff.csv`). It ended `SIGNOF
 11,297 s for its longest check (routing). The detailed
 router still runs one iteration (398,268 violations left, against 1,280,856 on the second pass), so
 the route-based checks miss, and setup missed by 1.16 ns after extraction, led by a bank read net
-that the placement left unbuffered. Since that RTL, five more rounds of rework for placed timing were
-merged. The placement stage puts a strong buffer at every long macro output, a drive buffer at every
-flip-flop over the slew limit and a buffer at every port, and the repair stage releases the crossbar
-fence and repairs in rounds. Run `v10_5815562` (`runs/placed_paths_7.rst`) ends the repair stage at
-a worst setup slack of -20.1 ps and a total of -0.55 ns, within the placement target of -47 ps, against
--176.9 ps and -9.8 ns on run `r17_e78e02b`; run `tf10_f7bfeb3`, the same RTL without the tie step,
-ended at -38.2 ps. After the tree and hold stages setup is still -376.5 ps (run tf10). The RTL is not
-frozen and the outline is not fixed. This README describes commit 5815562 (the RTL and flow of run
-v10) and later; figures name their runs.
+that the placement left unbuffered. Since that RTL, six more rounds of rework were merged, and
+the RTL is now frozen at commit eec8581 with the outline fixed at 367.20 by 229.50 um and a notch of
+146.88 by 103.14 um, the outline that 48% gives from the frozen scanned netlist
+(`doc/specification.rst`, "Measured outline"). The last rework gives seven units a reset register
+each, since the single reset tree began the most failing setup paths after the tree, buffers long
+shift hops and every scan output at the stitch, and gives back setup where the hold stage's delay
+cells were legalized far from their pins (`runs/tree_hold_11.rst`). Run `frz11_eec8581`, the frozen
+RTL and main's flow, ends its repair stage at -92.5 ps and -3.4 ns (128 failing
+endpoints), outside the placement target of -47 ps, which runs `v10_5815562` (-20.1 ps) and
+`tf10_f7bfeb3` (-38.2 ps) of the RTL before the rework met (`runs/placed_paths_7.rst`). Run `rst11_3ca8ce5`, the reset rework one commit before the freeze, went on through the
+tree, stitch and hold stages and ended at -313.8 ps of setup (TNS -211.9 ns) with 413
+(SS) and 1,041 (FF) hold endpoints left. No pass since the third has been routed, and no whole
+sign-off run has been made since it. This README describes commit eec8581 and later; figures name
+their runs.
 
 ![Routed layout of the third full pass](runs/routed_r12.png)
 
@@ -31,7 +36,8 @@ Metal of the third full pass (run r12) from its GDS, M2 blue, M3 green, M4 yello
 and M7 teal (`scripts/routed_picture.py`). No route crosses the notch (top right). The second pass is
 `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
 `scripts/layout_picture.py` (data banks blue, tag macros green, slot and feedback macros orange, cell
-density violet, pins red, the notch grey); run r17's is `runs/placement_r17.png`.
+density violet, pins red, the notch grey); run r17's is `runs/placement_r17.png`. Run rst11's legal
+placement after its hold stage is `runs/hold_rst11.png`.
 
 ![Legal placement of run tf10](runs/placement_tf10.png)
 
@@ -39,19 +45,19 @@ density violet, pins red, the notch grey); run r17's is `runs/placement_r17.png`
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| cells | about 50,000 placed | 105,909 at synthesis and 161,952 instances (tap cells included) after setup repair (over); 1.068e+05 by the sign-off count (buffers and ties aside) on the third full pass | runs `tf10_f7bfeb3` and `v10_5815562`; `runs/full_pass_3.rst` |
+| cells | about 50,000 placed | 106,174 at synthesis and 162,712 instances (tap cells included) after setup repair on the frozen RTL (over); 1.068e+05 by the sign-off count (buffers and ties aside) on the third full pass | run `frz11_eec8581`; `runs/full_pass_3.rst` |
 | `SLOTS` | 48 to 64, nearest 50,000 placed cells | 48 | `runs/slots_sizing.rst` |
 | quads per clock, workload | at least 0.8 | 0.869 (0.832 at an L2 of 60 clocks on the sizing run) | bench run test=workload on the RTL of commit 37488c4 (`signoff run --only design,bench`) |
 | hit latency | at most 10 clocks | 10 edges from acceptance to the filter's take | bench case hit_latency |
-| bench, coverage, mutants | every run; 90% lines and branches; mutant bars | 16 of 16 items; 100% of lines and of branches; 28 of 30 and 20 of 20, survivors 10 and 24 | CI's `signoff run --only lock,design,bench,coverage,mutants -j 4` on commit 4afeb84 (`runs/mutants.rst`) |
+| bench, coverage, mutants | every run; 90% lines and branches; mutant bars | 16 of 16 items; 100% of lines and of branches; 28 of 30 and 20 of 20, survivors 10 and 24 | `signoff run --only design,bench,coverage,mutants -j 4` on the frozen RTL (commit eec8581), and CI on commit 45ca49f (`runs/mutants.rst`) |
 | gate-level simulation | every bench run on the final netlist | 24 of 24 | third pass's sign-off run |
-| utilization at placement start | 48% | 48.0% over the L (core 65,300 um2) | `runs/placement.rst` |
-| outline | 1.6:1 box, notch 40% x 45% | 363.74 x 227.34 um, notch 145.58 x 102.06 um | `runs/placement.rst` |
-| setup at SS with the grade's derates | met; -47 ps at placement | -20.1 ps after setup repair at placement (TNS -0.55 ns, 82 endpoints); -376.5 ps after the tree and hold stages; -1,157 ps after extraction on the third full pass | run `v10_5815562`; run `tf10_f7bfeb3`; third full pass |
-| hold at SS | met | -82.4 ps at SS and -85.8 ps at FF, 1,523 and 2,993 endpoints, after the hold stage and extraction (second pass: -423 ps, 11,251 endpoints, no hold repair) | third full pass |
-| clock skew `clk` | 80 ps | register spread 93.5 ps (56.8 ps from the 1st to the 99th percentile) after the tree; port-register skew 91.6 ps at SS against 47 ps after extraction | third full pass |
+| utilization at placement start | 48% | 47.9% over the core of the L (66,564.1 um2) for the frozen netlist | run `frz11_eec8581` |
+| outline | 1.6:1 box, notch 40% x 45% | fixed at the RTL freeze: die 367.20 x 229.50 um, notch 146.88 x 103.14 um, L 69,123.2 um2 | run `frz11_eec8581`; `doc/specification.rst`, "Measured outline" |
+| setup at SS with the grade's derates | met; -47 ps at placement | -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -313.8 ps after the tree and hold stages (TNS -211.9 ns); -1,157 ps after extraction on the third full pass | run `frz11_eec8581`; run `rst11_3ca8ce5`; third full pass |
+| hold at SS | met | -97.1 ps at SS and -66.1 ps at FF, 413 and 1,041 endpoints, after the hold stage with placement parasitics; -82.4 and -85.8 ps, 1,523 and 2,993 endpoints after extraction on the third full pass | run `rst11_3ca8ce5`; third full pass |
+| clock skew `clk` | 80 ps | register spread 229.9 ps (90.7 ps from the 1st to the 99th percentile) after the tree; 93.5 ps (56.8 ps) on the third full pass, with port-register skew 91.6 ps at SS against 47 ps after extraction | run `rst11_3ca8ce5`; third full pass |
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 19 pass; size, routing, ir, drc, lvs, slack, clocks, electrical open | third full pass |
-| SLVT share | at most 35% | 4.6% (7,425 of 161,952 instances) after setup repair with the flavour swap | run `v10_5815562` |
+| SLVT share | at most 35% | 4.5% (7,333 of 162,712 instances) after setup repair with the flavour swap | run `frz11_eec8581` |
 | transitions | 60 ps data, 40 ps clock | 50,999 pins over 60 ps at SS, worst 1.2 ns on a cloned clock gate's enable | third full pass |
 
 The SRAM models have typical views only, so every timing, power and IR figure that rests on them is
@@ -69,6 +75,12 @@ Closed:
   branches, and the mutants pass their bars (survivors are listed with their reasons in
   `runs/mutants.rst`). CI runs the RTL part.
 - `SLOTS` is 48 by the sizing rule, with the workload measured at each value (`runs/slots_sizing.rst`).
+- RTL freeze at commit eec8581, declared in `doc/specification.rst`, with the outline fixed at the one
+  that 48% gives from the frozen scanned netlist: die 367.20 x 229.50 um, notch 146.88 x 103.14 um,
+  L 69,123.2 um2, core 66,564.1 um2 at 47.9% (run `frz11_eec8581`). The last RTL changes before it
+  give seven units a reset register each and hold three handshake ports at 0 through them, for the
+  reset tree that led the failing setup paths after the tree (`runs/tree_hold_11.rst`). Coverage
+  (90% of lines and branches) runs in CI.
 - Constraints by mode (`constraints/`), synthesis, scan swap, floorplan, power grid, global placement,
   legal placement, setup repair, clock tree, scan stitching by leaf, hold stage, global and detailed
   routing, final database with extraction, and GDS, all from `make gds`, run through to a GDS on the
@@ -83,32 +95,38 @@ Open (each miss stands in `signoff/pending` or below):
   them from the one-iteration route, and size. Power on the workload is 217.1 mW (an estimate).
 - Routing: the detailed router runs one iteration, which leaves 398,268 violations on run r12. The
   global routes overflow by 55,793 (r5: 276,385), mostly at the crossbar's bank side.
-- Timing: placed setup after repair is -20.1 ps on run `v10_5815562` and -38.2 ps on run
-  `tf10_f7bfeb3`, within the 5% target of -47 ps (`runs/placed_paths_7.rst`), and -25.6 ps on run
-  dg10, a variant that was not taken. Placed slack has moved by tens of picoseconds between runs of
-  one RTL. The worst paths run from the tag RAMs into the T3 and lookahead lines, and the
-  footprint's tile compare registers come next. The RTL is not frozen and
-  the outline is not fixed while the later stages still lose setup.
+- Timing: placed setup after repair on the frozen RTL is -92.5 ps (run `frz11_eec8581`, TNS
+  -3.4 ns), outside the 5% target of -47 ps, led by the tag unit's lookahead status and the
+  footprint's `t0_same_y`. The RTL before the reset rework met the target on runs `v10_5815562`
+  (-20.1 ps) and `tf10_f7bfeb3` (-38.2 ps) (`runs/placed_paths_7.rst`), and rst11 reached -57.5 ps.
+  Placed slack has moved by tens of picoseconds between runs of nearly one RTL. The frozen RTL's
+  placement was not taken through the tree.
 - Setup is lost after placement in three steps, each larger than the placed miss: the tree
   (clock gates 300 to 400 ps ahead of their flip-flops, tree legalization), the global routes, and
   extraction, where a bank read net with no buffer took 1.24 ns of wire on the third pass
   (`runs/full_pass_3.rst`). The hold stage now repairs setup with the built tree first
   (-598.8 to -356.7 ps on run r12's tree); a `repair_design` ahead of it was tried and taken out,
   since its buffers broke the legalization that follows.
-- The tree stage: with the crossbar fence released at the repair stage, the tree's legalization
-  grew the wire by 1% on run tf10 and 3% on lg10a (21% on r15a, where the fence was repacked), but
-  setup still went from -38.2 ps after repair to -421.7 ps after the tree on tf10, and was -376.5 ps
-  after the hold stage, led by clock gate enables (`runs/placed_paths_7.rst`). The register
-  arrivals of `clk` spread over 193.1 ps (71.5 ps from the 1st to the 99th percentile) against
-  80 ps, with 283 clock pins over 40 ps. The hold stage's incremental legalization fails within
-  30 by 15 um (DPL-0036) on every run. The M6 trunk with M7 branches of the plan is not built.
+- The tree stage: setup went from -57.5 ps after repair to -448.2 ps after the tree on run
+  `rst11_3ca8ce5` (-38.2 to -421.7 ps on tf10), and was -313.8 ps after the hold stage (-376.5 ps on
+  tf10), led by an input port into a clock gate's enable; clock gate pins run 150 to 390 ps ahead of
+  their flip-flops. The register arrivals of `clk` spread over 229.9 ps (90.7 ps from the 1st to the
+  99th percentile) against 80 ps, with 391 clock pins over 40 ps; tf10's tree was 193.1 ps. A probe
+  that split every clock gate of over 64 loads into copies of up to 32 brought the spread to 88.9 ps
+  and 73 pins over 40 ps on tf10's placement, but its unbuffered enable nets took setup to
+  -800.7 ps, and it was not taken (`runs/tree_hold_11.rst`). The reset synchronizer's second stage
+  still begins 209 failing endpoints (-13.3 ns) after the hold stage. The hold stage's incremental legalization fails within 30 by 15 um (DPL-0036) on
+  every run, and 1,299 of rst11's 9,052 delay cells stand 20 um or more from their load. The M6 trunk
+  with M7 branches of the plan is not built.
 - Run r13's hold stage stopped at its supply check (PSM-0069): a failed incremental legalization
   left a hold buffer at R0 in a mirrored row. Every legalization now turns cells to their row's
   orientation, and run r15a's hold stage ran to its end with the supply check passing, though no
   cell needed turning there (`runs/tree_hold_r15a.rst`). A cell turned off its row is not caught by
   that step.
-- Hold: after the hold stage of run tf10, 93 (SS) and 224 (FF) endpoints miss by at most 36.6
-  and 47.8 ps with placement parasitics, 2,918 of them held short by their setup slack. On the third pass 1,523 (SS) and 2,993 (FF) endpoints
+- Hold: after the hold stage of run rst11, 413 (SS) and 1,041 (FF) endpoints miss by at most 97.1
+  and 66.1 ps with placement parasitics, 3,062 of them held short by their setup slack, after the
+  stage took 529 displaced delay cells off failing setup paths (tf10, without that step: 93 and
+  224, at most 36.6 and 47.8 ps). On the third pass 1,523 (SS) and 2,993 (FF) endpoints
   missed by at most 86 ps after extraction, mostly the data banks' write pins, whose setup slack cannot pay for the delay
   (`runs/hold_repair.rst`).
 - The project's own checks (`make checks`) on the third pass's final database: SLVT share
@@ -121,8 +139,8 @@ Open (each miss stands in `signoff/pending` or below):
   on tf10, 4,398 on fl10 after placement). The placement stage now gives each constant pin its own
   tie cell, since synthesis maps every constant to one tie cell and the two had driven 170 pins at
   about 1 ns, which the timer does not time.
-- The design has more than twice the planned cell count (`hilltop_tc:size`): 105,909 cells at
-  synthesis on run tf10, and about 56,000 more after repair, most of them buffers for the 60 ps
+- The design has more than twice the planned cell count (`hilltop_tc:size`): 106,174 cells at
+  synthesis on the frozen RTL (run frz11), and about 56,500 more after repair, most of them buffers for the 60 ps
   data transition limit on long wires.
 - Mutants: survivor 10 (the sequencer's reset term) and, on the footprint RTL of commit e0b7a43, a
   compare whose stuck value cannot reach the ports by reading of the RTL (not proven), both listed
