@@ -110,3 +110,4 @@ stitch,rst11_3ca8ce5,,,,,,,,2122 hop buffers; failing setup endpoints 2396 -> 25
 hold,rst11_3ca8ce5,-313.8,-211940.6,-97.1,,,,,setup with the tree -519.4 -> -306.6 ps; 9581 delay cells of which 529 taken off by the recovery; hold 413/1041 endpoints worst -97.1/-66.1 ps; worst l2_fill_valid -> data buffer clock gate enable; 2701 s
 synth,frz11_eec8581,,,,,,,106174,frozen RTL; 21442 flip-flops; solved die height 229.35 um rounds to the fixed 229.50 um; 47.9%
 repair,frz11_eec8581,-92.5,-3356.4,,,,,162712,SLVT 4.5%; rounds -105.1 -94.2 -92.5 ps; 128 failing endpoints; worst u_tag.ahead_status and u_footprint.t0_same_y; held ports l2_rd_valid 88.5 ps and l2_fill_ready 87.9 ps; not taken through the tree
+grt,rst11_3ca8ce5,-771.3,-524568.9,-196.5,98839,,,,global routes of rst11's hold database; 2547203 um of wire; worst setup a bank write pin through two hold-repair BUFx2 on about 20 fF each; 2684 s at 8 threads

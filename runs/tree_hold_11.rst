@@ -280,6 +280,16 @@ placement parasitics). Placed slack has moved by tens of
 picoseconds between runs of nearly one RTL before (run record Placed paths: fence release, T3 bank
 addresses and repair rounds); frz11 was not taken through the tree.
 
+rst11's hold database was then routed globally (``make grt``, 8 threads, 2,684 s). The routes
+overflow by 98,839 (r12: 55,793), most on M6 (30,915) and M4 (20,026), over 2,547,203 um of wire::
+
+  Total          8492363       3692283           43.48%            30 / 28 / 98839
+
+With global-route parasitics setup is -771.3 ps and -524.6 ns and hold -196.5 ps (r12: -995.4 and
+-83.6 ps). The worst setup path again ends at a bank write pin, now through two BUFx2 that
+``repair_timing -hold`` had put in, each on about 20 fF of wire. This run was not routed further, and
+its congestion map was not drawn.
+
 The legal placement of rst11 after the hold stage, drawn by ``scripts/layout_picture.py``:
 
 .. image:: hold_rst11.png

@@ -26,8 +26,9 @@ RTL and main's flow, ends its repair stage at -92.5 ps and -3.4 ns (128 failing
 endpoints), outside the placement target of -47 ps, which runs `v10_5815562` (-20.1 ps) and
 `tf10_f7bfeb3` (-38.2 ps) of the RTL before the rework met (`runs/placed_paths_7.rst`). Run `rst11_3ca8ce5`, the reset rework one commit before the freeze, went on through the
 tree, stitch and hold stages and ended at -313.8 ps of setup (TNS -211.9 ns) with 413
-(SS) and 1,041 (FF) hold endpoints left. No pass since the third has been routed, and no whole
-sign-off run has been made since it. This README describes commit eec8581 and later; figures name
+(SS) and 1,041 (FF) hold endpoints left; its global routes overflow by 98,839 (r12: 55,793), with
+setup at -771.3 ps on their parasitics. No pass since the third has been routed in detail, and no
+whole sign-off run has been made since it. This README describes commit eec8581 and later; figures name
 their runs.
 
 ![Routed layout of the third full pass](runs/routed_r12.png)
