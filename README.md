@@ -95,7 +95,8 @@ Open (each miss stands in `signoff/pending` or below):
   electrical, clocks, ir (4.46% drop), lvs (5,885 shorts), drc and routing (43 of 47 items), most of
   them from the one-iteration route, and size. Power on the workload is 217.1 mW (an estimate).
 - Routing: the detailed router runs one iteration, which leaves 398,268 violations on run r12. The
-  global routes overflow by 55,793 (r5: 276,385), mostly at the crossbar's bank side.
+  global routes overflow by 55,793 on r12 (r5: 276,385), mostly at the crossbar's bank side, and by
+  98,839 on run rst11, most on M6 and M4 (`runs/tree_hold_11.rst`).
 - Timing: placed setup after repair on the frozen RTL is -92.5 ps (run `frz11_eec8581`, TNS
   -3.4 ns), outside the 5% target of -47 ps, led by the tag unit's lookahead status and the
   footprint's `t0_same_y`. The RTL before the reset rework met the target on runs `v10_5815562`
