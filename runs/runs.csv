@@ -111,3 +111,11 @@ hold,rst11_3ca8ce5,-313.8,-211940.6,-97.1,,,,,setup with the tree -519.4 -> -306
 synth,frz11_eec8581,,,,,,,106174,frozen RTL; 21442 flip-flops; solved die height 229.35 um rounds to the fixed 229.50 um; 47.9%
 repair,frz11_eec8581,-92.5,-3356.4,,,,,162712,SLVT 4.5%; rounds -105.1 -94.2 -92.5 ps; 128 failing endpoints; worst u_tag.ahead_status and u_footprint.t0_same_y; held ports l2_rd_valid 88.5 ps and l2_fill_ready 87.9 ps; not taken through the tree
 grt,rst11_3ca8ce5,-771.3,-524568.9,-196.5,98839,,,,global routes of rst11's hold database; 2547203 um of wire; worst setup a bank write pin through two hold-repair BUFx2 on about 20 fF each; 2684 s at 8 threads
+cts,frz11_eec8581,-394.9,-108053.0,-120.6,,,,,230 clock gates moved; 1925 trim buffers; clk spread 116.2 ps (64.7 ps 1st to 99th percentile); 242 clock pins over 40 ps; 1671 failing setup endpoints by scripts/failing_endpoints.tcl; 2216 s at 8 threads
+hold,frz11_eec8581,-249.4,-122709.9,-109.7,,,,,setup with the tree -399.4 -> -244.6 ps; 10318 delay cells in three rounds of which 754 taken off by the recovery; hold 820/1220 endpoints worst -109.7/-63.0 ps; 3293 held short; 2863 s
+grt,frz11_eec8581,-684.7,-405638.0,-92.4,89860,,,,2526889 um; probes by scripts/grt_probe.tcl: 10127 on the global placement 36414 after repair 59843 after the tree 64213 after the stitch; 2329 s
+route,frz11_eec8581,,,,,428869,,,one detailed-routing iteration; 2156262 um of wire; 29.8 GB peak; 6052 s at 8 threads
+final,frz11_eec8581,-911.2,-599459.4,-114.0,,,41096,,extracted; worst a miss entry's clock gate enable driven by an INVx1 124.4 um away after the tree moved the gate (64.9 fF 728 ps slew); 668 s
+cts,icg12,-800.3,-237624.3,-187.5,,,,,probe on frz11's repair database: 69 gates split into 470 copies and repair_design after the move (4191 cells); spread 162.2 ps (43.8 ps 1st to 99th); enable nets chained about 20 buffers deep; not taken
+repair,xb12,-117.4,-23875.4,25.5,101699,,,,probe: crossbar_fill 0.30 (79.0 um square region); legalization +39% HPWL; GRT overflow of the repair database by scripts/grt_probe.tcl against 36414 on frz11; not taken
+global,xb12f,,,,,,,,probe: crossbar_fill 0.30 in a region 45 um high (138.7 x 45.0 um); global placement did not converge (GPL-1010 at 5618 iterations overflow 0.26); 94212 drive buffers at placement; stopped
