@@ -631,7 +631,13 @@ The macro clock pins are taken off their nets before the tree is built, since
 the builder would otherwise give the macros a tree of their own. Each clock
 gate moves to the centre of its registers and takes the ``ICGx3`` size, because
 an ``ICGx1`` drove the root buffer of its gated tree at up to 100 ps of slew at
-the slow corner. The tree is built from ``BUFx12`` under a ``BUFx24`` root,
+the slow corner. A gate that the move takes more than 40 um from the driver of
+its enable gets a chain of ``BUFx4`` buffers on its enable pin alone, the first
+beside the driver and the others evenly along the way: on run frz11 an ``INVx1``
+drove a moved gate's enable 124.4 um away, at 728 ps of slew after routing, and
+nothing later in the flow buffers that net (run record *Fourth full pass*). On
+frz11's repair database the chains took 194 buffers on 69 enables. The tree is
+built from ``BUFx12`` under a ``BUFx24`` root,
 with sink clustering, the gates clustered within 30 um, no dummy loads (the
 kit's ``CKINVDC`` has no layout), and the clock wires estimated on M5.
 

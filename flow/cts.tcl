@@ -58,6 +58,58 @@ foreach gate [$block getInsts] {
 }
 puts "$gates clock gates moved to their registers as [$gate_master getName]"
 
+# enable repeaters
+# The move leaves each gate's enable driver where the placer put it. On run frz11 an INVx1 beside
+# a miss entry's gate before the move drove that gate's enable 124.4 um away after it, 64.9 fF at
+# 728 ps of slew after routing, and the gate's setup time grew to 183.4 ps (-911.2 ps, the worst
+# path of the pass). Nothing after the move buffers that net: the tree's repair works on clock nets
+# and the hold stage's repair on hold. So each enable that the move takes more than a reach from its
+# driver gets a chain of drive buffers for the gate's pin alone, the first beside the driver and the
+# others evenly along the way, each driving at most the reach of wire. Buffers are legalized with
+# the tree.
+set enable_reach 40.0
+set enable_buffers 0
+set enable_nets 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set enable [$gate findITerm ENA]
+  set net [$enable getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver "NULL"
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  lassign [$gate getLocation] x1 y1
+  set distance [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  if {$distance <= $enable_reach} {
+    continue
+  }
+  set count [expr {int(ceil($distance / $enable_reach))}]
+  set load [get_pins "[$gate getName]/ENA"]
+  # from the gate back to the driver, each buffer taking the one after it as its only load
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set x [microns [expr {$x0 + ($x1 - $x0) * $index / double($count)}]]
+    set y [microns [expr {$y0 + ($y1 - $y0) * $index / double($count)}]]
+    set name enable_buffer_$enable_buffers
+    insert_buffer -buffer_cell $drive_buffer -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list $x $y] -buffer_name $name -net_name enable_net_$enable_buffers
+    set load [get_pins $name/A]
+    incr enable_buffers
+  }
+  incr enable_nets
+}
+puts "$enable_buffers enable buffers on $enable_nets enables"
+
 # clock tree
 # The builder's dummy loads are CKINVDC cells, which have no layout in the LEFs read here (CTS-0118).
 # It clusters the gates in groups of up to 168 um by default, and the wires of such a group come out

@@ -107,6 +107,22 @@ of setup time. The gate's clock, 375.7 ps ahead of the reset register's, takes t
 change to the tree stage is a buffer on each enable that the move lengthens. Probe icg12 (below)
 buffered these nets too, but by a repair of the whole design, which chained the shared enables.
 
+Change: enable buffers after the gate move (run ena12)
+------------------------------------------------------
+
+``flow/cts.tcl`` now gives each clock gate that the move takes more than 40 um from its enable's
+driver a chain of ``BUFx4`` on its enable pin alone, the first beside the driver and the others
+evenly along the way, so that no buffer drives more than 40 um of wire. On frz11's repair database
+(run ena12, 4 threads) the stage put 194 buffers on 69 enables. The tree and its trim were those of
+frz11 (1,925 trim buffers, spread 116.1 ps, 64.7 ps from the 1st to the 99th percentile), with 265
+clock pins over 40 ps against 242. With placement parasitics the gain is small, since the
+estimate does not see the detour that the router took: setup after the tree went from -394.9 ps
+and -108.1 ns to -388.7 ps and -98.7 ns (stage reports), and by ``scripts/failing_endpoints.tcl``
+from 1,671 failing endpoints (58 gate enables, -398.2 ps) to 1,664 (56, -392.4 ps). The miss
+entries' gates 8 and 14 went from -370.8 and -372.6 ps to -336.3 and -333.9 ps. The stage was not
+taken past the tree, so its effect after routing is not measured; the figures of this record come
+from frz11, without it.
+
 The worst hold endpoints (-114.0 ps at SS) are data buffer registers loaded straight from the
 ``l2_fill_data`` inputs.
 

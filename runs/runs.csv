@@ -119,3 +119,4 @@ final,frz11_eec8581,-911.2,-599459.4,-114.0,,,41096,,extracted; worst a miss ent
 cts,icg12,-800.3,-237624.3,-187.5,,,,,probe on frz11's repair database: 69 gates split into 470 copies and repair_design after the move (4191 cells); spread 162.2 ps (43.8 ps 1st to 99th); enable nets chained about 20 buffers deep; not taken
 repair,xb12,-117.4,-23875.4,25.5,101699,,,,probe: crossbar_fill 0.30 (79.0 um square region); legalization +39% HPWL; GRT overflow of the repair database by scripts/grt_probe.tcl against 36414 on frz11; not taken
 global,xb12f,,,,,,,,probe: crossbar_fill 0.30 in a region 45 um high (138.7 x 45.0 um); global placement did not converge (GPL-1010 at 5618 iterations overflow 0.26); 94212 drive buffers at placement; stopped
+cts,ena12,-388.7,-98741.3,-120.7,,,,,frz11's repair database with enable buffer chains after the gate move (194 BUFx4 on 69 enables over 40 um); 1664 failing endpoints against 1671; taken into flow/cts.tcl; not run past the tree
