@@ -258,3 +258,74 @@ net as a chain of about 20 buffers along its Steiner tree, 833 ps from ``l2_fill
 buffer to a copy's enable, and the copies still clock 215 ps ahead of the port's latency. A second
 trial with a fanout limit of 8 made the repair take every net over 8 loads (17,075 buffers in
 10,455 nets), so it measured more than the enables and was stopped.
+
+Sign-off run
+------------
+
+``signoff run signoff/hilltop_tc.toml -j 10 --record`` on ``6_final.odb`` and ``6_final.gds``,
+started at 13:09 UTC at the end of the GDS stage, from the project's root with the pending list of
+commit 1c0ee13. Its routing check, the longest (11,297 s on the third pass), started about 45
+minutes in and had not ended when this record was committed, so the run has no verdict line here,
+``--record`` has not written ``runs/signoff.csv``, and the figures below are the lines that the run
+had printed. The clocks, sdc, constrained, exceptions, goals, levels and faults checks had not
+reported either. The reasons in brackets that the run prints for open items are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - lock, structure, design, bench, grid, coverage, equiv, crossings, gatesim, placement,
+       mutants, power, macros, parasitics, corners
+     - PASS
+     - bench 16 of 16, gatesim 24 of 24, mutants with survivors 10 and 24, equiv compared with
+       ``scan_en`` at 0
+   * - size
+     - OPEN
+     - 1.0513e+05 cells, buffers and ties aside (at most 75,000)
+   * - lvs
+     - OPEN
+     - 6 of 7 items; 5,160 shorts (third pass: 5,885)
+   * - rtl
+     - FAIL
+     - 5 of 6 items; 1,769 of 21,453 registers' next states differ from the RTL
+   * - drc
+     - OPEN
+     - 3 of 25 items; M4.S.2 9,202, M5.S.2 4,366, M4.AUX.3 3,139, M4.S.1 2,518 among them, on 171
+       of the die's 851 windows
+   * - ir
+     - OPEN
+     - drop 3.90% on VDD and 3.46% on VSS at slot macro 5 (at most 3%; third pass 4.46% and 3.93%),
+       an estimate
+   * - electrical
+     - OPEN
+     - 1 of 13 items; 45,522 pins over 60 ps at SS, worst 1.174 ns on a miss entry's gate enable;
+       99 pins over their load
+   * - slack
+     - OPEN
+     - 25 of 36 items; setup -0.911 ns at SS (4,853 of 45,762 endpoints), -0.494 at TT, -0.307 at FF;
+       output setup -0.150 ns on ``l2_wb_data[92]``; hold -0.162 ns at SS, -0.128 ns at TT and
+       -0.114 ns at FF (1,148, 1,594 and 2,373 endpoints), from ``l2_fill_data`` into the data buffers
+
+The rtl check's points list gives 101 registers that differ (100 of the feedback unit's, among
+them ``idle_ahead``, ``last_line``, ``op_index`` and ``op_select``, and ``u_tag.order_ahead``,
+which it finds only in the final netlist though the RTL declares it) and 1,668 of the RTL's
+registers with no partner (``u_miss.deferred`` ``stored_pass`` 768, ``u_xbar.stage_texel`` 384,
+``u_tag.order`` 384 among them), and 36 undecided. The synthesized netlist is the frozen RTL's (its
+stage hash matches the RTL files of this commit), the final netlist is proved equal to it (equiv),
+and the bench passes on the final netlist, so the miss lies between the RTL and synthesis as the
+check reads them. It was not traced further; it stands in ``signoff/pending``.
+
+Project checks
+--------------
+
+``make -k checks`` on frz11's final database: SLVT share 5.4% (9,375 of 173,939 instances),
+utilization 48.3% at the floorplan and 61.7% at the end with no instance outside the L, the
+four-state reset simulation (2,620 samples of the control outputs up to 517.3 ns) and the scan
+shift of all 16 chains (21,442 stages, as many as the scan flip-flops) pass. The grade report fails
+(2,034 items out of limits): setup -911.2 ps and hold -162.1 ps at SS in func mode, data slew
+1,173.7 ps, clock slew 301.3 ps, and 2,020 of 3,130 clock nets above the leaf under 90% on M5 to M7
+(1,208 of them under 1 um long, 1,132 of those between trim buffers), 92.6% of the clock length on
+M5 to M7 in all. The clock skew check fails: ``clk`` 255.3 ps at SS (729.3 to 984.6 ps) and
+169.7 ps at FF, ``ctl_clk`` 7.5 and 6.2 ps.

@@ -7,35 +7,32 @@ values in a small write cache, and reads and writes the L2 over one port. It is 
 level, `hilltop_tc`, in ASAP7 at 1.0667 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros in an L-shaped
 outline.
 
-**Status: not signed off.** The last full pass to a GDS is the third one (run r12), which took the
-RTL of commit 5e63c70 from its placement through the tree, scan stitch, hold, global and detailed
-routing, final and GDS stages, and through a whole `signoff run --record` in both modes at every
-corner (`runs/full_pass_3.rst`, figures in `runs/signoff.csv`). It ended `SIGNOFF OPEN hilltop_tc
-(not signed off): 19 passed; open: size, routing, ir, drc, lvs, slack, clocks, electrical` after
-11,297 s for its longest check (routing). The detailed
-router still runs one iteration (398,268 violations left, against 1,280,856 on the second pass), so
-the route-based checks miss, and setup missed by 1.16 ns after extraction, led by a bank read net
-that the placement left unbuffered. Since that RTL, six more rounds of rework were merged, and
-the RTL is now frozen at commit eec8581 with the outline fixed at 367.20 by 229.50 um and a notch of
-146.88 by 103.14 um, the outline that 48% gives from the frozen scanned netlist
-(`doc/specification.rst`, "Measured outline"). The last rework gives seven units a reset register
-each, since the single reset tree began the most failing setup paths after the tree, buffers long
-shift hops and every scan output at the stitch, and gives back setup where the hold stage's delay
-cells were legalized far from their pins (`runs/tree_hold_11.rst`). Run `frz11_eec8581`, the frozen
-RTL and main's flow, ends its repair stage at -92.5 ps and -3.4 ns (128 failing
-endpoints), outside the placement target of -47 ps, which runs `v10_5815562` (-20.1 ps) and
-`tf10_f7bfeb3` (-38.2 ps) of the RTL before the rework met (`runs/placed_paths_7.rst`). Run `rst11_3ca8ce5`, the reset rework one commit before the freeze, went on through the
-tree, stitch and hold stages and ended at -313.8 ps of setup (TNS -211.9 ns) with 413
-(SS) and 1,041 (FF) hold endpoints left; its global routes overflow by 98,839 (r12: 55,793), with
-setup at -771.3 ps on their parasitics. No pass since the third has been routed in detail, and no
-whole sign-off run has been made since it. This README describes commit eec8581 and later; figures name
-their runs.
+**Status: not signed off.** The last full pass to a GDS is the fourth (run `frz11_eec8581`), which
+took the frozen RTL (commit eec8581) on the fixed outline from its placement through the tree, scan
+stitch, hold, global and detailed routing, final and GDS stages with the flow of commit 1c0ee13
+(`runs/full_pass_4.rst`). After extraction it ends at -911.2 ps of setup (TNS -599.5 ns) and
+-114.0 ps of hold at SS. The worst path is a miss entry's clock gate enable, which the tree stage
+moved 124.4 um from the `INVx1` that drives it, with no buffer on the way. The global routes
+overflow by 89,860, and the one detailed-routing iteration leaves 428,869 violations (the third
+pass, run r12: 398,268). A whole `signoff run -j 10 --record` on it, started at 13:09 UTC,
+had not ended at this commit: its routing check, the longest (3.1 hours on the third pass), was
+still running, so the run has no verdict line here and `runs/signoff.csv` still holds the third
+pass's figures. Of the checks it had reported, 15 passed (lock, structure, design, bench, grid,
+coverage, equiv, crossings, gatesim 24 of 24, placement, mutants, power, macros, parasitics,
+corners); rtl failed, with 1,769 of 21,453 registers unmatched or different from the RTL, a miss not
+traced and now listed in `signoff/pending`; size, lvs (5,160 shorts), drc, ir (3.90%), electrical
+and slack are open on their pending rows. The overflow comes with the placement stage in the crossbar
+region and grows through the tree and hold stages in the channels between the data banks, where
+the hold stage puts 3,676 delay cells on the banks' write pins. Since that pass the tree stage
+buffers each enable that the gate move lengthens by over 40 um (commit bbe4575), which run ena12
+measured to the tree only (-394.9 to -388.7 ps). This README describes commit
+eec8581 and later; figures name their runs.
 
-![Routed layout of the third full pass](runs/routed_r12.png)
+![Routed layout of the fourth full pass](runs/routed_frz11.png)
 
-Metal of the third full pass (run r12) from its GDS, M2 blue, M3 green, M4 yellow, M5 red, M6 violet
-and M7 teal (`scripts/routed_picture.py`). No route crosses the notch (top right). The second pass is
-`runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
+Metal of the fourth full pass (run frz11) from its GDS, M2 blue, M3 green, M4 yellow, M5 red, M6
+violet and M7 teal (`scripts/routed_picture.py`). No route crosses the notch (top right). The third
+pass is `runs/routed_r12.png` and the second `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
 `scripts/layout_picture.py` (data banks blue, tag macros green, slot and feedback macros orange, cell
 density violet, pins red, the notch grey); run r17's is `runs/placement_r17.png`. Run rst11's legal
 placement after its hold stage is `runs/hold_rst11.png`.
@@ -46,20 +43,20 @@ placement after its hold stage is `runs/hold_rst11.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| cells | about 50,000 placed | 106,174 at synthesis and 162,712 instances (tap cells included) after setup repair on the frozen RTL (over); 1.068e+05 by the sign-off count (buffers and ties aside) on the third full pass | run `frz11_eec8581`; `runs/full_pass_3.rst` |
+| cells | about 50,000 placed | 106,174 at synthesis and 162,712 instances (tap cells included) after setup repair on the frozen RTL (over); 1.0513e+05 by the sign-off count (buffers and ties aside) on the fourth full pass | run `frz11_eec8581` (`runs/full_pass_4.rst`) |
 | `SLOTS` | 48 to 64, nearest 50,000 placed cells | 48 | `runs/slots_sizing.rst` |
 | quads per clock, workload | at least 0.8 | 0.869 (0.832 at an L2 of 60 clocks on the sizing run) | bench run test=workload on the RTL of commit 37488c4 (`signoff run --only design,bench`) |
 | hit latency | at most 10 clocks | 10 edges from acceptance to the filter's take | bench case hit_latency |
 | bench, coverage, mutants | every run; 90% lines and branches; mutant bars | 16 of 16 items; 100% of lines and of branches; 28 of 30 and 20 of 20, survivors 10 and 24 | `signoff run --only design,bench,coverage,mutants -j 4` on the frozen RTL (commit eec8581), and CI on commit 45ca49f (`runs/mutants.rst`) |
-| gate-level simulation | every bench run on the final netlist | 24 of 24 | third pass's sign-off run |
+| gate-level simulation | every bench run on the final netlist | 24 of 24 | fourth pass's sign-off run (run `frz11_eec8581`) |
 | utilization at placement start | 48% | 47.9% over the core of the L (66,564.1 um2) for the frozen netlist | run `frz11_eec8581` |
 | outline | 1.6:1 box, notch 40% x 45% | fixed at the RTL freeze: die 367.20 x 229.50 um, notch 146.88 x 103.14 um, L 69,123.2 um2 | run `frz11_eec8581`; `doc/specification.rst`, "Measured outline" |
-| setup at SS with the grade's derates | met; -47 ps at placement | -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -313.8 ps after the tree and hold stages (TNS -211.9 ns); -1,157 ps after extraction on the third full pass | run `frz11_eec8581`; run `rst11_3ca8ce5`; third full pass |
-| hold at SS | met | -97.1 ps at SS and -66.1 ps at FF, 413 and 1,041 endpoints, after the hold stage with placement parasitics; -82.4 and -85.8 ps, 1,523 and 2,993 endpoints after extraction on the third full pass | run `rst11_3ca8ce5`; third full pass |
-| clock skew `clk` | 80 ps | register spread 229.9 ps (90.7 ps from the 1st to the 99th percentile) after the tree; 93.5 ps (56.8 ps) on the third full pass, with port-register skew 91.6 ps at SS against 47 ps after extraction | run `rst11_3ca8ce5`; third full pass |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 19 pass; size, routing, ir, drc, lvs, slack, clocks, electrical open | third full pass |
-| SLVT share | at most 35% | 4.5% (7,333 of 162,712 instances) after setup repair with the flavour swap | run `frz11_eec8581` |
-| transitions | 60 ps data, 40 ps clock | 50,999 pins over 60 ps at SS, worst 1.2 ns on a cloned clock gate's enable | third full pass |
+| setup at SS with the grade's derates | met; -47 ps at placement | -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns) | run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`) |
+| hold at SS | met | -109.7 ps at SS and -63.0 ps at FF, 820 and 1,220 endpoints, after the hold stage with placement parasitics; -114.0 ps at SS after extraction | run `frz11_eec8581` |
+| clock skew `clk` | 80 ps | register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; 93.5 ps (56.8 ps) on the third full pass, with port-register skew 91.6 ps at SS against 47 ps after extraction | run `frz11_eec8581`; third full pass |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the third full pass (19 pass; size, routing, ir, drc, lvs, slack, clocks, electrical open); on the fourth pass the run had not ended at this commit, with 15 checks passed, rtl failed and size, lvs, drc, ir, electrical and slack open | third full pass; run `frz11_eec8581` |
+| SLVT share | at most 35% | 5.4% (9,375 of 173,939 instances) on the final netlist; 4.5% after setup repair | run `frz11_eec8581` |
+| transitions | 60 ps data, 40 ps clock | 45,522 pins over 60 ps at SS, worst 1.17 ns on a moved clock gate's enable; clock slew up to 301.3 ps by the grade report | run `frz11_eec8581` |
 
 The SRAM models have typical views only, so every timing, power and IR figure that rests on them is
 an estimate.
@@ -72,7 +69,7 @@ Closed:
 - Two Murphi models (`make model`, outside CI): the L2 messages and the T1 to T3 pipeline, each with
   its faults shown by `make model-faults`.
 - The full RTL in `rtl/` with every unit and all 22 macros. Every bench run passes on the RTL and
-  passed on the third pass's final netlist (RTL of 5e63c70), coverage reaches 100% of lines and
+  on the fourth pass's final netlist (the frozen RTL, gatesim 24 of 24 in run frz11's sign-off run), coverage reaches 100% of lines and
   branches, and the mutants pass their bars (survivors are listed with their reasons in
   `runs/mutants.rst`). CI runs the RTL part.
 - `SLOTS` is 48 by the sizing rule, with the workload measured at each value (`runs/slots_sizing.rst`).
@@ -85,58 +82,77 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis, scan swap, floorplan, power grid, global placement,
   legal placement, setup repair, clock tree, scan stitching by leaf, hold stage, global and detailed
   routing, final database with extraction, and GDS, all from `make gds`, run through to a GDS on the
-  third full pass.
-- On the third full pass the final netlist is equivalent to the synthesized netlist and to the RTL,
+  third and fourth full passes.
+- On the fourth full pass (run frz11) the final netlist is equivalent to the synthesized netlist,
   has no unlisted loop, latch or fighting driver, every clock-domain crossing has its entry, and
-  the power, placement, grid, corners and parasitics checks pass (`runs/full_pass_3.rst`).
+  the power, placement, grid, macros, corners and parasitics checks pass (`runs/full_pass_4.rst`).
+  Its match against the RTL fails (below); on the third pass it passed.
 
 Open (each miss stands in `signoff/pending` or below):
 - The whole sign-off run of the third full pass ends SIGNOFF OPEN. The misses are slack,
   electrical, clocks, ir (4.46% drop), lvs (5,885 shorts), drc and routing (43 of 47 items), most of
-  them from the one-iteration route, and size. Power on the workload is 217.1 mW (an estimate).
-- Routing: the detailed router runs one iteration, which leaves 398,268 violations on run r12. The
-  global routes overflow by 55,793 on r12 (r5: 276,385), mostly at the crossbar's bank side, and by
-  98,839 on run rst11, most on M6 and M4 (`runs/tree_hold_11.rst`).
-- Timing: placed setup after repair on the frozen RTL is -92.5 ps (run `frz11_eec8581`, TNS
-  -3.4 ns), outside the 5% target of -47 ps, led by the tag unit's lookahead status and the
+  them from the one-iteration route, and size. Power on the workload is 217.1 mW (an estimate). The
+  whole run of the fourth pass (run frz11) had not ended at this commit (above); its rtl check
+  fails on registers of the feedback unit and on registers that synthesis merged, while its
+  equivalence check and gate-level bench pass, and the cause is not traced.
+- Routing: the detailed router runs one iteration, which leaves 428,869 violations on run frz11
+  (398,268 on r12). The global routes overflow by 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
+  By `scripts/grt_probe.tcl` on frz11's databases the overflow is 10,127 on the global placement,
+  36,414 after the placement stage's repair (most in the crossbar region), 59,843 after the tree and
+  64,213 after the stitch; the tree and hold stages add theirs mostly in the bank channels, which
+  are 54% full after the hold stage (`runs/full_pass_4.rst`). A crossbar region of 30% fill in
+  place of 45% raised the overflow after repair to 101,699 and was not taken; a flat one left global
+  placement short of convergence.
+- Timing: after extraction on the fourth pass setup is -911.2 ps (TNS -599.5 ns), led by miss
+  entries' clock gate enables that the tree stage moved up to 124.4 um from their `INVx1` drivers
+  and left unbuffered (64.9 fF at 728 ps of slew, 183.4 ps of gate setup time); the tree stage's
+  next change is a buffer chain on each enable that the move lengthens. Placed setup after repair
+  on the frozen RTL is -92.5 ps (run `frz11_eec8581`, TNS -3.4 ns), outside the 5% target of
+  -47 ps, led by the tag unit's lookahead status and the
   footprint's `t0_same_y`. The RTL before the reset rework met the target on runs `v10_5815562`
   (-20.1 ps) and `tf10_f7bfeb3` (-38.2 ps) (`runs/placed_paths_7.rst`), and rst11 reached -57.5 ps.
-  Placed slack has moved by tens of picoseconds between runs of nearly one RTL. The frozen RTL's
-  placement was not taken through the tree.
+  Placed slack has moved by tens of picoseconds between runs of nearly one RTL.
 - Setup is lost after placement in three steps, each larger than the placed miss: the tree
   (clock gates 300 to 400 ps ahead of their flip-flops, tree legalization), the global routes, and
   extraction, where a bank read net with no buffer took 1.24 ns of wire on the third pass
   (`runs/full_pass_3.rst`). The hold stage now repairs setup with the built tree first
   (-598.8 to -356.7 ps on run r12's tree); a `repair_design` ahead of it was tried and taken out,
   since its buffers broke the legalization that follows.
-- The tree stage: setup went from -57.5 ps after repair to -448.2 ps after the tree on run
-  `rst11_3ca8ce5` (-38.2 to -421.7 ps on tf10), and was -313.8 ps after the hold stage (-376.5 ps on
-  tf10), led by an input port into a clock gate's enable; clock gate pins run 150 to 390 ps ahead of
-  their flip-flops. The register arrivals of `clk` spread over 229.9 ps (90.7 ps from the 1st to the
-  99th percentile) against 80 ps, with 391 clock pins over 40 ps; tf10's tree was 193.1 ps. A probe
-  that split every clock gate of over 64 loads into copies of up to 32 brought the spread to 88.9 ps
-  and 73 pins over 40 ps on tf10's placement, but its unbuffered enable nets took setup to
-  -800.7 ps, and it was not taken (`runs/tree_hold_11.rst`). The reset synchronizer's second stage
-  still begins 209 failing endpoints (-13.3 ns) after the hold stage. The hold stage's incremental legalization fails within 30 by 15 um (DPL-0036) on
-  every run, and 1,299 of rst11's 9,052 delay cells stand 20 um or more from their load. The M6 trunk
+- The tree stage: on run frz11 setup went from -92.5 ps after repair to -394.9 ps after the tree,
+  and was -249.4 ps after the hold stage (TNS -122.7 ns), with 2,728 failing endpoints spread over
+  the address inputs, the miss unit's picks, the slot unit's in-flight slots and other groups;
+  clock gate pins run 150 to 390 ps ahead of their flip-flops. The register arrivals of `clk`
+  spread over 116.2 ps (64.7 ps from the 1st to the 99th percentile) against 80 ps, with 242 clock
+  pins over 40 ps (rst11: 229.9 ps). Splitting every clock gate of over 64 loads into copies of up to
+  32 brings the 1st-to-99th spread to 43.8 ps on frz11's placement, but the enable nets, repaired
+  by a whole-design `repair_design`, came out as chains about 20 buffers deep, and setup went to
+  -800.3 ps; it was not taken (`runs/full_pass_4.rst`). After frz11's hold stage the unit reset
+  registers begin 27 failing endpoints (-3.1 ns), and the synchronizer's second stage, which began
+  209 on rst11, is not among the 20 groups of largest TNS. The hold stage's incremental legalization
+  fails within 30 by 15 um (DPL-0036) on every run, and 1,299 of rst11's 9,052 delay cells stand 20 um or more from their load. The M6 trunk
   with M7 branches of the plan is not built.
 - Run r13's hold stage stopped at its supply check (PSM-0069): a failed incremental legalization
   left a hold buffer at R0 in a mirrored row. Every legalization now turns cells to their row's
   orientation, and run r15a's hold stage ran to its end with the supply check passing, though no
   cell needed turning there (`runs/tree_hold_r15a.rst`). A cell turned off its row is not caught by
   that step.
-- Hold: after the hold stage of run rst11, 413 (SS) and 1,041 (FF) endpoints miss by at most 97.1
-  and 66.1 ps with placement parasitics, 3,062 of them held short by their setup slack, after the
-  stage took 529 displaced delay cells off failing setup paths (tf10, without that step: 93 and
-  224, at most 36.6 and 47.8 ps). On the third pass 1,523 (SS) and 2,993 (FF) endpoints
+- Hold: after the hold stage of run frz11, 820 (SS) and 1,220 (FF) endpoints miss by at most 109.7
+  and 63.0 ps with placement parasitics, 3,293 of them held short by their setup slack, after the
+  stage took 754 displaced delay cells off failing setup paths; after extraction the worst is
+  -114.0 ps at SS, on data buffer registers loaded straight from `l2_fill_data`. Clocking each data
+  bank one tree level earlier (25 to 37 ps) mends part of the banks' write-pin hold and read setup
+  for write setup; only banks 0 and 4 gain on every side (probe in `runs/full_pass_4.rst`). On the third pass 1,523 (SS) and 2,993 (FF) endpoints
   missed by at most 86 ps after extraction, mostly the data banks' write pins, whose setup slack cannot pay for the delay
   (`runs/hold_repair.rst`).
-- The project's own checks (`make checks`) on the third pass's final database: SLVT share
-  5.3%, utilization (48.5% at the floorplan, no instance outside the L), the four-state reset
-  simulation and the scan shift of all 16 chains (21,358 stages) pass; the grade report (timing,
-  transitions, and 2,232 of 3,405 clock nets above the leaf under 90% on M5 to M7, 92.6% of their
-  length in all) and the clock skew (251.8 ps at SS) fail (`runs/full_pass_3.rst`). Each check was
-  seen failing on a bad input (`tests/cases/README.rst`).
+- The project's own checks (`make -k checks`) on the fourth pass's final database (run frz11):
+  SLVT share 5.4%, utilization (48.3% at the floorplan, 61.7% at the end, no instance outside the
+  L), the four-state reset simulation (2,620 samples of the control outputs) and the scan shift of
+  all 16 chains (21,442 stages) pass; the grade report (setup -911.2 ps and hold -162.1 ps at SS in
+  func mode, data slew 1,173.7 ps, clock slew 301.3 ps, and 2,020 of 3,130 clock nets above the leaf
+  under 90% on M5 to M7, 1,208 of them under 1 um long and 1,132 of those between trim buffers,
+  with 92.6% of the clock length on M5 to M7 in all) and the clock skew (`clk` 255.3 ps at SS and
+  169.7 ps at FF) fail (`runs/full_pass_4.rst`). Each check was seen failing on a bad input
+  (`tests/cases/README.rst`).
 - Transitions at placement: 3,911 pins stay over the 60 ps limit after repair on run v10 (4,023
   on tf10, 4,398 on fl10 after placement). The placement stage now gives each constant pin its own
   tie cell, since synthesis maps every constant to one tie cell and the two had driven 170 pins at
