@@ -187,7 +187,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make model` | both Murphi models |
 | `make global-place` | synthesis to global placement in `build/flow` |
 | `make place` | repair and legal placement, with the floorplan check by `make check-floorplan` |
-| `make repair`, `make cts`, `make stitch`, `make hold`, `make grt`, `make route`, `make final`, `make gds`, `make views` | later stages, run through to the GDS three times (`runs/full_pass.rst`, `runs/full_pass_2.rst`, `runs/full_pass_3.rst`) |
+| `make repair`, `make cts`, `make stitch`, `make hold`, `make grt`, `make route`, `make final`, `make gds`, `make views` | later stages, run through to the GDS four times (`runs/full_pass.rst`, `runs/full_pass_2.rst`, `runs/full_pass_3.rst`, `runs/full_pass_4.rst`) |
 | `scripts/unit_timing.sh UNIT`, `scripts/unit_timing_back.sh UNIT` | one unit synthesized alone and timed without wires |
 | `PATH_DB=build/flow/4_repair.odb openroad -exit -no_init scripts/path_groups.tcl` | worst setup path per start and end register group of a placed database |
 | `PATH_DB=... openroad -exit -no_init scripts/path_delay_kinds.tcl` | share of the failing paths' delay by kind of cell (logic, repair buffers, wires) |
