@@ -19,7 +19,11 @@ Everything that can be seen at the ports and registers is specified in
 RTL freeze: the RTL is frozen at commit eec8581. Later changes to ``rtl/`` are
 made only for a failing check of the frozen design, each with its reason, and
 the outline is fixed at the one that the frozen netlist gives (section
-"Measured outline").
+"Measured outline"). One change has been made since. The feedback unit no
+longer registers bit 0 of its lowest remaining pixel beside ``remaining[0]``,
+whose copy it was. Synthesis merged the two, and the sign-off's
+register-by-register comparison with the RTL could not pair them (run record
+*The rtl check on the frozen RTL*).
 
 Clocks, resets and modes
 ========================

@@ -144,8 +144,9 @@ module tc_feedback
   logic [5:0] reduce_same_line;
   logic [PIXELS-1:0] reduce_winner;
   logic [PIXELS-1:0] remaining_next;
+  logic [PIXELS-1:0] lowest_next;
   logic remaining_any;
-  logic [PIXELS-1:0] remaining_first;
+  logic [PIXELS-1:1] remaining_first;
   logic last_line;
   logic [PIXELS*PIXELS-1:0] reduce_same_matrix;
 
@@ -172,6 +173,8 @@ module tc_feedback
     end
   end
 
+  assign lowest_next = remaining_next & -remaining_next;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining <= '0;
@@ -180,12 +183,15 @@ module tc_feedback
     end else begin
       remaining <= remaining_next;
       remaining_any <= remaining_next != '0;
-      remaining_first <= remaining_next & -remaining_next;
+      remaining_first <= lowest_next[PIXELS-1:1];
     end
   end
 
   // one distinct line per cycle, lowest remaining pixel first, which is
   // registered with the remaining pixels
+  // Bit 0 of the lowest pixel is remaining[0] itself, so it is not registered a second time. Synthesis
+  // merged such a copy into remaining[0], and the register-by-register proof against the RTL could
+  // not pair the two.
   logic [PIXELS-1:0] select;
   logic [PIXELS-1:0] members;
   logic [MAP_LINE_BITS-1:0] issue_line;
@@ -196,7 +202,7 @@ module tc_feedback
   flush_state_t flush_state;
 
   always_comb begin
-    select = remaining_first;
+    select = {remaining_first, remaining[0]};
     for (int q = 0; q < PIXELS; q++) begin
       members[q] = 1'b0;
       for (int p = 0; p < PIXELS; p++) begin

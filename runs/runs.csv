@@ -120,3 +120,7 @@ cts,icg12,-800.3,-237624.3,-187.5,,,,,probe on frz11's repair database: 69 gates
 repair,xb12,-117.4,-23875.4,25.5,101699,,,,probe: crossbar_fill 0.30 (79.0 um square region); legalization +39% HPWL; GRT overflow of the repair database by scripts/grt_probe.tcl against 36414 on frz11; not taken
 global,xb12f,,,,,,,,probe: crossbar_fill 0.30 in a region 45 um high (138.7 x 45.0 um); global placement did not converge (GPL-1010 at 5618 iterations overflow 0.26); 94212 drive buffers at placement; stopped
 cts,ena12,-388.7,-98741.3,-120.7,,,,,frz11's repair database with enable buffer chains after the gate move (194 BUFx4 on 69 enables over 40 um); 1664 failing endpoints against 1671; taken into flow/cts.tcl; not run past the tree
+rtl,rtlb,,,,,,,,signoff --only rtl on the frozen RTL against frz11's scanned floorplan netlist: 1780 of 21437 registers differ; 573 s
+rtl,rf13,,,,,,,,signoff --only rtl after the feedback unit's lowest-pixel bit 0 was dropped (its own synthesis and floorplan): registers pass; 239 s
+rtl,rf13b,,,,,,,,signoff --only rtl on the changed RTL against frz11's scanned floorplan netlist: registers pass; 282 s
+rtl,rf13c,,,,,,,,signoff --only rtl on the changed RTL against frz11's final netlist: registers pass; 463 s
