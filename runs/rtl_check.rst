@@ -41,7 +41,10 @@ Change
 
 ``rtl/tc_feedback.sv`` registers bits 1 to 3 of the lowest remaining pixel only, and takes bit 0 from
 ``remaining[0]``. This is the first RTL change after the freeze, made for the failing check as the
-specification allows. The synthesized netlist has 106,234 cells against 106,196.
+specification allows. The synthesized netlist has 106,234 cells against 106,196. On the changed RTL
+``signoff run --only lock,design,bench,coverage,mutants -j 3`` passed every group: bench 16 of 16
+(0.869 quads per clock, 3,432 cycles), 100% of lines and branches, and mutants 28 of 30 and 20 of
+20 with survivors 10 and 24, as on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
