@@ -262,13 +262,16 @@ trial with a fanout limit of 8 made the repair take every net over 8 loads (17,0
 Sign-off run
 ------------
 
-``signoff run signoff/hilltop_tc.toml -j 10 --record`` on ``6_final.odb`` and ``6_final.gds``,
-started at 13:09 UTC at the end of the GDS stage, from the project's root with the pending list of
-commit 1c0ee13. Its routing check, the longest (11,297 s on the third pass), started about 45
-minutes in and had not ended when this record was committed, so the run has no verdict line here,
-``--record`` has not written ``runs/signoff.csv``, and the figures below are the lines that the run
-had printed. The clocks, sdc, constrained, exceptions, goals, levels and faults checks had not
-reported either. The reasons in brackets that the run prints for open items are left out.
+``signoff run signoff/hilltop_tc.toml -j 8 --record`` on ``6_final.odb`` and ``6_final.gds`` ran
+whole from a checkout of commit b3da767 (the frozen RTL, the pending list of that commit). A first
+whole run, started at the end of the GDS stage, was stopped before its routing check ended and
+left no verdict. The second ended after 11,711 s, the routing check's time::
+
+  SIGNOFF OPEN hilltop_tc (not signed off): 19 passed; open: size, rtl, routing, ir, drc, lvs, slack,
+  clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` wrote its figures to ``runs/signoff.csv``. The reasons in brackets that the run prints
+for open items are left out below.
 
 .. list-table::
    :header-rows: 1
@@ -277,19 +280,28 @@ reported either. The reasons in brackets that the run prints for open items are 
      - Verdict
      - Figure
    * - lock, structure, design, bench, grid, coverage, equiv, crossings, gatesim, placement,
-       mutants, power, macros, parasitics, corners
+       mutants, power, macros, parasitics, corners, exceptions, constrained, sdc, goals
      - PASS
-     - bench 16 of 16, gatesim 24 of 24, mutants with survivors 10 and 24, equiv compared with
-       ``scan_en`` at 0
+     - bench 16 of 16 (0.869 quads per clock), gatesim 24 of 24, coverage 100% of lines and
+       branches, mutants with survivors 10 and 24, power 218.5 mW on the workload (an estimate)
+   * - frozen, antenna, rebuilt, levels, faults
+     - N/A
+     - nothing is frozen, the kit's LEF gives no antenna rules, no rebuilt view or hardened level,
+       no fault is listed
    * - size
      - OPEN
      - 1.0513e+05 cells, buffers and ties aside (at most 75,000)
+   * - rtl
+     - OPEN
+     - 5 of 6 items; 1,769 of 21,453 registers' next states differ from the RTL, traced in
+       ``runs/rtl_check.rst``
+   * - routing
+     - OPEN
+     - 4 of 45 items; 169,639 markers in 39 rules (Lef58EolKeepOut M2 19,713, Short M2 15,590,
+       Metal_Spacing M3 13,043 among them) and 113,785 shorts; none of 176,749 nets open
    * - lvs
      - OPEN
      - 6 of 7 items; 5,160 shorts (third pass: 5,885)
-   * - rtl
-     - FAIL
-     - 5 of 6 items; 1,769 of 21,453 registers' next states differ from the RTL
    * - drc
      - OPEN
      - 3 of 25 items; M4.S.2 9,202, M5.S.2 4,366, M4.AUX.3 3,139, M4.S.1 2,518 among them, on 171
@@ -302,20 +314,19 @@ reported either. The reasons in brackets that the run prints for open items are 
      - OPEN
      - 1 of 13 items; 45,522 pins over 60 ps at SS, worst 1.174 ns on a miss entry's gate enable;
        99 pins over their load
+   * - clocks
+     - OPEN
+     - 11 of 16 items; port skew 160.5 ps at SS, 124.1 ps at TT and 105.6 ps at FF (at most
+       46.9 ps; 1,585 of 3,498 port registers over at SS, worst a data buffer register); clock slew
+       272.5 ps at TT (800 of 21,442 pins over 40 ps)
    * - slack
      - OPEN
      - 25 of 36 items; setup -0.911 ns at SS (4,853 of 45,762 endpoints), -0.494 at TT, -0.307 at FF;
        output setup -0.150 ns on ``l2_wb_data[92]``; hold -0.162 ns at SS, -0.128 ns at TT and
        -0.114 ns at FF (1,148, 1,594 and 2,373 endpoints), from ``l2_fill_data`` into the data buffers
 
-The rtl check's points list gives 101 registers that differ (100 of the feedback unit's, among
-them ``idle_ahead``, ``last_line``, ``op_index`` and ``op_select``, and ``u_tag.order_ahead``,
-which it finds only in the final netlist though the RTL declares it) and 1,668 of the RTL's
-registers with no partner (``u_miss.deferred`` ``stored_pass`` 768, ``u_xbar.stage_texel`` 384,
-``u_tag.order`` 384 among them), and 36 undecided. The synthesized netlist is the frozen RTL's (its
-stage hash matches the RTL files of this commit), the final netlist is proved equal to it (equiv),
-and the bench passes on the final netlist, so the miss lies between the RTL and synthesis as the
-check reads them. It was not traced further; it stands in ``signoff/pending``.
+The rtl check failed on a register that synthesis had merged into its copy, and passes since the
+first RTL change after the freeze (``runs/rtl_check.rst``).
 
 Project checks
 --------------

@@ -124,3 +124,7 @@ rtl,rtlb,,,,,,,,signoff --only rtl on the frozen RTL against frz11's scanned flo
 rtl,rf13,,,,,,,,signoff --only rtl after the feedback unit's lowest-pixel bit 0 was dropped (its own synthesis and floorplan): registers pass; 239 s
 rtl,rf13b,,,,,,,,signoff --only rtl on the changed RTL against frz11's scanned floorplan netlist: registers pass; 282 s
 rtl,rf13c,,,,,,,,signoff --only rtl on the changed RTL against frz11's final netlist: registers pass; 463 s
+hold,ena12,-234.5,-107861.0,-101.5,,,,,frz11's repair database with the enable chains; 10365 delay cells with 763 taken off again; 3286 endpoints held short; hold left 838 (SS) and 1236 (FF); 2779 s
+grt,ena12,-580.2,-394321.7,-114.5,87127,,,,2522072 um; worst still miss entry gate enables (entry 4); 2279 s
+route,ena12,,,,,,,,stopped by the kernel's out-of-memory kill after 4821 s beside the sign-off run's routing check; restarted after it
+signoff,frz11_eec8581,-911.2,,-162.1,,,,,whole signoff run -j 8 --record from commit b3da767: SIGNOFF OPEN (19 passed; open: size rtl routing ir drc lvs slack clocks electrical); routing 169639 markers and 113785 shorts; port skew 160.5 ps; 11711 s

@@ -1,0 +1,148 @@
+Enable chains through the global route (run ena12)
+==================================================
+
+Run ``ena12`` took frz11's repair database (the frozen RTL of commit eec8581) through the tree,
+stitch, hold and global-route stages with the flow of commit b3da767, whose tree stage puts a chain
+of ``BUFx4`` on each clock gate enable that the move to its registers takes over 40 um from its
+driver (``runs/full_pass_4.rst``). It ran at 8 threads beside the fourth pass's sign-off run. The
+detailed route was stopped by the kernel after 4,821 s, when the router, the sign-off run's
+routing check and its other jobs together ran out of the machine's 47 GB. The router had been
+given the highest out-of-memory score so that the sign-off run would go on. There are no figures
+after extraction for this run.
+
+Stages
+------
+
+Figures are the stage reports' (SS and FF, the grade's derates, propagated clocks, placement or
+global-route parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - frz11 (no chains)
+     - ena12 (chains)
+   * - tree: setup WNS / TNS
+     - -394.9 ps / -108.1 ns
+     - -388.7 ps / -98.7 ns (194 buffers on 69 enables)
+   * - hold stage: setup repair with the tree
+     - -399.4 to -244.6 ps, 14 cells
+     - -394.0 to -232.9 ps, 23 cells
+   * - hold stage: delay cells
+     - 10,318, 754 taken off again, 3,293 endpoints held short
+     - 10,365, 763 taken off again, 3,286 endpoints held short
+   * - hold stage: setup after
+     - -249.4 ps / -122.7 ns
+     - -234.5 ps / -107.9 ns
+   * - hold stage: hold left (SS / FF)
+     - 820 / 1,220 endpoints, -109.7 / -63.0 ps
+     - 838 / 1,236 endpoints, -101.5 / -65.2 ps
+   * - global route: setup WNS / TNS
+     - -684.7 ps / -405.6 ns
+     - -580.2 ps / -394.3 ns
+   * - global route: hold WNS / TNS
+     - -92.4 ps / -20.6 ns
+     - -114.5 ps / -23.3 ns
+   * - global route: overflow, wire
+     - 89,860, 2,526,889 um
+     - 87,127, 2,522,072 um
+
+The incremental legalization of the hold stage failed within 30 by 15 um (DPL-0036) on both runs
+and fell back to the placement stage's reach.
+
+The worst endpoints at the global route
+---------------------------------------
+
+The chains took 104.5 ps off the worst endpoint at the global route, but the miss unit's entry
+gates still lead: entries 4, 14, 6, 8 and 23 at -580.2, -490.4, -467.0, -466.9 and -450.6 ps,
+then the footprint's T1 gate at -420.3 ps and a replay command bit at -412.4 ps. Entry 4's path,
+followed through the global-route database with placement parasitics (where it is -146.1 ps), starts
+at the miss unit's reset register at (108.9, 109.9) um, runs east through drive and wire buffers
+to (224.3, 113.9) um, back west to the enable logic at (78.0, 115.3) um, and east again through the
+new chain buffer to the gate at (178.5, 92.6) um. The chain shortens the last hop only. The
+enable logic stays where the gate stood before the tree stage moved it, so the enable still
+crosses the miss table twice, and the gate's clock runs 300 to 400 ps ahead of its registers'.
+
+Hold left after the hold stage
+------------------------------
+
+``scripts/hold_groups.tcl`` on frz11's hold-stage database groups the endpoints under 0 by start
+and end, with the worst setup slack of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start to end
+     - SS endpoints, worst hold
+     - FF endpoints, worst hold
+     - Worst setup of the group
+   * - ``l2_fill_data`` to the data buffer registers
+     - 556, -106.7 ps
+     - 622, -62.2 ps
+     - 75.0 ps (SS group), 56.5 ps (FF group)
+   * - data buffer registers to the banks' write data pins
+     - 208, -50.7 ps
+     - 471, -59.4 ps
+     - -116.0 ps, -122.3 ps
+   * - tag write buffers to the tag macros' write data pins
+     - 29, -42.8 ps
+     - 75, -47.5 ps
+     - -16.5 ps
+   * - tag write buffers to the tag macros' address pins
+     - 4, -16.7 ps
+     - 15, -36.4 ps
+     - -2.9 ps, -26.0 ps
+   * - other groups
+     - 9
+     - 30
+     -
+   * - all
+     - 806
+     - 1,213
+     -
+
+The largest group takes ``l2_fill_data`` straight into the data buffer registers. Its input delay
+is given from the mean register arrival of ``clk`` (555.4 ps at SS for hold), while these registers
+are clocked at 706.8 ps, so each path needs about 150 ps of delay. The group's worst setup
+slack is 75.0 ps, and that of the worst hold endpoint 208.3 ps. The hold stage gives an endpoint no more cells than its setup slack pays for at 100 ps a
+cell, so most of them get one cell or none. The second group, the data buffers into the banks'
+write pins, misses setup and hold at once.
+
+``scripts/hold_cell_delays.tcl`` read the library delay of every 50th delay cell on the same
+database, before derating:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, bound
+     - 10th percentile
+     - Median
+     - 90th percentile
+     - Largest
+   * - SS, late
+     - 63.3 ps
+     - 82.4 ps
+     - 119.4 ps
+     - 234.1 ps
+   * - SS, early
+     - 60.0 ps
+     - 79.4 ps
+     - 117.9 ps
+     - 231.1 ps
+   * - FF, late
+     - 34.3 ps
+     - 41.5 ps
+     - 59.3 ps
+     - 106.0 ps
+   * - FF, early
+     - 32.8 ps
+     - 40.0 ps
+     - 58.5 ps
+     - 104.8 ps
+
+These are 382 arcs (rise and fall) of 191 of the 9,564 cells left after the stage.
+
+The stage counts 50 ps (SS) and 28 ps (FF) of early delay a cell and charges 100 ps of late delay
+a cell against setup. The median cell gives about 75 ps early and 92 ps late at SS after the
+grade's derates, so the count asks for more cells than the slack can pay for, and the cap matches
+the median cell. Neither setting was changed.
