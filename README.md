@@ -11,22 +11,19 @@ outline.
 took the frozen RTL (commit eec8581) on the fixed outline from its placement through the tree, scan
 stitch, hold, global and detailed routing, final and GDS stages with the flow of commit 1c0ee13
 (`runs/full_pass_4.rst`). After extraction it ends at -911.2 ps of setup (TNS -599.5 ns) and
--114.0 ps of hold at SS. The worst path is a miss entry's clock gate enable, which the tree stage
-moved 124.4 um from the `INVx1` that drives it, with no buffer on the way. The global routes
-overflow by 89,860, and the one detailed-routing iteration leaves 428,869 violations (the third
-pass, run r12: 398,268). A whole `signoff run -j 10 --record` on it, started at 13:09 UTC,
-had not ended at this commit: its routing check, the longest (3.1 hours on the third pass), was
-still running, so the run has no verdict line here and `runs/signoff.csv` still holds the third
-pass's figures. Of the checks it had reported, 15 passed (lock, structure, design, bench, grid,
-coverage, equiv, crossings, gatesim 24 of 24, placement, mutants, power, macros, parasitics,
-corners); rtl failed, with 1,769 of 21,453 registers unmatched or different from the RTL, a miss not
-traced and now listed in `signoff/pending`; size, lvs (5,160 shorts), drc, ir (3.90%), electrical
-and slack are open on their pending rows. The overflow comes with the placement stage in the crossbar
-region and grows through the tree and hold stages in the channels between the data banks, where
-the hold stage puts 3,676 delay cells on the banks' write pins. Since that pass the tree stage
-buffers each enable that the gate move lengthens by over 40 um (commit bbe4575), which run ena12
-measured to the tree only (-394.9 to -388.7 ps). This README describes commit
-eec8581 and later; figures name their runs.
+-114.0 ps of hold at SS. Its whole `signoff run -j 8 --record` (from commit b3da767, 11,711 s) ends
+SIGNOFF OPEN with 19 checks passed and size, rtl, routing, ir, drc, lvs, slack, clocks and
+electrical open on their pending rows; `runs/signoff.csv` holds its figures. The worst setup path
+is a miss entry's clock gate enable, which the tree stage moved 124.4 um from the `INVx1` that
+drives it. The global routes overflow by 89,860, and the one detailed-routing iteration leaves
+428,869 violations, which the routing check counts as 169,639 markers and 113,785 shorts. The rtl
+check failed because synthesis merged a register of the feedback unit into its copy. The first
+RTL change after the freeze (commit 558ddfb) drops that copy, and the check now passes on the
+changed RTL and on frz11's final netlist (`runs/rtl_check.rst`). Since the fourth pass the tree
+stage buffers each clock gate enable that the gate move lengthens by over 40 um (commit bbe4575).
+Run ena12 took that change through the global route, where setup went from -684.7 to -580.2 ps
+and the overflow from 89,860 to 87,127 (`runs/enable_chains.rst`). This README describes commit
+0281ab0 and later; figures name their runs.
 
 ![Routed layout of the fourth full pass](runs/routed_frz11.png)
 
@@ -47,14 +44,14 @@ placement after its hold stage is `runs/hold_rst11.png`.
 | `SLOTS` | 48 to 64, nearest 50,000 placed cells | 48 | `runs/slots_sizing.rst` |
 | quads per clock, workload | at least 0.8 | 0.869 (0.832 at an L2 of 60 clocks on the sizing run) | bench run test=workload on the RTL of commit 37488c4 (`signoff run --only design,bench`) |
 | hit latency | at most 10 clocks | 10 edges from acceptance to the filter's take | bench case hit_latency |
-| bench, coverage, mutants | every run; 90% lines and branches; mutant bars | 16 of 16 items; 100% of lines and of branches; 28 of 30 and 20 of 20, survivors 10 and 24 | `signoff run --only design,bench,coverage,mutants -j 4` on the frozen RTL (commit eec8581), and CI on commit 45ca49f (`runs/mutants.rst`) |
+| bench, coverage, mutants | every run; 90% lines and branches; mutant bars | 16 of 16 items; 100% of lines and of branches; 28 of 30 and 20 of 20, survivors 10 and 24 | `signoff run --only lock,design,bench,coverage,mutants -j 3` on the RTL of commit 558ddfb (run rf13), and the fourth pass's whole sign-off run on the frozen RTL (`runs/mutants.rst`) |
 | gate-level simulation | every bench run on the final netlist | 24 of 24 | fourth pass's sign-off run (run `frz11_eec8581`) |
 | utilization at placement start | 48% | 47.9% over the core of the L (66,564.1 um2) for the frozen netlist | run `frz11_eec8581` |
 | outline | 1.6:1 box, notch 40% x 45% | fixed at the RTL freeze: die 367.20 x 229.50 um, notch 146.88 x 103.14 um, L 69,123.2 um2 | run `frz11_eec8581`; `doc/specification.rst`, "Measured outline" |
 | setup at SS with the grade's derates | met; -47 ps at placement | -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns) | run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`) |
 | hold at SS | met | -109.7 ps at SS and -63.0 ps at FF, 820 and 1,220 endpoints, after the hold stage with placement parasitics; -114.0 ps at SS after extraction | run `frz11_eec8581` |
-| clock skew `clk` | 80 ps | register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; 93.5 ps (56.8 ps) on the third full pass, with port-register skew 91.6 ps at SS against 47 ps after extraction | run `frz11_eec8581`; third full pass |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the third full pass (19 pass; size, routing, ir, drc, lvs, slack, clocks, electrical open); on the fourth pass the run had not ended at this commit, with 15 checks passed, rtl failed and size, lvs, drc, ir, electrical and slack open | third full pass; run `frz11_eec8581` |
+| clock skew `clk` | 80 ps | register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; after extraction port-register skew 160.5 ps at SS against 47 ps (1,585 of 3,498 port registers over) by the sign-off, and 255.3 ps at SS by `scripts/clock_skew.tcl` | run `frz11_eec8581` |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the fourth full pass (19 pass; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical open); the rtl check passes since commit 558ddfb (runs rf13, rf13c) | run `frz11_eec8581` (`runs/full_pass_4.rst`, `runs/rtl_check.rst`) |
 | SLVT share | at most 35% | 5.4% (9,375 of 173,939 instances) on the final netlist; 4.5% after setup repair | run `frz11_eec8581` |
 | transitions | 60 ps data, 40 ps clock | 45,522 pins over 60 ps at SS, worst 1.17 ns on a moved clock gate's enable; clock slew up to 301.3 ps by the grade report | run `frz11_eec8581` |
 
@@ -73,7 +70,8 @@ Closed:
   branches, and the mutants pass their bars (survivors are listed with their reasons in
   `runs/mutants.rst`). CI runs the RTL part.
 - `SLOTS` is 48 by the sizing rule, with the workload measured at each value (`runs/slots_sizing.rst`).
-- RTL freeze at commit eec8581, declared in `doc/specification.rst`, with the outline fixed at the one
+- RTL freeze at commit eec8581, declared in `doc/specification.rst`, with one change after it for
+  the rtl check (commit 558ddfb, the feedback unit's duplicate lowest-pixel bit), and the outline fixed at the one
   that 48% gives from the frozen scanned netlist: die 367.20 x 229.50 um, notch 146.88 x 103.14 um,
   L 69,123.2 um2, core 66,564.1 um2 at 47.9% (run `frz11_eec8581`). The last RTL changes before it
   give seven units a reset register each and hold three handshake ports at 0 through them, for the
@@ -86,15 +84,16 @@ Closed:
 - On the fourth full pass (run frz11) the final netlist is equivalent to the synthesized netlist,
   has no unlisted loop, latch or fighting driver, every clock-domain crossing has its entry, and
   the power, placement, grid, macros, corners and parasitics checks pass (`runs/full_pass_4.rst`).
-  Its match against the RTL fails (below); on the third pass it passed.
+  Its match against the RTL (the rtl check) failed on a register that synthesis merged into its
+  copy; since the RTL drops that copy (commit 558ddfb), frz11's final netlist passes it (run rf13c,
+  `runs/rtl_check.rst`).
 
 Open (each miss stands in `signoff/pending` or below):
-- The whole sign-off run of the third full pass ends SIGNOFF OPEN. The misses are slack,
-  electrical, clocks, ir (4.46% drop), lvs (5,885 shorts), drc and routing (43 of 47 items), most of
-  them from the one-iteration route, and size. Power on the workload is 217.1 mW (an estimate). The
-  whole run of the fourth pass (run frz11) had not ended at this commit (above); its rtl check
-  fails on registers of the feedback unit and on registers that synthesis merged, while its
-  equivalence check and gate-level bench pass, and the cause is not traced.
+- The whole sign-off run of the fourth full pass ends SIGNOFF OPEN. The misses are slack,
+  electrical, clocks (port skew 160.5 ps at SS), ir (3.90% drop, an estimate), lvs (5,160 shorts),
+  drc (22 of 25 rules), routing (41 of 45 items) and size, most of them from the one-iteration
+  route, and rtl, which passes since commit 558ddfb. Power on the workload is 218.5 mW (an
+  estimate).
 - Routing: the detailed router runs one iteration, which leaves 428,869 violations on run frz11
   (398,268 on r12). The global routes overflow by 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
   By `scripts/grt_probe.tcl` on frz11's databases the overflow is 10,127 on the global placement,
@@ -105,8 +104,10 @@ Open (each miss stands in `signoff/pending` or below):
   placement short of convergence.
 - Timing: after extraction on the fourth pass setup is -911.2 ps (TNS -599.5 ns), led by miss
   entries' clock gate enables that the tree stage moved up to 124.4 um from their `INVx1` drivers
-  and left unbuffered (64.9 fF at 728 ps of slew, 183.4 ps of gate setup time); the tree stage's
-  next change is a buffer chain on each enable that the move lengthens. Placed setup after repair
+  and left unbuffered (64.9 fF at 728 ps of slew, 183.4 ps of gate setup time). The tree stage now
+  puts a buffer chain on each enable that the move lengthens, which run ena12 took through the
+  global route (-684.7 to -580.2 ps). The entry gates still lead there: the enable logic stays
+  where the gate stood, so the enable crosses the miss table twice (`runs/enable_chains.rst`). Placed setup after repair
   on the frozen RTL is -92.5 ps (run `frz11_eec8581`, TNS -3.4 ns), outside the 5% target of
   -47 ps, led by the tag unit's lookahead status and the
   footprint's `t0_same_y`. The RTL before the reset rework met the target on runs `v10_5815562`
@@ -139,7 +140,11 @@ Open (each miss stands in `signoff/pending` or below):
 - Hold: after the hold stage of run frz11, 820 (SS) and 1,220 (FF) endpoints miss by at most 109.7
   and 63.0 ps with placement parasitics, 3,293 of them held short by their setup slack, after the
   stage took 754 displaced delay cells off failing setup paths; after extraction the worst is
-  -114.0 ps at SS, on data buffer registers loaded straight from `l2_fill_data`. Clocking each data
+  -114.0 ps at SS, on data buffer registers loaded straight from `l2_fill_data`. Those registers
+  are clocked about 150 ps after the mean register arrival that the input delays are given from,
+  and the stage gives them one delay cell or none, since it charges 100 ps of setup a cell against
+  a worst setup slack of 75 ps; the data buffers into the banks' write pins miss setup and hold at
+  once (`scripts/hold_groups.tcl` on frz11's hold database, `runs/enable_chains.rst`). Clocking each data
   bank one tree level earlier (25 to 37 ps) mends part of the banks' write-pin hold and read setup
   for write setup; only banks 0 and 4 gain on every side (probe in `runs/full_pass_4.rst`). On the third pass 1,523 (SS) and 2,993 (FF) endpoints
   missed by at most 86 ps after extraction, mostly the data banks' write pins, whose setup slack cannot pay for the delay
@@ -188,6 +193,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make global-place` | synthesis to global placement in `build/flow` |
 | `make place` | repair and legal placement, with the floorplan check by `make check-floorplan` |
 | `make repair`, `make cts`, `make stitch`, `make hold`, `make grt`, `make route`, `make final`, `make gds`, `make views` | later stages, run through to the GDS four times (`runs/full_pass.rst`, `runs/full_pass_2.rst`, `runs/full_pass_3.rst`, `runs/full_pass_4.rst`) |
+| `PATH_DB=build/flow/4_hold.odb openroad -exit -no_init scripts/hold_groups.tcl` | hold endpoints under 0 by start and end group, with each group's worst setup slack |
+| `PATH_DB=build/flow/4_hold.odb openroad -exit -no_init scripts/hold_cell_delays.tcl` | library delay of a sample of the hold stage's delay cells at each corner |
 | `scripts/unit_timing.sh UNIT`, `scripts/unit_timing_back.sh UNIT` | one unit synthesized alone and timed without wires |
 | `PATH_DB=build/flow/4_repair.odb openroad -exit -no_init scripts/path_groups.tcl` | worst setup path per start and end register group of a placed database |
 | `PATH_DB=... openroad -exit -no_init scripts/path_delay_kinds.tcl` | share of the failing paths' delay by kind of cell (logic, repair buffers, wires) |
