@@ -145,4 +145,36 @@ These are 382 arcs (rise and fall) of 191 of the 9,564 cells left after the stag
 The stage counts 50 ps (SS) and 28 ps (FF) of early delay a cell and charges 100 ps of late delay
 a cell against setup. The median cell gives about 75 ps early and 92 ps late at SS after the
 grade's derates, so the count asks for more cells than the slack can pay for, and the cap matches
-the median cell. Neither setting was changed.
+the median cell.
+
+A probe (run hc13, 6 threads) ran ena12's hold stage again from its stitch database with the
+median figures, 75 ps (SS) and 38 ps (FF) a cell for the count and 92 ps for the cap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold stage
+     - ena12 (50, 28, 100 ps)
+     - hc13 (75, 38, 92 ps)
+   * - delay cells, taken off again
+     - 10,365, 763
+     - 9,584, 894
+   * - endpoints held short by setup
+     - 3,286
+     - 2,078
+   * - hold left after the rounds (SS / FF)
+     - 649 / 1,273
+     - 572 / 1,057
+   * - hold left after legalization and recovery (SS / FF)
+     - 838 / 1,236, worst -101.5 / -65.2 ps
+     - 994 / 1,426, worst -101.3 / -65.3 ps
+   * - setup after the stage
+     - -234.5 ps / -107.9 ns
+     - -221.2 ps / -108.5 ns
+   * - time
+     - 2,779 s (8 threads)
+     - 3,246 s (6 threads)
+
+The probe put 781 fewer cells in and left fewer endpoints short before the legalization, but the
+recovery took more cells off and more endpoints miss at the end. It was not taken into the flow,
+and neither setting was changed.

@@ -128,3 +128,4 @@ hold,ena12,-234.5,-107861.0,-101.5,,,,,frz11's repair database with the enable c
 grt,ena12,-580.2,-394321.7,-114.5,87127,,,,2522072 um; worst still miss entry gate enables (entry 4); 2279 s
 route,ena12,,,,,,,,stopped by the kernel's out-of-memory kill after 4821 s beside the sign-off run's routing check; restarted after it
 signoff,frz11_eec8581,-911.2,,-162.1,,,,,whole signoff run -j 8 --record from commit b3da767: SIGNOFF OPEN (19 passed; open: size rtl routing ir drc lvs slack clocks electrical); routing 169639 markers and 113785 shorts; port skew 160.5 ps; 11711 s
+hold,hc13,-221.2,-108463.6,-101.3,,,,,probe on ena12's stitch database: delay cells counted at 75 ps (SS) and 38 ps (FF) with a 92 ps setup cap; 9584 cells with 894 taken off; 2078 held short; hold left 994 (SS) and 1426 (FF); not taken
