@@ -7,8 +7,9 @@ of ``BUFx4`` on each clock gate enable that the move to its registers takes over
 driver (``runs/full_pass_4.rst``). It ran at 8 threads beside the fourth pass's sign-off run. The
 detailed route was stopped by the kernel after 4,821 s, when the router, the sign-off run's
 routing check and its other jobs together ran out of the machine's 47 GB. The router had been
-given the highest out-of-memory score so that the sign-off run would go on. There are no figures
-after extraction for this run.
+given the highest out-of-memory score so that the sign-off run would go on. The route was started
+again after the sign-off run ended and had not ended when this record was committed, so there are
+no figures after the global route for this run.
 
 Stages
 ------
