@@ -33,7 +33,8 @@ twin or a constant in their place (97 constant, 96 duplicate command bits, 8 foo
 5 other merges, ``remaining_first[0]`` into ``remaining[0]`` among them) gave 21,655 outputs, and
 ABC reduced every one to constant 0. With the 213 left free, 1,742 registers failed, in the groups
 that the check lists. Tying only ``remaining_first[0]`` to ``remaining[0]`` cleared the feedback
-unit's. Every other merge was already in the netlist of the third pass. The probe's scripts are not
+unit's. Every other merge is also in run r15a's netlist of the RTL of commit 5923d0f, the commit
+that recorded the third pass's sign-off run, in which the check passed. The probe's scripts are not
 kept in the repository, and the figures of this paragraph rest on them alone.
 
 Change
