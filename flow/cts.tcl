@@ -95,15 +95,27 @@ foreach gate [$block getInsts] {
     continue
   }
   set count [expr {int(ceil($distance / $enable_reach))}]
-  set load [get_pins "[$gate getName]/ENA"]
   # from the gate back to the driver, each buffer taking the one after it as its only load
+  # insert_buffer appends a number to the name it is given, so each new buffer is found as the driver
+  # of the load's net.
+  set load_term $enable
   for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
     set x [microns [expr {$x0 + ($x1 - $x0) * $index / double($count)}]]
     set y [microns [expr {$y0 + ($y1 - $y0) * $index / double($count)}]]
-    set name enable_buffer_$enable_buffers
+    set load [sta_pin $load_term]
     insert_buffer -buffer_cell $drive_buffer -net [get_nets -of_objects $load] -load_pins $load \
-      -location [list $x $y] -buffer_name $name -net_name enable_net_$enable_buffers
-    set load [get_pins $name/A]
+      -location [list $x $y] -buffer_name enable_buffer_$enable_buffers \
+      -net_name enable_net_$enable_buffers
+    set buffer NULL
+    foreach term [[$load_term getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set buffer [$term getInst]
+      }
+    }
+    if {$buffer eq "NULL" || $buffer eq [$driver getInst] || [[$buffer getMaster] getName] ne $drive_buffer} {
+      error "no enable buffer was inserted ahead of [pin_key $load_term]"
+    }
+    set load_term [$buffer findITerm A]
     incr enable_buffers
   }
   incr enable_nets
