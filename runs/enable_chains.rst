@@ -2,14 +2,30 @@ Enable chains through the global route (run ena12)
 ==================================================
 
 Run ``ena12`` took frz11's repair database (the frozen RTL of commit eec8581) through the tree,
-stitch, hold and global-route stages with the flow of commit b3da767, whose tree stage puts a chain
-of ``BUFx4`` on each clock gate enable that the move to its registers takes over 40 um from its
-driver (``runs/full_pass_4.rst``). It ran at 8 threads beside the fourth pass's sign-off run. The
+stitch, hold and global-route stages with the flow of commit b3da767, whose tree stage was meant to
+put a chain of ``BUFx4`` on each clock gate enable that the move to its registers takes over 40 um
+from its driver (``runs/full_pass_4.rst``). It put one buffer on each instead (see the correction
+below). It ran at 8 threads beside the fourth pass's sign-off run. The
 detailed route was stopped by the kernel after 4,821 s, when the router, the sign-off run's
 routing check and its other jobs together ran out of the machine's 47 GB. The router had been
 given the highest out-of-memory score so that the sign-off run would go on. The route was started
 again after the sign-off run ended and had not ended when this record was committed, so there are
 no figures after the global route for this run.
+
+Correction: one buffer an enable, not a chain
+---------------------------------------------
+
+``insert_buffer`` appends a number to the name that it is given, so the stage's lookup of each new
+buffer by that name failed after the first buffer of every chain (STA-0363 in the stage log), and
+the chain's later insertions found no load (RSZ-3015). The stage printed "194 enable buffers on 69
+enables", the number of insertions it tried; ena12's ``4_cts.odb`` holds 69 buffers named
+``enable_buffer_*``, one on each enable, at (n - 1)/n of the way from the driver to the gate for a
+chain of n. The figures of ena12 below are for that single buffer. The tree stage now finds each
+new buffer as the driver of its load's net and stops when none was put in. Run ck14a (3 threads)
+ran the stage with that change on the same repair database: 194 buffers on 69 enables, with no
+STA-0363 or RSZ-3015 in its log, and setup after the tree of -381.7 ps / -99.8 ns against ena12's
+-388.7 ps / -98.7 ns. Its worst path at the tree stage is ``l2_fill_valid`` into a data buffer's
+gate enable; ck14a was not taken further.
 
 Stages
 ------
@@ -21,11 +37,11 @@ global-route parasitics).
    :header-rows: 1
 
    * - Stage
-     - frz11 (no chains)
-     - ena12 (chains)
+     - frz11 (no enable buffers)
+     - ena12 (one buffer an enable)
    * - tree: setup WNS / TNS
      - -394.9 ps / -108.1 ns
-     - -388.7 ps / -98.7 ns (194 buffers on 69 enables)
+     - -388.7 ps / -98.7 ns (69 buffers on 69 enables)
    * - hold stage: setup repair with the tree
      - -399.4 to -244.6 ps, 14 cells
      - -394.0 to -232.9 ps, 23 cells
@@ -54,13 +70,13 @@ and fell back to the placement stage's reach.
 The worst endpoints at the global route
 ---------------------------------------
 
-The chains took 104.5 ps off the worst endpoint at the global route, but the miss unit's entry
+The single buffers took 104.5 ps off the worst endpoint at the global route, but the miss unit's entry
 gates still lead: entries 4, 14, 6, 8 and 23 at -580.2, -490.4, -467.0, -466.9 and -450.6 ps,
 then the footprint's T1 gate at -420.3 ps and a replay command bit at -412.4 ps. Entry 4's path,
 followed through the global-route database with placement parasitics (where it is -146.1 ps), starts
 at the miss unit's reset register at (108.9, 109.9) um, runs east through drive and wire buffers
 to (224.3, 113.9) um, back west to the enable logic at (78.0, 115.3) um, and east again through the
-new chain buffer to the gate at (178.5, 92.6) um. The chain shortens the last hop only. The
+one new buffer to the gate at (178.5, 92.6) um. The buffer shortens the last hop only. The
 enable logic stays where the gate stood before the tree stage moved it, so the enable still
 crosses the miss table twice, and the gate's clock runs 300 to 400 ps ahead of its registers'.
 

@@ -119,13 +119,15 @@ final,frz11_eec8581,-911.2,-599459.4,-114.0,,,41096,,extracted; worst a miss ent
 cts,icg12,-800.3,-237624.3,-187.5,,,,,probe on frz11's repair database: 69 gates split into 470 copies and repair_design after the move (4191 cells); spread 162.2 ps (43.8 ps 1st to 99th); enable nets chained about 20 buffers deep; not taken
 repair,xb12,-117.4,-23875.4,25.5,101699,,,,probe: crossbar_fill 0.30 (79.0 um square region); legalization +39% HPWL; GRT overflow of the repair database by scripts/grt_probe.tcl against 36414 on frz11; not taken
 global,xb12f,,,,,,,,probe: crossbar_fill 0.30 in a region 45 um high (138.7 x 45.0 um); global placement did not converge (GPL-1010 at 5618 iterations overflow 0.26); 94212 drive buffers at placement; stopped
-cts,ena12,-388.7,-98741.3,-120.7,,,,,frz11's repair database with enable buffer chains after the gate move (194 BUFx4 on 69 enables over 40 um); 1664 failing endpoints against 1671; taken into flow/cts.tcl; not run past the tree
+cts,ena12,-388.7,-98741.3,-120.7,,,,,frz11's repair database with enable buffers after the gate move: meant as chains of 194 BUFx4 on 69 enables over 40 um but one BUFx4 an enable stood (69; the lookup of each new buffer by name failed); 1664 failing endpoints against 1671
 rtl,rtlb,,,,,,,,signoff --only rtl on the frozen RTL against frz11's scanned floorplan netlist: 1780 of 21437 registers differ; 573 s
 rtl,rf13,,,,,,,,signoff --only rtl after the feedback unit's lowest-pixel bit 0 was dropped (its own synthesis and floorplan): registers pass; 239 s
 rtl,rf13b,,,,,,,,signoff --only rtl on the changed RTL against frz11's scanned floorplan netlist: registers pass; 282 s
 rtl,rf13c,,,,,,,,signoff --only rtl on the changed RTL against frz11's final netlist: registers pass; 463 s
-hold,ena12,-234.5,-107861.0,-101.5,,,,,frz11's repair database with the enable chains; 10365 delay cells with 763 taken off again; 3286 endpoints held short; hold left 838 (SS) and 1236 (FF); 2779 s
+hold,ena12,-234.5,-107861.0,-101.5,,,,,frz11's repair database with one buffer an enable; 10365 delay cells with 763 taken off again; 3286 endpoints held short; hold left 838 (SS) and 1236 (FF); 2779 s
 grt,ena12,-580.2,-394321.7,-114.5,87127,,,,2522072 um; worst still miss entry gate enables (entry 4); 2279 s
-route,ena12,,,,,,,,stopped by the kernel's out-of-memory kill after 4821 s beside the sign-off run's routing check; restarted after it
+route,ena12,,,,,,,,stopped by the kernel's out-of-memory kill after 4821 s beside the sign-off run's routing check; restarted after it and stopped again when the machine's runs ended; started a third time from the global route
 signoff,frz11_eec8581,-911.2,,-162.1,,,,,whole signoff run -j 8 --record from commit b3da767: SIGNOFF OPEN (19 passed; open: size rtl routing ir drc lvs slack clocks electrical); routing 169639 markers and 113785 shorts; port skew 160.5 ps; 11711 s
 hold,hc13,-221.2,-108463.6,-101.3,,,,,probe on ena12's stitch database: delay cells counted at 75 ps (SS) and 38 ps (FF) with a 92 ps setup cap; 9584 cells with 894 taken off; 2078 held short; hold left 994 (SS) and 1426 (FF); not taken
+cts,ck14a,-381.7,-99784.2,-136.0,,,,,ena12's tree stage with the enable buffers found by connection: 194 BUFx4 on 69 enables; clk spread 124.0 ps (65.3 ps 1st to 99th); 239 clock pins over 40 ps; worst l2_fill_valid to a data buffer gate enable; 3 threads; 2439 s
+cts,ck14,-425.7,-110039.9,-147.9,,,,,ck14a with each gated tree's root moved beside its gate and 767 tree buffers swapped to BUFx12_L: insertion 771.5 against 691.4 ps; clk spread 121.7 ps (68.6 ps); 123 clock pins over 40 ps (worst 61.8 ps); 2525 trim buffers; 3 threads; 2682 s
