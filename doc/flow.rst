@@ -635,8 +635,12 @@ the slow corner. A gate that the move takes more than 40 um from the driver of
 its enable gets a chain of ``BUFx4`` buffers on its enable pin alone, the first
 beside the driver and the others evenly along the way: on run frz11 an ``INVx1``
 drove a moved gate's enable 124.4 um away, at 728 ps of slew after routing, and
-nothing later in the flow buffers that net (run record *Fourth full pass*). On
-frz11's repair database the chains took 194 buffers on 69 enables. The tree is
+nothing later in the flow buffers that net (run record *Fourth full pass*). Each
+new buffer is found as the driver of its load's net, since ``insert_buffer``
+appends a number to the name it is given; the stage stops if a buffer was not
+put in. On frz11's repair database the chains took 194 buffers on 69 enables
+(run ck14a; run ena12, before that lookup, kept only one buffer an enable, run
+record *Enable chains*). The tree is
 built from ``BUFx12`` under a ``BUFx24`` root,
 with sink clustering, the gates clustered within 30 um, no dummy loads (the
 kit's ``CKINVDC`` has no layout), and the clock wires estimated on M5.

@@ -20,9 +20,11 @@ drives it. The global routes overflow by 89,860, and the one detailed-routing it
 check failed because synthesis merged a register of the feedback unit into its copy. The first
 RTL change after the freeze (commit 558ddfb) drops that copy, and the check now passes on the
 changed RTL and on frz11's final netlist (`runs/rtl_check.rst`). Since the fourth pass the tree
-stage buffers each clock gate enable that the gate move lengthens by over 40 um (commit bbe4575).
-Run ena12 took that change through the global route, where setup went from -684.7 to -580.2 ps
-and the overflow from 89,860 to 87,127 (`runs/enable_chains.rst`). This README describes commit
+stage was meant to put a buffer chain on each clock gate enable that the gate move lengthens by
+over 40 um (commit bbe4575), but kept only one buffer an enable until commit 67e096c, since the
+lookup of each new buffer by name failed. Run ena12 took the single buffers through the global
+route, where setup went from -684.7 to -580.2 ps and the overflow from 89,860 to 87,127
+(`runs/enable_chains.rst`); run ck14a puts in the whole chains (194 buffers on 69 enables). This README describes commit
 0281ab0 and later; figures name their runs.
 
 ![Routed layout of the fourth full pass](runs/routed_frz11.png)
@@ -105,8 +107,9 @@ Open (each miss stands in `signoff/pending` or below):
 - Timing: after extraction on the fourth pass setup is -911.2 ps (TNS -599.5 ns), led by miss
   entries' clock gate enables that the tree stage moved up to 124.4 um from their `INVx1` drivers
   and left unbuffered (64.9 fF at 728 ps of slew, 183.4 ps of gate setup time). The tree stage now
-  puts a buffer chain on each enable that the move lengthens, which run ena12 took through the
-  global route (-684.7 to -580.2 ps). The entry gates still lead there: the enable logic stays
+  puts a buffer chain on each enable that the move lengthens (since commit 67e096c; run ena12 had
+  one buffer an enable, which took the global route from -684.7 to -580.2 ps). The entry gates
+  still lead there: the enable logic stays
   where the gate stood, so the enable crosses the miss table twice (`runs/enable_chains.rst`). Placed setup after repair
   on the frozen RTL is -92.5 ps (run `frz11_eec8581`, TNS -3.4 ns), outside the 5% target of
   -47 ps, led by the tag unit's lookahead status and the
