@@ -135,6 +135,12 @@ Open (each miss stands in `signoff/pending` or below):
   209 on rst11, is not among the 20 groups of largest TNS. The hold stage's incremental legalization
   fails within 30 by 15 um (DPL-0036) on every run, and 1,299 of rst11's 9,052 delay cells stand 20 um or more from their load. The M6 trunk
   with M7 branches of the plan is not built.
+- Clocks after the route: on run frz11 the port registers outside 5% of the period from the mean
+  arrival went from 97 of 3,497 after the tree (placement parasitics) to 1,631 of 3,498 with the
+  flow's extraction, and the data, control and tag units came 150 to 165 ps later against 88 ps
+  for the slot unit. The tree's first levels (68 um spans along the bend from a root at (170, 125)
+  um) were routed 188 to 208 um long round the crossbar's overflow, and the hold stage's setup
+  repair had swapped 33 tree buffers to SLVT after the trim (`runs/clock_after_route.rst`).
 - Run r13's hold stage stopped at its supply check (PSM-0069): a failed incremental legalization
   left a hold buffer at R0 in a mirrored row. Every legalization now turns cells to their row's
   orientation, and run r15a's hold stage ran to its end with the supply check passing, though no
