@@ -1,5 +1,5 @@
-Enable chains through the global route (run ena12)
-==================================================
+Enable chains (run ena12)
+=========================
 
 Run ``ena12`` took frz11's repair database (the frozen RTL of commit eec8581) through the tree,
 stitch, hold and global-route stages with the flow of commit b3da767, whose tree stage was meant to
@@ -8,9 +8,9 @@ from its driver (``runs/full_pass_4.rst``). It put one buffer on each instead (s
 below). It ran at 8 threads beside the fourth pass's sign-off run. The
 detailed route was stopped by the kernel after 4,821 s, when the router, the sign-off run's
 routing check and its other jobs together ran out of the machine's 47 GB. The router had been
-given the highest out-of-memory score so that the sign-off run would go on. The route was started
-again after the sign-off run ended and had not ended when this record was committed, so there are
-no figures after the global route for this run.
+given the highest out-of-memory score so that the sign-off run would go on. A second start ended
+with the machine's runs; the third, from the global-route database at 8 threads, ran the route
+(6,549 s), the final stage (605 s) and the GDS.
 
 Correction: one buffer an enable, not a chain
 ---------------------------------------------
@@ -63,6 +63,15 @@ global-route parasitics).
    * - global route: overflow, wire
      - 89,860, 2,526,889 um
      - 87,127, 2,522,072 um
+   * - detailed route (one iteration): violations, wire
+     - 428,869, 2,156,262 um
+     - 428,641, 2,151,646 um
+   * - after extraction: setup WNS / TNS
+     - -911.2 ps / -599.5 ns
+     - -804.7 ps / -568.3 ns
+   * - after extraction: hold WNS / TNS (SS)
+     - -114.0 ps
+     - -132.9 ps / -29.6 ns
 
 The incremental legalization of the hold stage failed within 30 by 15 um (DPL-0036) on both runs
 and fell back to the placement stage's reach.
@@ -79,6 +88,13 @@ to (224.3, 113.9) um, back west to the enable logic at (78.0, 115.3) um, and eas
 one new buffer to the gate at (178.5, 92.6) um. The buffer shortens the last hop only. The
 enable logic stays where the gate stood before the tree stage moved it, so the enable still
 crosses the miss table twice, and the gate's clock runs 300 to 400 ps ahead of its registers'.
+
+After extraction the worst setup path is still entry 4's gate enable (-804.7 ps): the unit reset
+register's fan-out runs through eleven drive and wire buffers to the enable logic, whose ``INVx1``
+drives 30.0 fF at 334.5 ps of slew to the one enable buffer, and that ``BUFx4`` drives 47.2 fF at
+142.5 ps to the gate. The gate's clock arrives at 460.9 ps against the reset register's 854.5 ps.
+The worst hold endpoint is ``l2_fill_data[368]`` into data buffer 0's register (-132.9 ps), the
+group described below.
 
 Hold left after the hold stage
 ------------------------------

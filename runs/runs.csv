@@ -131,3 +131,5 @@ signoff,frz11_eec8581,-911.2,,-162.1,,,,,whole signoff run -j 8 --record from co
 hold,hc13,-221.2,-108463.6,-101.3,,,,,probe on ena12's stitch database: delay cells counted at 75 ps (SS) and 38 ps (FF) with a 92 ps setup cap; 9584 cells with 894 taken off; 2078 held short; hold left 994 (SS) and 1426 (FF); not taken
 cts,ck14a,-381.7,-99784.2,-136.0,,,,,ena12's tree stage with the enable buffers found by connection: 194 BUFx4 on 69 enables; clk spread 124.0 ps (65.3 ps 1st to 99th); 239 clock pins over 40 ps; worst l2_fill_valid to a data buffer gate enable; 3 threads; 2439 s
 cts,ck14,-425.7,-110039.9,-147.9,,,,,ck14a with each gated tree's root moved beside its gate and 767 tree buffers swapped to BUFx12_L: insertion 771.5 against 691.4 ps; clk spread 121.7 ps (68.6 ps); 123 clock pins over 40 ps (worst 61.8 ps); 2525 trim buffers; 3 threads; 2682 s
+route,ena12,,,,,428641,,,third start from the global route: one detailed-routing iteration; 2151646 um; 30.3 GB peak; 6549 s at 8 threads
+final,ena12,-804.7,-568322.6,-132.9,,,,,extracted; worst the miss entry 4 gate enable (INVx1 at 334.5 ps slew into the one enable buffer); worst hold l2_fill_data into data buffer 0; 605 s
