@@ -296,6 +296,56 @@ foreach inst $held {
 legalize
 puts "legalization: [expr {[clock seconds] - $start}] s"
 
+# gated tree roots beside their gates
+# A gate moved to its registers' centre can land on a bank macro, and the legalization then takes it
+# to the next free row: on run ck14a the gates of data buffers 0 and 2 stood 39.4 and 38.8 um from
+# their tree's root buffer, which their ICGx3 drove at 51.5 ps of slew, and the registers below them
+# were the latest of the tree (up to 73.5 ps after the mean, port registers among them). Each root
+# that is its gate's only load and stands over 10 um away moves beside the gate, where the BUFx24
+# drives the longer wire instead, and is legalized alone.
+set root_reach 10.0
+set roots_moved {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} {
+    continue
+  }
+  lassign [$gate getLocation] x0 y0
+  lassign [$root getLocation] x1 y1
+  if {[microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] <= $root_reach} {
+    continue
+  }
+  $root setLocation [expr {$x0 + [[$gate getMaster] getWidth]}] $y0
+  lappend roots_moved [$root getName]
+}
+if {[llength $roots_moved]} {
+  set moving [dict create {*}[concat {*}[lmap name $roots_moved { list $name 1 }]]]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  legalize_new
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "[llength $roots_moved] gated tree roots moved beside their gates: $roots_moved"
+
 # port budgets from the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
