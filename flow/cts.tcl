@@ -299,10 +299,10 @@ puts "legalization: [expr {[clock seconds] - $start}] s"
 # gated tree roots beside their gates
 # A gate moved to its registers' centre can land on a bank macro, and the legalization then takes it
 # to the next free row: on run ck14a the gates of data buffers 0 and 2 stood 39.4 and 38.8 um from
-# their tree's root buffer, which their ICGx3 drove at 51.5 ps of slew, and the registers below them
-# were the latest of the tree (up to 73.5 ps after the mean, port registers among them). Each root
-# that is its gate's only load and stands over 10 um away moves beside the gate, where the BUFx24
-# drives the longer wire instead, and is legalized alone.
+# their tree's root buffer, which their ICGx3 drove at 53.4 and 52.9 ps of slew, and the registers
+# below them were the latest of the tree (up to 73.5 ps after the mean, port registers among them).
+# Each root that is its gate's only load and stands over 10 um away moves beside the gate, where the
+# BUFx24 drives the longer wire instead, and is legalized alone.
 set root_reach 10.0
 set roots_moved {}
 foreach gate [$block getInsts] {
