@@ -663,7 +663,11 @@ The tree is legalized once, after the trim, within 30 by 15 um, and within
 120 by 60 um where that fails. ``improve_placement`` then takes back most of the
 wire length that the legalization added, with every cell on a clock net held so
 that the trimmed arrivals stay, and a last legalization within 30 by 15 um
-follows (run record *Legalization of the clock tree*).
+follows (run record *Legalization of the clock tree*). A gate that the move put
+on a bank macro is taken to the next free row by the legalization, up to 39 um
+from its tree's root buffer, so each root that is its gate's only load and
+stands over 10 um away then moves beside the gate and is legalized alone, with
+every other cell held (run ck14b: two roots).
 
 The stage writes ``4_cts.clock.rpt`` (``flow/clock_figures.tcl``): the
 register arrivals of ``clk`` at the slow corner, their mean, the registers on
