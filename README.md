@@ -207,6 +207,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `scripts/unit_timing.sh UNIT`, `scripts/unit_timing_back.sh UNIT` | one unit synthesized alone and timed without wires |
 | `PATH_DB=build/flow/4_repair.odb openroad -exit -no_init scripts/path_groups.tcl` | worst setup path per start and end register group of a placed database |
 | `PATH_DB=... openroad -exit -no_init scripts/path_delay_kinds.tcl` | share of the failing paths' delay by kind of cell (logic, repair buffers, wires) |
+| `PATH_DB=DB OUT=FILE [SPEF=FILE] openroad -exit -no_init scripts/clock_stage_arrivals.tcl`, then `python3 scripts/clock_stage_shift.py BEFORE AFTER` | clock arrivals at every tree stage and register of two databases of one tree, and what moved between them |
 | `PATH_DB=... openroad -exit -no_init scripts/instance_counts.tcl` | instances of a database with tap cells, and the SLVT share |
 | `make checks` | the project's own checks on the final layout |
 | `make signoff` | the whole flow and `signoff run`, then the project's checks |
