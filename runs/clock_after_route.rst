@@ -97,10 +97,23 @@ Two further findings bear on the tree:
   most of them SLVT), and they drove 22 of the 30 nets of slowest clock slew after the tree stage
   (up to 82.9 ps against 40 ps, ``4_cts.clock.rpt``).
 
+Run ena12, routed separately
+----------------------------
+
+Run ena12 (the same repair database and trim, one enable buffer an enable, its own hold stage,
+global route and one-iteration detailed route) gives the same picture with the same scripts: the
+mean register arrival went from 691.4 to 822.6 ps, the spread from 116.1 ps (64.7 ps) to 246.2 ps
+(154.8 ps), and the port registers outside the band from 97 of 3,497 to 1,702 of 3,498 (-80.9 to
++165.4 ps). The control, data and request units moved by 175.6, 174.1 and 160.2 ps, the slot unit
+and the crossbar by 106.3 and 105.2 ps. The stages that moved the most pins are again the port
+chain along the bend (21,354 pins below, 15.9 to 25.0 ps each) and the first levels of both trees
+(``clkbuf_1_0_0_clk`` 36.4 to 73.0 ps, the first trim buffer of the register tree's west half 32.3
+to 86.9 ps).
+
 What the record does not show
 -----------------------------
 
-The comparison is of one pass and one corner (SS). The flow's extraction gives a larger mean shift
+The comparison is of one placement and one corner (SS). The flow's extraction gives a larger mean shift
 than the sign-off's (121.1 against 54.8 ps); the order of the units is the same in both. The
 route is one detailed-routing iteration with 428,869 violations left, so the extracted nets are
 those of an unfinished route.
