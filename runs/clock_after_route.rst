@@ -110,6 +110,77 @@ chain along the bend (21,354 pins below, 15.9 to 25.0 ps each) and the first lev
 (``clkbuf_1_0_0_clk`` 36.4 to 73.0 ps, the first trim buffer of the register tree's west half 32.3
 to 86.9 ps).
 
+Probes on the tree stage (runs ck14a, ck14b, ck14)
+---------------------------------------------------
+
+Each took ena12's repair database through the tree stage at 3 threads (2 for ck14b); their clock
+figures are the stage's own report (placement parasitics, SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and change
+     - Insertion (mean)
+     - Spread (1st to 99th)
+     - Worst port register
+     - Clock pins over 40 ps
+     - Setup after the tree
+   * - ck14a: enable chains whole (194 buffers)
+     - 691.4 ps
+     - 124.0 ps (65.3 ps)
+     - +73.5 ps
+     - 239 (worst 81.9 ps)
+     - -381.7 ps / -99.8 ns
+   * - ck14b: ck14a, and each gated root moved beside a gate that the legalization took over
+       10 um away (2 roots)
+     - 690.8 ps
+     - 124.0 ps (64.1 ps)
+     - +72.0 ps
+     - 238 (worst 81.9 ps)
+     - -381.2 ps / -99.7 ns
+   * - ck14: ck14a, every gated root beside its gate before the trim, and the 767 non-clock
+       buffers on both trees swapped to ``BUFx12_ASAP7_75t_L``
+     - 771.5 ps
+     - 121.7 ps (68.6 ps)
+     - +92.8 ps
+     - 123 (worst 61.8 ps)
+     - -425.7 ps / -110.0 ns
+
+ck14b's change is in the flow: the two gate nets of 38 um leave the list of slow clock nets. In
+ck14 the roots were moved before the tree's legalization, which then took the two gates on the
+banks 36 um away from them as before; the swap halved the slow clock pins but added 80 ps of insertion,
+which the clock gates' enables and the input paths pay, since their budgets count from the mean
+register arrival while the gates sit higher in the tree.
+
+ck14 also ran the hold stage with every cell that drives a clock net marked do-not-touch through
+its repairs (6 threads, 3,006 s). Against ena12's hold stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold stage
+     - ena12
+     - ck14
+   * - setup repair with the tree
+     - -394.0 to -232.9 ps
+     - -485.0 to -301.0 ps
+   * - tree buffers swapped to SLVT by the repairs
+     - 39 (38 ``BUFx12``, one ``BUFx24``)
+     - 0
+   * - delay cells, taken off again
+     - 10,365, 763
+     - 9,753, 639
+   * - hold left (SS / FF)
+     - 838 / 1,236, worst -101.5 / -65.2 ps
+     - 127 / 892, worst -46.7 / -44.6 ps
+   * - setup after the stage
+     - -234.5 ps / -107.9 ns
+     - -316.3 ps / -172.2 ns
+
+The two changes of ck14 are not separated: the later tree and the untouched tree together leave
+far less hold and far more setup. ck14 was stopped at the global route, and neither change is in
+the flow.
+
 What the record does not show
 -----------------------------
 

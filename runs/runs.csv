@@ -133,3 +133,5 @@ cts,ck14a,-381.7,-99784.2,-136.0,,,,,ena12's tree stage with the enable buffers 
 cts,ck14,-425.7,-110039.9,-147.9,,,,,ck14a with each gated tree's root moved beside its gate and 767 tree buffers swapped to BUFx12_L: insertion 771.5 against 691.4 ps; clk spread 121.7 ps (68.6 ps); 123 clock pins over 40 ps (worst 61.8 ps); 2525 trim buffers; 3 threads; 2682 s
 route,ena12,,,,,428641,,,third start from the global route: one detailed-routing iteration; 2151646 um; 30.3 GB peak; 6549 s at 8 threads
 final,ena12,-804.7,-568322.6,-132.9,,,,,extracted; worst the miss entry 4 gate enable (INVx1 at 334.5 ps slew into the one enable buffer); worst hold l2_fill_data into data buffer 0; 605 s
+cts,ck14b,-381.2,-99654.2,-136.0,,,,,ck14a with each gated root that the legalization left over 10 um from its gate moved beside it (2 roots); worst port register +72.0 ps; 238 clock pins over 40 ps; 2 threads; 2300 s
+hold,ck14,-316.3,-172176.9,-46.7,,,,,ck14's tree with every clock-net driver do-not-touch through the repairs: setup with the tree -485.0 -> -301.0 ps; 9753 delay cells with 639 taken off; hold left 127 (SS) and 892 (FF); no tree buffer swapped; 6 threads; 3006 s; stopped at the global route
