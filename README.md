@@ -22,10 +22,14 @@ RTL change after the freeze (commit 558ddfb) drops that copy, and the check now 
 changed RTL and on frz11's final netlist (`runs/rtl_check.rst`). Since the fourth pass the tree
 stage was meant to put a buffer chain on each clock gate enable that the gate move lengthens by
 over 40 um (commit bbe4575), but kept only one buffer an enable until commit 67e096c, since the
-lookup of each new buffer by name failed. Run ena12 took the single buffers through the global
-route, where setup went from -684.7 to -580.2 ps and the overflow from 89,860 to 87,127
-(`runs/enable_chains.rst`); run ck14a puts in the whole chains (194 buffers on 69 enables). This README describes commit
-0281ab0 and later; figures name their runs.
+lookup of each new buffer by name failed. Run ena12 took the single buffers through the route
+and extraction: -580.2 ps at the global route (frz11 -684.7) and -804.7 ps (TNS -568.3 ns) after
+extraction, with 87,127 of overflow and 428,641 violations left (`runs/enable_chains.rst`); run
+ck14a puts in the whole chains (194 buffers on 69 enables). The clock arrivals that the tree stage
+trims do not survive the route: the port registers outside 5% of the period went from 97 to 1,631
+(frz11) and 1,702 (ena12), where the tree's first levels detour round the crossbar's overflow
+(`runs/clock_after_route.rst`). This README describes commit 0281ab0 and later; figures name
+their runs.
 
 ![Routed layout of the fourth full pass](runs/routed_frz11.png)
 
@@ -50,7 +54,7 @@ placement after its hold stage is `runs/hold_rst11.png`.
 | gate-level simulation | every bench run on the final netlist | 24 of 24 | fourth pass's sign-off run (run `frz11_eec8581`) |
 | utilization at placement start | 48% | 47.9% over the core of the L (66,564.1 um2) for the frozen netlist | run `frz11_eec8581` |
 | outline | 1.6:1 box, notch 40% x 45% | fixed at the RTL freeze: die 367.20 x 229.50 um, notch 146.88 x 103.14 um, L 69,123.2 um2 | run `frz11_eec8581`; `doc/specification.rst`, "Measured outline" |
-| setup at SS with the grade's derates | met; -47 ps at placement | -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns) | run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`) |
+| setup at SS with the grade's derates | met; -47 ps at placement | -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns); -804.7 ps after extraction with one buffer on each moved gate's enable (TNS -568.3 ns, run ena12) | run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`), run ena12 (`runs/enable_chains.rst`) |
 | hold at SS | met | -109.7 ps at SS and -63.0 ps at FF, 820 and 1,220 endpoints, after the hold stage with placement parasitics; -114.0 ps at SS after extraction | run `frz11_eec8581` |
 | clock skew `clk` | 80 ps | register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; after extraction port-register skew 160.5 ps at SS against 47 ps (1,585 of 3,498 port registers over) by the sign-off, and 255.3 ps at SS by `scripts/clock_skew.tcl` | run `frz11_eec8581` |
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the fourth full pass (19 pass; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical open); the rtl check passes since commit 558ddfb (runs rf13, rf13c) | run `frz11_eec8581` (`runs/full_pass_4.rst`, `runs/rtl_check.rst`) |
