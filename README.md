@@ -161,7 +161,10 @@ Open (each miss stands in `signoff/pending` or below):
   bank one tree level earlier (25 to 37 ps) mends part of the banks' write-pin hold and read setup
   for write setup; only banks 0 and 4 gain on every side (probe in `runs/full_pass_4.rst`). On the third pass 1,523 (SS) and 2,993 (FF) endpoints
   missed by at most 86 ps after extraction, mostly the data banks' write pins, whose setup slack cannot pay for the delay
-  (`runs/hold_repair.rst`).
+  (`runs/hold_repair.rst`). A probe that swapped the tree's other buffers to `BUFx12` and held every
+  tree cell do-not-touch through the hold stage's repairs (run ck14; on ena12 those repairs swapped
+  39 tree buffers to SLVT) left 127 and 892 endpoints at -46.7 and -44.6 ps, but setup after the
+  stage at -316.3 ps against -234.5 ps; it was not taken (`runs/clock_after_route.rst`).
 - The project's own checks (`make -k checks`) on the fourth pass's final database (run frz11):
   SLVT share 5.4%, utilization (48.3% at the floorplan, 61.7% at the end, no instance outside the
   L), the four-state reset simulation (2,620 samples of the control outputs) and the scan shift of
