@@ -27,6 +27,23 @@ STA-0363 or RSZ-3015 in its log, and setup after the tree of -381.7 ps / -99.8 n
 -388.7 ps / -98.7 ns. Its worst path at the tree stage is ``l2_fill_valid`` into a data buffer's
 gate enable; ck14a was not taken further.
 
+Chains through the hold stage (run ck14b)
+-----------------------------------------
+
+Run ck14b (ck14a's tree stage with the gated-root move, 6 threads) took the whole chains through
+the stitch, hold and global-route stages with the flow of main: setup with the tree -386.9 to
+-238.8 ps, 10,313 delay cells with 792 taken off again, hold left 812 (SS) and 1,256 (FF)
+endpoints at -85.1 and -56.9 ps, setup after the stage -238.9 ps / -109.7 ns; at the global route
+-651.0 ps / -357.7 ns, overflow 88,271 (ena12 -580.2 ps / -394.3 ns, 87,127). The worst path is miss
+entry 14's gate enable, whose last buffer drives 36.4 fF at 311.6 ps of slew to the gate. Of the
+194 enable buffers 171 were left after the hold stage: its setup repair took out the last three of
+that enable's four and upsized the first to ``BUFx6f_ASAP7_75t_SL``, which then drives the 115 um
+to the gate alone. Before that, in the tree stage, the chain's last two buffers had ended 24 and
+15 um west of the places the stage gave them, 54 um short of the gate. The hold stage now holds the
+enable buffers do-not-touch through its repairs, and the tree stage holds them in place with the
+clock cells through its wire length recovery; runs ck14c and ck14d try each (below, when they
+have ended).
+
 Stages
 ------
 

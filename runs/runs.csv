@@ -135,3 +135,5 @@ route,ena12,,,,,428641,,,third start from the global route: one detailed-routing
 final,ena12,-804.7,-568322.6,-132.9,,,,,extracted; worst the miss entry 4 gate enable (INVx1 at 334.5 ps slew into the one enable buffer); worst hold l2_fill_data into data buffer 0; 605 s
 cts,ck14b,-381.2,-99654.2,-136.0,,,,,ck14a with each gated root that the legalization left over 10 um from its gate moved beside it (2 roots); worst port register +72.0 ps; 238 clock pins over 40 ps; 2 threads; 2300 s
 hold,ck14,-316.3,-172176.9,-46.7,,,,,ck14's tree with every clock-net driver do-not-touch through the repairs: setup with the tree -485.0 -> -301.0 ps; 9753 delay cells with 639 taken off; hold left 127 (SS) and 892 (FF); no tree buffer swapped; 6 threads; 3006 s; stopped at the global route
+hold,ck14b,-238.9,-109687.3,-85.1,,,,,ck14b's tree with the whole enable chains: setup with the tree -386.9 -> -238.8 ps; 10313 delay cells with 792 taken off; hold left 812 (SS) and 1256 (FF); 171 of 194 enable buffers left by the setup repair; 6 threads; 2769 s
+grt,ck14b,-651.0,-357656.7,-118.4,88271,,,,2522875 um; worst miss entry 14 gate enable driven by one upsized enable buffer over 115 um (311.6 ps slew); 2569 s
