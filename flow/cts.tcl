@@ -290,8 +290,9 @@ foreach net [$block getNets] {
   }
 }
 # The enable chains are held as well: on run ck14b the last two buffers of a miss entry's chain ended
-# 24 and 15 um back toward its driver after the legalization and this step, 54 um short of the gate;
-# held here (run ck14d) they ended 9 and 12 um from their places, where the legalization took them.
+# 24 and 15 um (in x) back toward its driver after the legalization and this step, 54 um short of the
+# gate; held here (run ck14d) they ended 9 and 12 um from their places, where the legalization took
+# them.
 foreach inst [$block getInsts] {
   if {[string match enable_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
