@@ -662,7 +662,9 @@ clock pin loads 25 fF.
 The tree is legalized once, after the trim, within 30 by 15 um, and within
 120 by 60 um where that fails. ``improve_placement`` then takes back most of the
 wire length that the legalization added, with every cell on a clock net held so
-that the trimmed arrivals stay, and a last legalization within 30 by 15 um
+that the trimmed arrivals stay, and every enable buffer held as well (on run
+ck14b, without that, the last buffers of one chain ended 24 and 15 um back toward
+the driver, run record *Enable chains*), and a last legalization within 30 by 15 um
 follows (run record *Legalization of the clock tree*). A gate that the move put
 on a bank macro is taken to the next free row by the legalization, up to 39 um
 from its tree's root buffer, so each root that is its gate's only load and
