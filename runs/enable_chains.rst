@@ -39,10 +39,18 @@ entry 14's gate enable, whose last buffer drives 36.4 fF at 311.6 ps of slew to 
 194 enable buffers 171 were left after the hold stage: its setup repair took out the last three of
 that enable's four and upsized the first to ``BUFx6f_ASAP7_75t_SL``, which then drives the 115 um
 to the gate alone. Before that, in the tree stage, the chain's last two buffers had ended 24 and
-15 um west of the places the stage gave them, 54 um short of the gate. The hold stage now holds the
-enable buffers do-not-touch through its repairs, and the tree stage holds them in place with the
-clock cells through its wire length recovery; runs ck14c and ck14d try each (below, when they
-have ended).
+15 um west of the places the stage gave them, 54 um short of the gate. Two changes were tried:
+
+- Run ck14d ran ck14a's tree stage again with the enable buffers held in place, with the clock
+  cells, through the wire length recovery (3 threads). The chain's last two buffers ended 9 and 12
+  um (in x) from their places, where the first legalization took them, against 24 and 15 um on
+  ck14b; setup after the tree was -382.6 ps / -101.1 ns. This is in the flow.
+- Run ck14c ran ck14b's hold stage again from its stitch database with the 194 enable buffers
+  do-not-touch through the stage's repairs (6 threads, 2,903 s). All 194 stayed; setup with the
+  tree went from -386.9 to -298.4 ps (ck14b -238.8 ps), and after the stage it was -307.6 ps /
+  -110.2 ns (ck14b -238.9 ps / -109.7 ns), with 802 (SS) and 1,212 (FF) hold endpoints left at
+  -89.7 and -65.7 ps. Its global route had not ended when this record was committed, so whether
+  the kept chains pay at the global route is not known; the change is not in the flow.
 
 Stages
 ------

@@ -137,3 +137,5 @@ cts,ck14b,-381.2,-99654.2,-136.0,,,,,ck14a with each gated root that the legaliz
 hold,ck14,-316.3,-172176.9,-46.7,,,,,ck14's tree with every clock-net driver do-not-touch through the repairs: setup with the tree -485.0 -> -301.0 ps; 9753 delay cells with 639 taken off; hold left 127 (SS) and 892 (FF); no tree buffer swapped; 6 threads; 3006 s; stopped at the global route
 hold,ck14b,-238.9,-109687.3,-85.1,,,,,ck14b's tree with the whole enable chains: setup with the tree -386.9 -> -238.8 ps; 10313 delay cells with 792 taken off; hold left 812 (SS) and 1256 (FF); 171 of 194 enable buffers left by the setup repair; 6 threads; 2769 s
 grt,ck14b,-651.0,-357656.7,-118.4,88271,,,,2522875 um; worst miss entry 14 gate enable driven by one upsized enable buffer over 115 um (311.6 ps slew); 2569 s
+cts,ck14d,-382.6,-101069.8,-134.6,,,,,ck14a's tree stage with the enable buffers held through the wire length recovery: miss entry 14's last two chain buffers 9 and 12 um (x) from their places against 24 and 15 um on ck14b; 3 threads
+hold,ck14c,-307.6,-110151.3,-89.7,,,,,ck14b's stitch database with the 194 enable buffers do-not-touch through the repairs: all kept; setup with the tree -386.9 -> -298.4 ps; hold left 802 (SS) and 1212 (FF); 6 threads; 2903 s; not in the flow

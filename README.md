@@ -114,7 +114,13 @@ Open (each miss stands in `signoff/pending` or below):
   puts a buffer chain on each enable that the move lengthens (since commit 67e096c; run ena12 had
   one buffer an enable, which took the global route from -684.7 to -580.2 ps). The entry gates
   still lead there: the enable logic stays
-  where the gate stood, so the enable crosses the miss table twice (`runs/enable_chains.rst`). Placed setup after repair
+  where the gate stood, so the enable crosses the miss table twice (`runs/enable_chains.rst`). With
+  the whole chains (run ck14b) the hold stage's setup repair took 23 of the 194 buffers out on
+  placement parasitics, and the global route ended at -651.0 ps (TNS -357.7 ns against ena12's
+  -394.3 ns), led by an entry gate whose chain kept one upsized buffer for the last 115 um. The
+  tree stage now holds the chains in place through its wire length recovery (run ck14d); a hold
+  stage that holds them do-not-touch (run ck14c, not in the flow) kept all 194 and ended at
+  -307.6 ps against -238.9 ps on placement parasitics. Placed setup after repair
   on the frozen RTL is -92.5 ps (run `frz11_eec8581`, TNS -3.4 ns), outside the 5% target of
   -47 ps, led by the tag unit's lookahead status and the
   footprint's `t0_same_y`. The RTL before the reset rework met the target on runs `v10_5815562`
