@@ -139,3 +139,4 @@ hold,ck14b,-238.9,-109687.3,-85.1,,,,,ck14b's tree with the whole enable chains:
 grt,ck14b,-651.0,-357656.7,-118.4,88271,,,,2522875 um; worst miss entry 14 gate enable driven by one upsized enable buffer over 115 um (311.6 ps slew); 2569 s
 cts,ck14d,-382.6,-101069.8,-134.6,,,,,ck14a's tree stage with the enable buffers held through the wire length recovery: miss entry 14's last two chain buffers 9 and 12 um (x) from their places against 24 and 15 um on ck14b; 3 threads
 hold,ck14c,-307.6,-110151.3,-89.7,,,,,ck14b's stitch database with the 194 enable buffers do-not-touch through the repairs: all kept; setup with the tree -386.9 -> -298.4 ps; hold left 802 (SS) and 1212 (FF); 6 threads; 2903 s; not in the flow
+grt,ck14c,-562.6,-364489.1,-229.3,90218,,,,2529315 um; worst miss entry 8 gate enable; worst hold l2_fill_data into data buffer 1 (register clock 935.4 ps against the input's 626.6 ps); not in the flow

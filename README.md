@@ -120,7 +120,8 @@ Open (each miss stands in `signoff/pending` or below):
   -394.3 ns), led by an entry gate whose chain kept one upsized buffer for the last 115 um. The
   tree stage now holds the chains in place through its wire length recovery (run ck14d); a hold
   stage that holds them do-not-touch (run ck14c, not in the flow) kept all 194 and ended at
-  -307.6 ps against -238.9 ps on placement parasitics. Placed setup after repair
+  -307.6 ps against -238.9 ps on placement parasitics, and its global route at -562.6 ps against
+  -651.0 ps, but with hold at -229.3 ps against -118.4 ps. Placed setup after repair
   on the frozen RTL is -92.5 ps (run `frz11_eec8581`, TNS -3.4 ns), outside the 5% target of
   -47 ps, led by the tag unit's lookahead status and the
   footprint's `t0_same_y`. The RTL before the reset rework met the target on runs `v10_5815562`
