@@ -49,7 +49,7 @@ to the gate alone. Before that, in the tree stage, the chain's last two buffers 
   do-not-touch through the stage's repairs (6 threads, 2,903 s). All 194 stayed; setup with the
   tree went from -386.9 to -298.4 ps (ck14b -238.8 ps), and after the stage it was -307.6 ps /
   -110.2 ns (ck14b -238.9 ps / -109.7 ns), with 802 (SS) and 1,212 (FF) hold endpoints left at
-  -89.7 and -65.7 ps. At its global route (2,575 s) setup was -562.6 ps / -364.5 ns against
+  -89.7 and -65.7 ps. At its global route (2,670 s) setup was -562.6 ps / -364.5 ns against
   ck14b's -651.0 ps / -357.7 ns, led by miss entry 8's gate enable, and overflow 90,218 against
   88,271; hold was -229.3 ps / -120.6 ns against -118.4 ps / -83.1 ns, worst at ``l2_fill_data``
   into data buffer 1, whose register clock the global routes put at 935.4 ps against the input's
