@@ -30,7 +30,7 @@ $(FLOW_DIR)/4_cts.hash: $(FLOW_DIR)/4_repair.odb FORCE
 	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/cts.tcl flow/clock_tree.tcl flow/clock_figures.tcl
 
 $(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_hold.odb FORCE
-	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/grt.tcl
+	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/clock_route.tcl flow/grt.tcl
 
 $(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/5_1_grt.odb FORCE
 	@python3 flow/hash.py $@ $< $(BACKEND_COMMON) $(FLOW_SDC) flow/route.tcl

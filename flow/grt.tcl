@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/common.tcl
 source flow/backend.tcl
+source flow/clock_route.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/4_hold.odb
@@ -13,8 +14,13 @@ read_built_timing constraints/func.sdc
 # the first tree, so there are five.
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
 pin_access
-global_route -congestion_report_file $report_dir/5_1_grt.congestion.rpt -congestion_iterations 5 \
-  -allow_congestion -verbose
+set clock_first_route 1
+if {$clock_first_route} {
+  clock_first_global_route $report_dir/5_1_grt -congestion_iterations 5 -allow_congestion -verbose
+} else {
+  global_route -congestion_report_file $report_dir/5_1_grt.congestion.rpt -congestion_iterations 5 \
+    -allow_congestion -verbose
+}
 
 # repair on global routes
 if {$route_repair} {

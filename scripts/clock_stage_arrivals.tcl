@@ -2,12 +2,14 @@
 # that drives its input, so that two databases of one tree can be compared stage by stage
 # (scripts/clock_stage_shift.py), and in OUT.registers the late arrival at each register clock pin of
 # clk, marked 1 where the register starts or ends a path at a port. Parasitics from SPEF when given, else from the global routes when
-# GRT is set (the routes are made again), else from placement.
-# Run as: PATH_DB=DB OUT=FILE [SPEF=FILE | GRT=1] openroad -exit -no_init scripts/clock_stage_arrivals.tcl
+# GRT is set (the routes are made again, with the clock nets above the leaf level first when
+# CLOCK_FIRST is set, and written to OUT.segments with those nets in OUT.trunks), else from placement.
+# Run as: PATH_DB=DB OUT=FILE [SPEF=FILE | GRT=1 [CLOCK_FIRST=1]] openroad -exit -no_init scripts/clock_stage_arrivals.tcl
 source flow/config.tcl
 source flow/common.tcl
 source flow/backend.tcl
 source flow/clock_figures.tcl
+source flow/clock_route.tcl
 set_thread_count $thread_count
 foreach name {PATH_DB OUT} {
   if {![info exists ::env($name)]} {
@@ -22,14 +24,30 @@ if {[info exists ::env(SPEF)]} {
 } elseif {[info exists ::env(GRT)]} {
   set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
   pin_access
-  global_route -congestion_iterations 5 -allow_congestion
+  if {[info exists ::env(CLOCK_FIRST)] && $::env(CLOCK_FIRST)} {
+    clock_first_global_route $::env(OUT) -congestion_iterations 5 -allow_congestion -verbose
+    set source "global routes, clock nets first"
+  } else {
+    global_route -congestion_report_file $::env(OUT).congestion.rpt -congestion_iterations 5 \
+      -allow_congestion -verbose
+    write_global_route_segments $::env(OUT).segments
+    set source "global routes"
+  }
   estimate_parasitics -global_routing
-  set source "global routes"
+
+  # clock nets above the leaf level, for scripts/clock_trunk_layers.py
+  set channel [open $::env(OUT).trunks w]
+  foreach net [clock_trunk_nets] {
+    set box [$net getTermBBox]
+    puts $channel [join [list [$net getName] [llength [$net getITerms]] [microns [$box dx]] [microns [$box dy]]] \t]
+  }
+  close $channel
 } else {
   estimate_parasitics -placement
   set source "placement"
 }
-sta::worst_slack_cmd max
+puts [format "setup wns %.1f ps tns %.1f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000}]]
 
 # the clock cell that drives an input term, or - at the port
 proc parent_of {term} {
