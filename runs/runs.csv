@@ -140,3 +140,6 @@ grt,ck14b,-651.0,-357656.7,-118.4,88271,,,,2522875 um; worst miss entry 14 gate 
 cts,ck14d,-382.6,-101069.8,-134.6,,,,,ck14a's tree stage with the enable buffers held through the wire length recovery: miss entry 14's last two chain buffers 9 and 12 um (x) from their places against 24 and 15 um on ck14b; 3 threads
 hold,ck14c,-307.6,-110151.3,-89.7,,,,,ck14b's stitch database with the 194 enable buffers do-not-touch through the repairs: all kept; setup with the tree -386.9 -> -298.4 ps; hold left 802 (SS) and 1212 (FF); 6 threads; 2903 s; not in the flow
 grt,ck14c,-562.6,-364489.1,-229.3,90218,,,,2529315 um; worst miss entry 8 gate enable; worst hold l2_fill_data into data buffer 1 (register clock 935.4 ps against the input's 626.6 ps); not in the flow
+grt,p5_probe_flow,-468.7,-375300,,76165,,,,p5 hold database routed as the flow routes it by scripts/clock_stage_arrivals.tcl GRT=1 (SS only); 851 of 3497 port registers outside 46.9 ps; clk spread 226.5 ps; 3 threads
+grt,p5_probe_clock_first,-438.6,-273900,,61645,,,,same database with the clock nets above the leaf level routed first (first route on M5 to M7) and a track reserved along each; overflow of the signal route; 0 of 3497 port registers outside 46.9 ps; clk spread 109.4 ps; 6 threads; taken into the flow with the first route on M6 and M7
+grt_probe,ena12_cugr,,,,,,,,CUGR on ena12's hold database without timing: 397396 wire overflow by its own count and 2884933 um against FastRoute's 94157 and 2522054 um; not taken
