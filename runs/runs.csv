@@ -143,3 +143,12 @@ grt,ck14c,-562.6,-364489.1,-229.3,90218,,,,2529315 um; worst miss entry 8 gate e
 grt,p5_probe_flow,-468.7,-375300,,76165,,,,p5 hold database routed as the flow routes it by scripts/clock_stage_arrivals.tcl GRT=1 (SS only); 851 of 3497 port registers outside 46.9 ps; clk spread 226.5 ps; 3 threads
 grt,p5_probe_clock_first,-438.6,-273900,,61645,,,,same database with the clock nets above the leaf level routed first (first route on M5 to M7) and a track reserved along each; overflow of the signal route; 0 of 3497 port registers outside 46.9 ps; clk spread 109.4 ps; 6 threads; taken into the flow with the first route on M6 and M7
 grt_probe,ena12_cugr,,,,,,,,CUGR on ena12's hold database without timing: 397396 wire overflow by its own count and 2884933 um against FastRoute's 94157 and 2522054 um; not taken
+synth,p5,,,,,,,106212,RTL of commit 558ddfb with the flow of commit f43adec; 21442 flip-flops and 230 clock gates; 177 s
+place,p5,-398.1,-81487.8,,,,,,28482 buffers in 8548 nets; 3322 s
+repair,p5,-61.6,-911.2,24.5,,,22898.5,152281,57.0%; 605 s
+cts,p5,-389.3,-83294.7,-114.1,,,24335.0,158075,181 enable buffers on 68 enables; clk spread 116.5 ps (59.2 ps 1st to 99th); 500 clock pins over 40 ps; 2263 s
+hold,p5,-262.3,-108698.7,-75.9,,,25683.5,172640,setup with the tree -394.5 -> -214.3 ps; 10375 delay cells with 580 taken off; hold left 753 (SS) and 1054 (FF); 2864 s
+grt,p5,-502.8,-397093.2,-159.8,76065,,25683.5,172640,2496870 um; worst bank 0 read data into u_xbar.stage_texel[83] (bank clocked 212 ps after the register); 2396 s
+route,p5,,,,,392763,,,one iteration; 2126228 um; 29.8 GB peak; 6667 s
+final,p5,-649.8,-534629.7,-166.2,,,25683.5,172640,extracted; worst u_miss.table_pending[138]; sign-off (partial) rtl and equiv pass; setup -0.650 ns and hold -0.166 ns at SS; 736 of 3497 port registers outside 46.9 ps; 796 s
+grt,p5cf,-416.9,-260351.1,-73.0,59780,,25683.5,172640,p5 hold database with the clock-first global route (first route on M6 and M7); overflow of the signal route; 6 threads

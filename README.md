@@ -7,35 +7,33 @@ values in a small write cache, and reads and writes the L2 over one port. It is 
 level, `hilltop_tc`, in ASAP7 at 1.0667 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros in an L-shaped
 outline.
 
-**Status: not signed off.** The last full pass to a GDS is the fourth (run `frz11_eec8581`), which
-took the frozen RTL (commit eec8581) on the fixed outline from its placement through the tree, scan
-stitch, hold, global and detailed routing, final and GDS stages with the flow of commit 1c0ee13
-(`runs/full_pass_4.rst`). After extraction it ends at -911.2 ps of setup (TNS -599.5 ns) and
--114.0 ps of hold at SS. Its whole `signoff run -j 8 --record` (from commit b3da767, 11,711 s) ends
+**Status: not signed off.** The last full pass to a GDS is the fifth (run p5), which took the RTL
+after the freeze (commit 558ddfb) from synthesis to a GDS on the fixed outline with the flow of
+commit f43adec (`runs/full_pass_5.rst`). After extraction it ends at -649.8 ps of setup (TNS
+-534.6 ns) and -166.2 ps of hold at SS, against -911.2 ps and -114.0 ps on the fourth pass. Its
+global routes overflow by 76,065, and the one detailed-routing iteration leaves 392,763
+violations. A partial `signoff run` on p5's final database passes rtl and equiv, so the final
+netlist matches the RTL after the freeze, and leaves slack and electrical open. The last whole `signoff run -j 8 --record` is the fourth pass's (run
+`frz11_eec8581`, the frozen RTL with the flow of commit 1c0ee13, run from commit b3da767, 11,711 s):
 SIGNOFF OPEN with 19 checks passed and size, rtl, routing, ir, drc, lvs, slack, clocks and
-electrical open on their pending rows; `runs/signoff.csv` holds its figures. The worst setup path
-is a miss entry's clock gate enable, which the tree stage moved 124.4 um from the `INVx1` that
-drives it. The global routes overflow by 89,860, and the one detailed-routing iteration leaves
-428,869 violations, which the routing check counts as 169,639 markers and 113,785 shorts. The rtl
-check failed because synthesis merged a register of the feedback unit into its copy. The first
-RTL change after the freeze (commit 558ddfb) drops that copy, and the check now passes on the
-changed RTL and on frz11's final netlist (`runs/rtl_check.rst`). Since the fourth pass the tree
-stage was meant to put a buffer chain on each clock gate enable that the gate move lengthens by
-over 40 um (commit bbe4575), but kept only one buffer an enable until commit 67e096c, since the
-lookup of each new buffer by name failed. Run ena12 took the single buffers through the route
-and extraction: -580.2 ps at the global route (frz11 -684.7) and -804.7 ps (TNS -568.3 ns) after
-extraction, with 87,127 of overflow and 428,641 violations left (`runs/enable_chains.rst`); run
-ck14a puts in the whole chains (194 buffers on 69 enables). The clock arrivals that the tree stage
-trims do not survive the route: the port registers outside 5% of the period went from 97 to 1,631
-(frz11) and 1,702 (ena12), where the tree's first levels detour round the crossbar's overflow
-(`runs/clock_after_route.rst`). This README describes commit 0281ab0 and later; figures name
+electrical open on their pending rows; `runs/signoff.csv` holds its figures
+(`runs/full_pass_4.rst`). No whole run has been made on the RTL after the freeze. With the
+tree stage's enable chains (commit 67e096c) the miss entries' clock gate enables, which led every
+earlier pass, no longer head the setup report (`runs/enable_chains.rst`). The global router ripped the
+tree's first levels up round the crossbar's overflow (`clknet_0_clk_regs` was routed 242.8 um for
+a span of 69.7 um), which moved the port registers out of their band after the route
+(`runs/clock_after_route.rst`). Since commit ec5cda4 the clock nets above the leaf level are routed
+first on M6 and M7, with a track reserved along each while the signals route. On p5's hold
+database, with global-route parasitics, that left no port register outside the band (851 before),
+brought the overflow to 61,645 and setup to -438.6 ps (TNS -273.9 ns against -375.3 ns)
+(`runs/clock_first_route.rst`). This README describes commit 0281ab0 and later; figures name
 their runs.
 
-![Routed layout of the fourth full pass](runs/routed_frz11.png)
+![Routed layout of the fifth full pass](runs/routed_p5.png)
 
-Metal of the fourth full pass (run frz11) from its GDS, M2 blue, M3 green, M4 yellow, M5 red, M6
-violet and M7 teal (`scripts/routed_picture.py`). No route crosses the notch (top right). The third
-pass is `runs/routed_r12.png` and the second `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
+Metal of the fifth full pass (run p5) from its GDS, M2 blue, M3 green, M4 yellow, M5 red, M6
+violet and M7 teal (`scripts/routed_picture.py`). No route crosses the notch (top right). The fourth
+pass is `runs/routed_frz11.png`, the third `runs/routed_r12.png` and the second `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
 `scripts/layout_picture.py` (data banks blue, tag macros green, slot and feedback macros orange, cell
 density violet, pins red, the notch grey); run r17's is `runs/placement_r17.png`. Run rst11's legal
 placement after its hold stage is `runs/hold_rst11.png`.
@@ -46,7 +44,7 @@ placement after its hold stage is `runs/hold_rst11.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| cells | about 50,000 placed | 106,174 at synthesis and 162,712 instances (tap cells included) after setup repair on the frozen RTL (over); 1.0513e+05 by the sign-off count (buffers and ties aside) on the fourth full pass | run `frz11_eec8581` (`runs/full_pass_4.rst`) |
+| cells | about 50,000 placed | 106,212 at synthesis and 172,640 after the hold stage on the RTL after the freeze (run p5); 1.0513e+05 by the sign-off count (buffers and ties aside) on the fourth full pass (over) | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/full_pass_4.rst`) |
 | `SLOTS` | 48 to 64, nearest 50,000 placed cells | 48 | `runs/slots_sizing.rst` |
 | quads per clock, workload | at least 0.8 | 0.869 (0.832 at an L2 of 60 clocks on the sizing run) | bench run test=workload on the RTL of commit 37488c4 (`signoff run --only design,bench`) |
 | hit latency | at most 10 clocks | 10 edges from acceptance to the filter's take | bench case hit_latency |
@@ -54,12 +52,12 @@ placement after its hold stage is `runs/hold_rst11.png`.
 | gate-level simulation | every bench run on the final netlist | 24 of 24 | fourth pass's sign-off run (run `frz11_eec8581`) |
 | utilization at placement start | 48% | 47.9% over the core of the L (66,564.1 um2) for the frozen netlist | run `frz11_eec8581` |
 | outline | 1.6:1 box, notch 40% x 45% | fixed at the RTL freeze: die 367.20 x 229.50 um, notch 146.88 x 103.14 um, L 69,123.2 um2 | run `frz11_eec8581`; `doc/specification.rst`, "Measured outline" |
-| setup at SS with the grade's derates | met; -47 ps at placement | -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns); -804.7 ps after extraction with one buffer on each moved gate's enable (TNS -568.3 ns, run ena12) | run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`), run ena12 (`runs/enable_chains.rst`) |
-| hold at SS | met | -109.7 ps at SS and -63.0 ps at FF, 820 and 1,220 endpoints, after the hold stage with placement parasitics; -114.0 ps at SS after extraction | run `frz11_eec8581` |
-| clock skew `clk` | 80 ps | register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; after extraction port-register skew 160.5 ps at SS against 47 ps (1,585 of 3,498 port registers over) by the sign-off, and 255.3 ps at SS by `scripts/clock_skew.tcl` | run `frz11_eec8581` |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the fourth full pass (19 pass; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical open); the rtl check passes since commit 558ddfb (runs rf13, rf13c) | run `frz11_eec8581` (`runs/full_pass_4.rst`, `runs/rtl_check.rst`) |
-| SLVT share | at most 35% | 5.4% (9,375 of 173,939 instances) on the final netlist; 4.5% after setup repair | run `frz11_eec8581` |
-| transitions | 60 ps data, 40 ps clock | 45,522 pins over 60 ps at SS, worst 1.17 ns on a moved clock gate's enable; clock slew up to 301.3 ps by the grade report | run `frz11_eec8581` |
+| setup at SS with the grade's derates | met; -47 ps at placement | run p5: -61.6 ps after setup repair at placement (TNS -0.9 ns), -389.3 ps after the tree, -262.3 ps after the hold stage, -502.8 ps at the global route and -649.8 ps after extraction (TNS -534.6 ns); -0.650 ns at SS by the sign-off (4,514 of 45,762 endpoints). Frozen RTL: -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns); -804.7 ps after extraction with one buffer on each moved gate's enable (TNS -568.3 ns, run ena12) | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`), run ena12 (`runs/enable_chains.rst`) |
+| hold at SS | met | run p5: 753 (SS, -75.9 ps) and 1,054 (FF, -74.6 ps) endpoints after the hold stage with placement parasitics; -166.2 ps at SS after extraction; -0.166 ns at SS and -0.150 ns at FF by the sign-off (1,616 and 3,861 endpoints, the data banks' write pins). Run frz11: -114.0 ps at SS after extraction | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` |
+| clock skew `clk` | 80 ps | run p5: register spread 116.5 ps (59.2 ps from the 1st to the 99th percentile) after the tree; after extraction 263.5 ps at SS by `scripts/clock_skew.tcl`, and 736 of 3,497 port registers more than 46.9 ps from the mean arrival. Run frz11: register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; after extraction port-register skew 160.5 ps at SS against 47 ps (1,585 of 3,498 port registers over) by the sign-off, and 255.3 ps at SS by `scripts/clock_skew.tcl` | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the fourth full pass (19 pass; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical open); the rtl check passes since commit 558ddfb (runs rf13, rf13c), and on the fifth pass's final netlist with equiv in a partial run, which leaves slack and electrical open | run `frz11_eec8581` (`runs/full_pass_4.rst`, `runs/rtl_check.rst`), run p5 (`runs/full_pass_5.rst`) |
+| SLVT share | at most 35% | 5.8% (9,991 of 172,810 cells) on the final netlist of run p5; 5.4% on run frz11's | run p5, run `frz11_eec8581` |
+| transitions | 60 ps data, 40 ps clock | run p5: 45,484 pins over 60 ps at SS by the sign-off, worst 865.2 ps; clock slew up to 366.0 ps by the grade report. Run frz11: 45,522 pins, worst 1.17 ns on a moved clock gate's enable | run p5, run `frz11_eec8581` |
 
 The SRAM models have typical views only, so every timing, power and IR figure that rests on them is
 an estimate.
@@ -86,7 +84,9 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis, scan swap, floorplan, power grid, global placement,
   legal placement, setup repair, clock tree, scan stitching by leaf, hold stage, global and detailed
   routing, final database with extraction, and GDS, all from `make gds`, run through to a GDS on the
-  third and fourth full passes.
+  third, fourth and fifth full passes.
+- On the fifth full pass (run p5, the RTL after the freeze) the final netlist passes the rtl and
+  equiv checks of a partial sign-off run (`runs/full_pass_5.rst`).
 - On the fourth full pass (run frz11) the final netlist is equivalent to the synthesized netlist,
   has no unlisted loop, latch or fighting driver, every clock-domain crossing has its entry, and
   the power, placement, grid, macros, corners and parasitics checks pass (`runs/full_pass_4.rst`).
@@ -100,8 +100,8 @@ Open (each miss stands in `signoff/pending` or below):
   drc (22 of 25 rules), routing (41 of 45 items) and size, most of them from the one-iteration
   route, and rtl, which passes since commit 558ddfb. Power on the workload is 218.5 mW (an
   estimate).
-- Routing: the detailed router runs one iteration, which leaves 428,869 violations on run frz11
-  (398,268 on r12). The global routes overflow by 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
+- Routing: the detailed router runs one iteration, which leaves 392,763 violations on run p5 and
+  428,869 on run frz11 (398,268 on r12). The global routes overflow by 76,065 on p5, 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
   By `scripts/grt_probe.tcl` on frz11's databases the overflow is 10,127 on the global placement,
   36,414 after the placement stage's repair (most in the crossbar region), 59,843 after the tree and
   64,213 after the stitch; the tree and hold stages add theirs mostly in the bank channels, which
@@ -151,7 +151,10 @@ Open (each miss stands in `signoff/pending` or below):
   flow's extraction, and the data, control and tag units came 150 to 165 ps later against 88 ps
   for the slot unit. The tree's first levels (68 um spans along the bend from a root at (170, 125)
   um) were routed 188 to 208 um long round the crossbar's overflow, and the hold stage's setup
-  repair had swapped 33 tree buffers to SLVT after the trim (`runs/clock_after_route.rst`).
+  repair had swapped 33 tree buffers to SLVT after the trim (`runs/clock_after_route.rst`). On run
+  p5, 736 of 3,497 were outside after extraction. The clock-first global route of commit ec5cda4
+  brings the count to 0 with global-route parasitics (`runs/clock_first_route.rst`); whether that
+  holds after the detailed route and extraction is not yet known.
 - Run r13's hold stage stopped at its supply check (PSM-0069): a failed incremental legalization
   left a hold buffer at R0 in a mirrored row. Every legalization now turns cells to their row's
   orientation, and run r15a's hold stage ran to its end with the supply check passing, though no
@@ -172,7 +175,11 @@ Open (each miss stands in `signoff/pending` or below):
   tree cell do-not-touch through the hold stage's repairs (run ck14; on ena12 those repairs swapped
   39 tree buffers to SLVT) left 127 and 892 endpoints at -46.7 and -44.6 ps, but setup after the
   stage at -316.3 ps against -234.5 ps; it was not taken (`runs/clock_after_route.rst`).
-- The project's own checks (`make -k checks`) on the fourth pass's final database (run frz11):
+- The project's own checks (`make -k checks`) on the fifth pass's final database (run p5) give the
+  same verdicts: SLVT share 5.8%, utilization 61.6% at the end, reset simulation and scan shift
+  pass; clock skew (`clk` 263.5 ps at SS, 204.2 ps at FF) and the grade report (2,232 items out of
+  limits, 92.7% of the clock length above the leaf level on M5 to M7) fail
+  (`runs/full_pass_5.rst`). On the fourth pass's (run frz11):
   SLVT share 5.4%, utilization (48.3% at the floorplan, 61.7% at the end, no instance outside the
   L), the four-state reset simulation (2,620 samples of the control outputs) and the scan shift of
   all 16 chains (21,442 stages) pass; the grade report (setup -911.2 ps and hold -162.1 ps at SS in
