@@ -762,6 +762,15 @@ Global routing runs on M2 to M7 with a layer adjustment of 0.25, the clock nets
 above the leaves on M5 to M7, and continues with the overflow that remains
 after five congestion iterations, each of which took over four minutes on the
 first tree.
+
+The clock nets above the leaves are routed first, alone and on M6 and M7, so
+that the trunk runs along the bend on M6 and the branches on M7
+(``flow/clock_route.tcl``). Each gcell edge that a clock route uses then loses
+one track to a temporary obstruction while the signals are routed, and both
+route sets are read back into the router. Routed together with the signals,
+the first tree levels were ripped up round the crossbar's overflow and came
+out up to three times their span, which moved the port registers out of their
+band (run record Clock nets routed ahead of the signals).
 The global routes are saved in ``5_1_grt.odb``, from which the detailed
 routing stage starts. Filler and decap cells go in before detailed routing, in
 each flavour that the placement holds (LVT, SLVT, and RVT beside the clock
