@@ -109,6 +109,50 @@ Against the fourth pass (run frz11) and run ena12 after extraction:
      - -166.2 ps
      - 76,065
      - 392,763
+   * - p5cf
+     - -564.3 ps / -371.2 ns
+     - -95.3 ps
+     - 59,780 (signal route)
+     - 382,766
+
+Run p5cf
+--------
+
+From p5's hold database, the clock-first global route (2,584 s at 6 threads, with pin access)
+ended at -416.9 ps of setup (TNS -260.4 ns) and -73.0 ps of hold (TNS -29.9 ns), against p5's
+-502.8 ps (-397.1 ns) and -159.8 ps (-105.5 ns), with 59,780 of overflow in the signal route. The
+detailed route (7,035 s at 8 threads, 29.9 GB peak) left 382,766 violations and 2,119,506 um of
+wire (M2 280,993, M3 537,148, M4 424,972, M5 374,520, M6 315,135, M7 186,735 um). After
+extraction (668 s) setup is -564.3 ps (TNS -371.2 ns), again at ``u_miss.table_pending[138]``,
+and hold -95.3 ps (TNS -31.3 ns), now at data buffer registers (``u_data.buffer[1].data[159]``)
+rather than the banks' write pins.
+
+The detailed router kept the first tree levels on their guides. By
+``scripts/clock_net_lengths.tcl`` on the two final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pin box
+     - p5 routed (M5 to M7)
+     - p5cf routed (M5 to M7)
+   * - ``clknet_0_clk``
+     - 69.7 um
+     - 175.1 um (99.6%)
+     - 71.0 um (99.4%)
+   * - ``clknet_0_clk_regs``
+     - 69.7 um
+     - 239.1 um (99.0%)
+     - 70.4 um (98.9%)
+   * - ``net46847``
+     - 94.4 um
+     - 254.4 um (99.7%)
+     - 98.6 um (97.7%)
+   * - ``net46658``
+     - 93.0 um
+     - 176.4 um (99.1%)
+     - 98.7 um (99.4%)
 
 Sign-off checks on run p5
 -------------------------
@@ -136,7 +180,9 @@ database (a partial run, so no sign-off)::
     fail slew/func/SS: 45484 pins over; worst wire42834/A 0.8652 ns (at most 0.06)
     fail capacitance/func/SS: 77 pins over; worst hold_delay_3933/Y 43 fF (at most 23.04)
 
-The final netlist of the RTL after the freeze matches that RTL and the synthesized netlist, which
+The clocks check had not ended after about an hour and was stopped, with no verdict, to leave
+memory for run p5cf's detailed route. The final netlist of the RTL after the freeze matches that
+RTL and the synthesized netlist, which
 the fourth pass's whole run could not show (run record The rtl check on the frozen RTL). Shift
 mode misses only hold, on the same data bank write pins. The paths through the SRAMs are
 estimates, since their timing views are typical only.

@@ -151,4 +151,6 @@ hold,p5,-262.3,-108698.7,-75.9,,,25683.5,172640,setup with the tree -394.5 -> -2
 grt,p5,-502.8,-397093.2,-159.8,76065,,25683.5,172640,2496870 um; worst bank 0 read data into u_xbar.stage_texel[83] (bank clocked 212 ps after the register); 2396 s
 route,p5,,,,,392763,,,one iteration; 2126228 um; 29.8 GB peak; 6667 s
 final,p5,-649.8,-534629.7,-166.2,,,25683.5,172640,extracted; worst u_miss.table_pending[138]; sign-off (partial) rtl and equiv pass; setup -0.650 ns and hold -0.166 ns at SS; 736 of 3497 port registers outside 46.9 ps; 796 s
-grt,p5cf,-416.9,-260351.1,-73.0,59780,,25683.5,172640,p5 hold database with the clock-first global route (first route on M6 and M7); overflow of the signal route; 6 threads
+grt,p5cf,-416.9,-260351.1,-73.0,59780,,25683.5,172640,p5 hold database with the clock-first global route (first route on M6 and M7); overflow of the signal route; 6 threads; 2584 s
+route,p5cf,,,,,382766,,,one iteration from the clock-first global route; 2119506 um; 29.9 GB peak; 7035 s
+final,p5cf,-564.3,-371157.5,-95.3,,,25683.5,172640,extracted; worst u_miss.table_pending[138]; worst hold u_data.buffer[1].data[159]; clknet_0_clk_regs routed 70.4 um against p5's 239.1 um; 668 s

@@ -23,17 +23,18 @@ earlier pass, no longer head the setup report (`runs/enable_chains.rst`). The gl
 tree's first levels up round the crossbar's overflow (`clknet_0_clk_regs` was routed 242.8 um for
 a span of 69.7 um), which moved the port registers out of their band after the route
 (`runs/clock_after_route.rst`). Since commit ec5cda4 the clock nets above the leaf level are routed
-first on M6 and M7, with a track reserved along each while the signals route. On p5's hold
-database, with global-route parasitics, that left no port register outside the band (851 before),
-brought the overflow to 61,645 and setup to -438.6 ps (TNS -273.9 ns against -375.3 ns)
-(`runs/clock_first_route.rst`). This README describes commit 0281ab0 and later; figures name
+first on M6 and M7, with a track reserved along each while the signals route
+(`runs/clock_first_route.rst`). Run p5cf took p5's hold database through that global route to a
+GDS: overflow 59,780 in the signal route, 382,766 violations after the one detailed-routing
+iteration, and after extraction -564.3 ps of setup (TNS -371.2 ns) and -95.3 ps of hold at SS,
+with `clknet_0_clk_regs` routed 70.4 um long (`runs/full_pass_5.rst`). This README describes commit 0281ab0 and later; figures name
 their runs.
 
-![Routed layout of the fifth full pass](runs/routed_p5.png)
+![Routed layout of run p5cf](runs/routed_p5cf.png)
 
-Metal of the fifth full pass (run p5) from its GDS, M2 blue, M3 green, M4 yellow, M5 red, M6
-violet and M7 teal (`scripts/routed_picture.py`). No route crosses the notch (top right). The fourth
-pass is `runs/routed_frz11.png`, the third `runs/routed_r12.png` and the second `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
+Metal of run p5cf, the fifth full pass with the clock-first global route, from its GDS, M2 blue,
+M3 green, M4 yellow, M5 red, M6 violet and M7 teal (`scripts/routed_picture.py`). No route crosses
+the notch (top right). Run p5 is `runs/routed_p5.png`, the fourth pass `runs/routed_frz11.png`, the third `runs/routed_r12.png` and the second `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
 `scripts/layout_picture.py` (data banks blue, tag macros green, slot and feedback macros orange, cell
 density violet, pins red, the notch grey); run r17's is `runs/placement_r17.png`. Run rst11's legal
 placement after its hold stage is `runs/hold_rst11.png`.
@@ -52,8 +53,8 @@ placement after its hold stage is `runs/hold_rst11.png`.
 | gate-level simulation | every bench run on the final netlist | 24 of 24 | fourth pass's sign-off run (run `frz11_eec8581`) |
 | utilization at placement start | 48% | 47.9% over the core of the L (66,564.1 um2) for the frozen netlist | run `frz11_eec8581` |
 | outline | 1.6:1 box, notch 40% x 45% | fixed at the RTL freeze: die 367.20 x 229.50 um, notch 146.88 x 103.14 um, L 69,123.2 um2 | run `frz11_eec8581`; `doc/specification.rst`, "Measured outline" |
-| setup at SS with the grade's derates | met; -47 ps at placement | run p5: -61.6 ps after setup repair at placement (TNS -0.9 ns), -389.3 ps after the tree, -262.3 ps after the hold stage, -502.8 ps at the global route and -649.8 ps after extraction (TNS -534.6 ns); -0.650 ns at SS by the sign-off (4,514 of 45,762 endpoints). Frozen RTL: -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns); -804.7 ps after extraction with one buffer on each moved gate's enable (TNS -568.3 ns, run ena12) | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`), run ena12 (`runs/enable_chains.rst`) |
-| hold at SS | met | run p5: 753 (SS, -75.9 ps) and 1,054 (FF, -74.6 ps) endpoints after the hold stage with placement parasitics; -166.2 ps at SS after extraction; -0.166 ns at SS and -0.150 ns at FF by the sign-off (1,616 and 3,861 endpoints, the data banks' write pins). Run frz11: -114.0 ps at SS after extraction | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` |
+| setup at SS with the grade's derates | met; -47 ps at placement | run p5: -61.6 ps after setup repair at placement (TNS -0.9 ns), -389.3 ps after the tree, -262.3 ps after the hold stage, -502.8 ps at the global route and -649.8 ps after extraction (TNS -534.6 ns); -0.650 ns at SS by the sign-off (4,514 of 45,762 endpoints). Run p5cf (clock-first global route): -416.9 ps at the global route and -564.3 ps after extraction (TNS -371.2 ns). Frozen RTL: -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns); -804.7 ps after extraction with one buffer on each moved gate's enable (TNS -568.3 ns, run ena12) | runs p5 and p5cf (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`), run ena12 (`runs/enable_chains.rst`) |
+| hold at SS | met | run p5: 753 (SS, -75.9 ps) and 1,054 (FF, -74.6 ps) endpoints after the hold stage with placement parasitics; -166.2 ps at SS after extraction; -0.166 ns at SS and -0.150 ns at FF by the sign-off (1,616 and 3,861 endpoints, the data banks' write pins). Run p5cf: -95.3 ps at SS after extraction (TNS -31.3 ns), at data buffer registers. Run frz11: -114.0 ps at SS after extraction | runs p5 and p5cf (`runs/full_pass_5.rst`), run `frz11_eec8581` |
 | clock skew `clk` | 80 ps | run p5: register spread 116.5 ps (59.2 ps from the 1st to the 99th percentile) after the tree; after extraction 263.5 ps at SS by `scripts/clock_skew.tcl`, and 736 of 3,497 port registers more than 46.9 ps from the mean arrival. Run frz11: register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; after extraction port-register skew 160.5 ps at SS against 47 ps (1,585 of 3,498 port registers over) by the sign-off, and 255.3 ps at SS by `scripts/clock_skew.tcl` | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` |
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the fourth full pass (19 pass; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical open); the rtl check passes since commit 558ddfb (runs rf13, rf13c), and on the fifth pass's final netlist with equiv in a partial run, which leaves slack and electrical open | run `frz11_eec8581` (`runs/full_pass_4.rst`, `runs/rtl_check.rst`), run p5 (`runs/full_pass_5.rst`) |
 | SLVT share | at most 35% | 5.8% (9,991 of 172,810 cells) on the final netlist of run p5; 5.4% on run frz11's | run p5, run `frz11_eec8581` |
@@ -100,7 +101,8 @@ Open (each miss stands in `signoff/pending` or below):
   drc (22 of 25 rules), routing (41 of 45 items) and size, most of them from the one-iteration
   route, and rtl, which passes since commit 558ddfb. Power on the workload is 218.5 mW (an
   estimate).
-- Routing: the detailed router runs one iteration, which leaves 392,763 violations on run p5 and
+- Routing: the detailed router runs one iteration, which leaves 382,766 violations on run p5cf,
+  392,763 on run p5 and
   428,869 on run frz11 (398,268 on r12). The global routes overflow by 76,065 on p5, 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
   By `scripts/grt_probe.tcl` on frz11's databases the overflow is 10,127 on the global placement,
   36,414 after the placement stage's repair (most in the crossbar region), 59,843 after the tree and
@@ -228,7 +230,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `scripts/unit_timing.sh UNIT`, `scripts/unit_timing_back.sh UNIT` | one unit synthesized alone and timed without wires |
 | `PATH_DB=build/flow/4_repair.odb openroad -exit -no_init scripts/path_groups.tcl` | worst setup path per start and end register group of a placed database |
 | `PATH_DB=... openroad -exit -no_init scripts/path_delay_kinds.tcl` | share of the failing paths' delay by kind of cell (logic, repair buffers, wires) |
-| `PATH_DB=DB OUT=FILE [SPEF=FILE] openroad -exit -no_init scripts/clock_stage_arrivals.tcl`, then `python3 scripts/clock_stage_shift.py BEFORE AFTER` | clock arrivals at every tree stage and register of two databases of one tree, and what moved between them |
+| `PATH_DB=DB OUT=FILE [SPEF=FILE \| GRT=1 [CLOCK_FIRST=1]] openroad -exit -no_init scripts/clock_stage_arrivals.tcl`, then `python3 scripts/clock_stage_shift.py BEFORE AFTER` | clock arrivals at every tree stage and register of two databases of one tree, and what moved between them |
+| `DB=DB NETS="NET ..." openroad -exit -no_init scripts/clock_net_lengths.tcl` | routed length of named nets and its share on M5 to M7 |
 | `PATH_DB=... openroad -exit -no_init scripts/instance_counts.tcl` | instances of a database with tap cells, and the SLVT share |
 | `make checks` | the project's own checks on the final layout |
 | `make signoff` | the whole flow and `signoff run`, then the project's checks |
