@@ -210,3 +210,12 @@ Clock arrivals after extraction
      - 798.8 ps
      - 263.6 ps (163.9 ps)
      - 736 of 3,497, -64.3 to +95.0 ps
+   * - p5cf
+     - 687.4 ps
+     - 153.1 ps (90.9 ps)
+     - 152 of 3,497, -58.3 to +46.0 ps
+
+Every unit's registers are clocked 90 to 127 ps earlier on p5cf, and the control unit's 171 ps
+earlier, so the clock-first route keeps most of what it gave at the global route (no port register
+outside with global-route parasitics). The sign-off's own clocks check was not run on either
+final database.

@@ -154,3 +154,4 @@ final,p5,-649.8,-534629.7,-166.2,,,25683.5,172640,extracted; worst u_miss.table_
 grt,p5cf,-416.9,-260351.1,-73.0,59780,,25683.5,172640,p5 hold database with the clock-first global route (first route on M6 and M7); overflow of the signal route; 6 threads; 2584 s
 route,p5cf,,,,,382766,,,one iteration from the clock-first global route; 2119506 um; 29.9 GB peak; 7035 s
 final,p5cf,-564.3,-371157.5,-95.3,,,25683.5,172640,extracted; worst u_miss.table_pending[138]; worst hold u_data.buffer[1].data[159]; clknet_0_clk_regs routed 70.4 um against p5's 239.1 um; 668 s
+final_clocks,p5cf,,,,,,,,scripts/clock_stage_arrivals.tcl with the flow's SPEF at SS: 152 of 3497 port registers outside 46.9 ps (p5: 736); clk spread 153.1 ps (90.9 ps 1st to 99th) against 263.6 (163.9); mean 687.4 against 798.8 ps

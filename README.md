@@ -27,7 +27,8 @@ first on M6 and M7, with a track reserved along each while the signals route
 (`runs/clock_first_route.rst`). Run p5cf took p5's hold database through that global route to a
 GDS: overflow 59,780 in the signal route, 382,766 violations after the one detailed-routing
 iteration, and after extraction -564.3 ps of setup (TNS -371.2 ns) and -95.3 ps of hold at SS,
-with `clknet_0_clk_regs` routed 70.4 um long (`runs/full_pass_5.rst`). This README describes commit 0281ab0 and later; figures name
+with `clknet_0_clk_regs` routed 70.4 um long and 152 of 3,497 port registers outside the band
+(736 on p5) (`runs/full_pass_5.rst`). This README describes commit 0281ab0 and later; figures name
 their runs.
 
 ![Routed layout of run p5cf](runs/routed_p5cf.png)
@@ -155,8 +156,10 @@ Open (each miss stands in `signoff/pending` or below):
   um) were routed 188 to 208 um long round the crossbar's overflow, and the hold stage's setup
   repair had swapped 33 tree buffers to SLVT after the trim (`runs/clock_after_route.rst`). On run
   p5, 736 of 3,497 were outside after extraction. The clock-first global route of commit ec5cda4
-  brings the count to 0 with global-route parasitics (`runs/clock_first_route.rst`); whether that
-  holds after the detailed route and extraction is not yet known.
+  brings the count to 0 with global-route parasitics (`runs/clock_first_route.rst`), and to 152
+  of 3,497 after the detailed route and extraction of run p5cf, with the register arrivals
+  spread over 153.1 ps against 263.6 ps on p5 (`runs/full_pass_5.rst`). The sign-off's clocks check
+  was not run on either.
 - Run r13's hold stage stopped at its supply check (PSM-0069): a failed incremental legalization
   left a hold buffer at R0 in a mirrored row. Every legalization now turns cells to their row's
   orientation, and run r15a's hold stage ran to its end with the supply check passing, though no
