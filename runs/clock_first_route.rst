@@ -82,8 +82,9 @@ corners) gave 76,065 of overflow and -502.8 ps.
 Unchecked
 ---------
 
-- These are global-route figures. Whether the detailed router keeps the clock nets on their
-  guides, and what extraction gives, is the question of run p5cf (run record Fifth full pass).
+- These are global-route figures. Run p5cf took the change through the detailed route and
+  extraction: ``clknet_0_clk_regs`` was routed 70.4 um long against 239.1 um on run p5, and 152 of
+  3,497 port registers were outside the band against 736 (run record Fifth full pass).
 - During the signal route the timer printed EST-0026 (missing route to a pin) for signal nets
   over 1,000 times while the router ordered its nets by slack; the cause was not traced.
 - CUGR (``scripts/grt_probe.tcl`` with ``PROBE_CUGR=1`` on run ena12's hold database, no timing)
