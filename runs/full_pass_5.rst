@@ -215,6 +215,13 @@ Clock arrivals after extraction
      - 153.1 ps (90.9 ps)
      - 152 of 3,497, -58.3 to +46.0 ps
 
+The project's clock skew and grade report on p5cf's final database (``make skew grade``) still
+fail, with ``clk`` at 153.1 ps at SS and 128.7 ps at FF (p5: 263.5 and 204.2 ps) and 2,088 items
+out of limits (p5: 2,232). The grade report gives setup -564.3 ps and hold -82.3 ps at SS in func
+mode, shift mode's hold now met (21.2 ps at SS, 8.0 ps at FF), clock slew up to 293.4 ps, and
+44.9 mm of clock wire above the leaf level with 93.4% on M5 to M7 (p5: 55.0 mm, 92.7%); the nets
+under 90% are short ones, most between trim buffers.
+
 Every unit's registers are clocked 90 to 127 ps earlier on p5cf, and the control unit's 171 ps
 earlier, so the clock-first route keeps most of what it gave at the global route (no port register
 outside with global-route parasitics). The sign-off's own clocks check was not run on either

@@ -56,7 +56,7 @@ placement after its hold stage is `runs/hold_rst11.png`.
 | outline | 1.6:1 box, notch 40% x 45% | fixed at the RTL freeze: die 367.20 x 229.50 um, notch 146.88 x 103.14 um, L 69,123.2 um2 | run `frz11_eec8581`; `doc/specification.rst`, "Measured outline" |
 | setup at SS with the grade's derates | met; -47 ps at placement | run p5: -61.6 ps after setup repair at placement (TNS -0.9 ns), -389.3 ps after the tree, -262.3 ps after the hold stage, -502.8 ps at the global route and -649.8 ps after extraction (TNS -534.6 ns); -0.650 ns at SS by the sign-off (4,514 of 45,762 endpoints). Run p5cf (clock-first global route): -416.9 ps at the global route and -564.3 ps after extraction (TNS -371.2 ns). Frozen RTL: -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns); -804.7 ps after extraction with one buffer on each moved gate's enable (TNS -568.3 ns, run ena12) | runs p5 and p5cf (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`), run ena12 (`runs/enable_chains.rst`) |
 | hold at SS | met | run p5: 753 (SS, -75.9 ps) and 1,054 (FF, -74.6 ps) endpoints after the hold stage with placement parasitics; -166.2 ps at SS after extraction; -0.166 ns at SS and -0.150 ns at FF by the sign-off (1,616 and 3,861 endpoints, the data banks' write pins). Run p5cf: -95.3 ps at SS after extraction (TNS -31.3 ns), at data buffer registers. Run frz11: -114.0 ps at SS after extraction | runs p5 and p5cf (`runs/full_pass_5.rst`), run `frz11_eec8581` |
-| clock skew `clk` | 80 ps | run p5: register spread 116.5 ps (59.2 ps from the 1st to the 99th percentile) after the tree; after extraction 263.5 ps at SS by `scripts/clock_skew.tcl`, and 736 of 3,497 port registers more than 46.9 ps from the mean arrival. Run frz11: register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; after extraction port-register skew 160.5 ps at SS against 47 ps (1,585 of 3,498 port registers over) by the sign-off, and 255.3 ps at SS by `scripts/clock_skew.tcl` | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` |
+| clock skew `clk` | 80 ps | run p5cf: 153.1 ps at SS and 128.7 ps at FF after extraction by `scripts/clock_skew.tcl`, 152 of 3,497 port registers more than 46.9 ps from the mean arrival. Run p5: register spread 116.5 ps (59.2 ps from the 1st to the 99th percentile) after the tree; after extraction 263.5 ps at SS by `scripts/clock_skew.tcl`, and 736 of 3,497 port registers more than 46.9 ps from the mean arrival. Run frz11: register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; after extraction port-register skew 160.5 ps at SS against 47 ps (1,585 of 3,498 port registers over) by the sign-off, and 255.3 ps at SS by `scripts/clock_skew.tcl` | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` |
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the fourth full pass (19 pass; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical open); the rtl check passes since commit 558ddfb (runs rf13, rf13c), and on the fifth pass's final netlist with equiv in a partial run, which leaves slack and electrical open | run `frz11_eec8581` (`runs/full_pass_4.rst`, `runs/rtl_check.rst`), run p5 (`runs/full_pass_5.rst`) |
 | SLVT share | at most 35% | 5.8% (9,991 of 172,810 cells) on the final netlist of run p5; 5.4% on run frz11's | run p5, run `frz11_eec8581` |
 | transitions | 60 ps data, 40 ps clock | run p5: 45,484 pins over 60 ps at SS by the sign-off, worst 865.2 ps; clock slew up to 366.0 ps by the grade report. Run frz11: 45,522 pins, worst 1.17 ns on a moved clock gate's enable | run p5, run `frz11_eec8581` |
@@ -183,8 +183,8 @@ Open (each miss stands in `signoff/pending` or below):
 - The project's own checks (`make -k checks`) on the fifth pass's final database (run p5) give the
   same verdicts: SLVT share 5.8%, utilization 61.6% at the end, reset simulation and scan shift
   pass; clock skew (`clk` 263.5 ps at SS, 204.2 ps at FF) and the grade report (2,232 items out of
-  limits, 92.7% of the clock length above the leaf level on M5 to M7) fail
-  (`runs/full_pass_5.rst`). On the fourth pass's (run frz11):
+  limits, 92.7% of the clock length above the leaf level on M5 to M7) fail; on run p5cf they fail
+  too, with `clk` at 153.1 ps at SS and 2,088 items out of limits (`runs/full_pass_5.rst`). On the fourth pass's (run frz11):
   SLVT share 5.4%, utilization (48.3% at the floorplan, 61.7% at the end, no instance outside the
   L), the four-state reset simulation (2,620 samples of the control outputs) and the scan shift of
   all 16 chains (21,442 stages) pass; the grade report (setup -911.2 ps and hold -162.1 ps at SS in
