@@ -5,7 +5,6 @@
     "rtl/tc_front_pkg.sv",
     "rtl/tc_sync.sv",
     "rtl/tc_icg.sv",
-    "rtl/tc_priority.sv",
     "rtl/tc_data_ram.sv",
     "rtl/tc_tag_ram.sv",
     "rtl/tc_regfile_ram.sv",
