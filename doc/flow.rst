@@ -797,3 +797,40 @@ counts them from the DEF's folder, and replaces each cell abstract by the kit's
 layout. The fake SRAMs have no layout and stay empty cells
 (``GDS_ALLOW_EMPTY``). A stream of the power grid database gave a die of
 380.16 by 237.6 um, equal to the DEF's.
+
+Hand-off views
+==============
+
+``make views`` writes the views that the GPU top reads, into ``build/views``:
+
+==============================  ===================================================
+File                            Content
+==============================  ===================================================
+``hilltop_tc.lef``              abstract with the pins and one obstruction of the L
+                                on each occupied layer
+``hilltop_tc_slow.lib``,        timing models at SS and FF
+``hilltop_tc_fast.lib``
+``hilltop_tc_func_slow.sdc``,   constraints on the ports and clocks, one a mode and
+``hilltop_tc_shift_slow.sdc``,  corner
+and the two ``_fast``
+``hilltop_tc.gds``, ``.v``,     layout, netlist and SS parasitics
+``.spef``
+==============================  ===================================================
+
+``flow/views.tcl`` runs once a corner, because with both corners loaded the
+fast model takes the slow clock-to-output. It reads the func constraints
+without the driving cells, which the timing model would otherwise count into
+every arc, and measures the mean clock arrival at the registers of each clock
+into ``clock_insertion_CORNER.tcl``. ``write_abstract_lef
+-bloat_occupied_layers`` covers each occupied layer with one box of the die,
+the notch included. The stage cuts the notch out of every obstruction, so the
+top can place the texture filter there and route over it, and stops if a pin
+or a power wire of the block lies in the notch.
+
+``flow/views_sdc.tcl`` writes the constraints for the top from the mode's SDC
+with ideal clocks, so every port budget is given against the clock edge and
+none needs a register pin of the block as its reference. The measured
+insertion of the corner becomes the clock latency. Shift mode takes the func
+figure, since ``scan_en`` only holds the clock gates open and the timer passes
+no edge through a gate whose enable is held. The grade's derates are left out,
+as they are the block's own sign-off settings.

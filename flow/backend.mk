@@ -46,7 +46,7 @@ $(FLOW_DIR)/6_final.gds.hash: $(FLOW_DIR)/6_final.odb FORCE
 
 $(VIEW_DIR)/views.hash: $(FLOW_DIR)/6_final.gds FORCE
 	@python3 flow/hash.py $@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.v \
-	    $(FLOW_DIR)/6_final.gds $(BACKEND_COMMON) $(FLOW_SDC) flow/views.tcl
+	    $(FLOW_DIR)/6_final.gds $(BACKEND_COMMON) $(FLOW_SDC) flow/views.tcl flow/views_sdc.tcl
 
 # stages
 $(FLOW_DIR)/4_repair.odb: $(FLOW_DIR)/4_repair.hash
@@ -83,6 +83,10 @@ views: $(VIEW_DIR)/views.hash
 	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
 	set -o pipefail; for corner in slow fast; do \
 	    VIEW_CORNER=$$corner $(FLOW_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/7_views_$$corner.log || exit 1; \
+	    for mode in func shift; do \
+	        VIEW_CORNER=$$corner VIEW_MODE=$$mode $(FLOW_OPENROAD) flow/views_sdc.tcl 2>&1 \
+	            | tee $(FLOW_LOGS)/7_views_$${mode}_$$corner.log || exit 1; \
+	    done; \
 	done
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/hilltop_tc.gds
 	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/hilltop_tc.v
