@@ -8,7 +8,9 @@ reads texture lines and writes feedback map lines through the L2 port. A
 control port on a separate clock holds the registers. All ports except the control
 port are on ``clk``.
 
-All outputs of the block come from flip-flops.
+Every output of the block comes from flip-flops, except ``flt_valid``,
+``l2_rd_valid``, ``l2_fill_ready`` and ``l2_wb_valid``, which are each one gate
+after flip-flops. No output depends on an input in the same cycle.
 
 Ports
 =====
@@ -257,10 +259,10 @@ Handshakes
 links. A transfer happens at a rising edge of ``clk`` at which valid and ready
 are both 1. The sender holds valid and the payload unchanged until the
 transfer, and valid falls before a transfer only through a reset. The block's
-ready outputs come from flip-flops and do not depend on valid in the same
-cycle. A receiver may hold ready low for any number of cycles. The block
-sends at most one write-back on ``l2_wb_`` every two ``clk`` cycles, because
-that link has a single register at the port.
+ready outputs do not depend on valid in the same cycle. A receiver may hold
+ready low for any number of cycles. The block sends at most one write-back on
+``l2_wb_`` every two ``clk`` cycles, because that link has a single register at
+the port.
 
 The L2 read and fill links form one request and response pair:
 
@@ -289,7 +291,8 @@ Footprint
 ---------
 
 Pixel p with coordinates (u, v) reads the 2x2 texels below. Coordinates wrap
-modulo 2\ :sup:`14`.
+modulo 2\ :sup:`14`. An inactive pixel reads no texel, so its lines are neither
+looked up nor read.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +402,12 @@ A texture quad whose lines all hit and that forms a single pass is returned
 k + 9. A sequence of such quads taken back to back is returned in order at the
 same distance.
 
+A quad whose lines all hit and that forms n passes is returned n - 1 cycles
+later, with ``flt_valid`` at edge k + 8 + n under the same conditions, because
+its passes are issued one per cycle. The lines of a pass have their rows in
+distinct banks, and at most two of them are looked up, so a quad of m lines
+taken alone forms at least m / 2 passes, rounded up.
+
 Feedback quads
 ==============
 
@@ -421,13 +430,15 @@ map. The map base is the ``clk`` domain's copy of FEEDBACK_BASE, called
 
 The pixels of one quad are first reduced to one minimum per region. The block
 caches map lines and merges each value into its line by unsigned minimum. A
-line is written back when another line displaces it and at each flush and
-base change, with ``l2_wb_mask`` set for each region that was merged since the
-line was allocated. Because the L2 applies a byte minimum, the number and
-timing of write-backs are free. Once a flush or base change has been
-acknowledged, each map byte equals the minimum of its value before and of all
-mip values merged into its region since, provided the map was cleared to 0xFF by
-software before use. Merges that had not been written back when ``rst_n`` is
+line is written back when another line displaces it and at each flush and base
+change, with ``l2_wb_mask`` set for each region that was merged since the line
+was allocated. Because the L2 applies a byte minimum, the number and timing of
+write-backs are free. Once a flush or base change has been acknowledged, each
+map byte equals the minimum of its value at the previous flush or base change
+(or at ``rst_n``) and of all mip values merged into its region since then,
+provided the map was cleared to 0xFF by software before use. A map cleared by
+software after the acknowledge receives no merge of a quad taken before the
+flush or base change. Merges that had not been written back when ``rst_n`` is
 asserted are lost.
 
 A feedback quad is returned once its merges are done, with ``flt_feedback`` of
@@ -479,7 +490,9 @@ registers are ignored. Both are acknowledged.
      - RO
      - 0
      - bit 0 is 1 while a transfer to the ``clk`` domain is in progress, bits
-       31:1 read 0
+       31:1 read 0. After ``ctl_rst_n`` bit 0 reads 0 until the control side
+       starts a transfer, also while the ``clk`` domain completes one that it
+       had taken, and the next write waits for that one.
    * - 0x0010
      - QUADS_IN
      - RO
@@ -525,7 +538,9 @@ The counters (0x0010 to 0x002C) count ``clk`` events, wrap at 32 bits, and are
 reset by ``rst_n`` only. They hold 0 while ``rst_n`` is asserted. Each allocated
 miss entry issues one read, so TAG_MISSES equals L2_READS whenever no miss
 entry is waiting to issue its read. Lines served by the line-reuse filter are
-not lookups, so TAG_LOOKUPS depends on the order of quads.
+not lookups, so TAG_LOOKUPS depends on the order of quads. A line that one quad
+reaches through two block coordinates counts two lookups and one read (see
+`Where requests meet`_).
 
 A read returns a snapshot of the counter taken at one ``clk`` edge after the
 request has reached the ``clk`` domain and before ``ctl_ack``. With no traffic
@@ -546,11 +561,21 @@ while the control side is out of reset.
        STATUS, a counter or an unlisted address
      - in cycle c + 1 or c + 2
    * - read of a counter
-     - when the counter's snapshot has crossed from ``clk``, a few
-       ``ctl_clk`` cycles, and later while the ``clk`` domain is in reset
+     - by cycle c + 11 at the rated clocks, and later while the ``clk`` domain
+       is in reset
    * - write of CONTROL or FEEDBACK_BASE
      - when the ``clk`` domain has taken the write (see `Transfer to the clk
        domain`_)
+
+A counter read crosses to ``clk`` by a four-phase handshake. When the handshake
+is idle, its request rises in cycle c + 3, and the ``clk`` domain raises its
+acknowledge 4.7 to 5.6 ns later, at the sixth ``clk`` edge (two synchronizer
+stages, the index copy, the two halves of the snapshot and the acknowledge
+register). Two ``ctl_clk`` synchronizer stages and the ``ctl_ack`` register
+follow, so ``ctl_ack`` comes in cycle c + 6 or c + 7. After a counter read the
+handshake returns to idle 3 cycles after its ``ctl_ack`` and then rests for 3
+cycles, so a counter read presented in the cycle after another's ``ctl_ack``
+starts 4 cycles later and is acknowledged in cycle c + 10 or c + 11.
 
 Transfer to the clk domain
 ==========================
@@ -564,8 +589,9 @@ transfer is in progress. STATUS bit 0 is 1 from the start of a transfer until
 its handshake has returned to idle, which is shortly after the write's
 ``ctl_ack``.
 
-The ``clk`` domain compares the base that it receives with its copy. What
-it does before it loads the copies depends on the transfer.
+The ``clk`` domain captures each transfer at one rising edge of ``clk`` (the
+capture) and compares the base that it receives with its copy. What it does
+before it loads the copies depends on the transfer.
 
 .. list-table::
    :header-rows: 1
@@ -575,16 +601,19 @@ it does before it loads the copies depends on the transfer.
      - ``tau_ready``
    * - flush 0, base equal to the ``clk`` copy
      - none
-     - follows the enable copy
+     - 0 for one cycle from the edge after the capture, then follows the
+       enable copy
    * - flush 0, base different from the ``clk`` copy
      - wait until no quad is in flight, write back all dirty feedback lines
        with the old base, wait until each write-back is taken on ``l2_wb_``
-     - 0 from the capture of the transfer until its acknowledge
+     - 0 from the edge after the capture to the edge after the copies are
+       loaded
    * - flush 1
      - wait until no quad is in flight, invalidate all texture lines, write
        back all dirty feedback lines with the old base, wait until each
        write-back is taken on ``l2_wb_``
-     - 0 from the capture of the transfer until its acknowledge
+     - 0 from the edge after the capture to the edge after the copies are
+       loaded
 
 The write is acknowledged on ``ctl_ack`` after the copies are loaded. For a
 flush or base change this waits for all quads in flight to be returned and for
@@ -597,20 +626,21 @@ Enable
 
 While the enable copy is 0, ``tau_ready`` is 0. Quads already taken still
 complete and are returned, and write-backs still go out. ``tau_ready`` can be 1
-only when the enable copy is 1, no flush or base change is in progress, the
-copies have been loaded since the last ``rst_n``, and the block has room for the
-quad.
+only when the enable copy is 1, no transfer lies between its capture and the
+loading of the copies, the copies have been loaded since the last ``rst_n``, and
+the block has room for the quad.
 
 Flush and base change
 ---------------------
 
-A flush empties the texture cache and writes back the feedback cache. A change
-of FEEDBACK_BASE writes back the feedback cache and leaves the texture lines
-valid. In both, each quad taken before ``tau_ready`` falls is completed with
-the old contents and old base and is returned before the write's ``ctl_ack``.
-No quad is taken from the capture of the transfer until its acknowledge, and
-quads taken after it see an empty texture cache (flush) or the new base.
-``tau_ready`` can return to 1 before ``ctl_ack`` is seen on the control port.
+A flush empties the texture cache. A flush and a change of FEEDBACK_BASE both
+write back and empty the feedback cache, and a base change leaves the texture
+lines valid. In both, each quad taken before ``tau_ready`` falls is completed
+with the old contents and old base and is returned before the write's
+``ctl_ack``. No quad is taken from the edge after the capture until the copies
+are loaded, and quads taken after that see an empty texture cache (flush) or the
+new base. ``tau_ready`` can return to 1 before ``ctl_ack`` is seen on the
+control port.
 
 Reload after a clk reset
 ------------------------
@@ -630,7 +660,12 @@ Where requests meet
    * - Case
      - Outcome
    * - one line looked up by both tag ports
-     - Never in one pass, because a pass holds distinct lines. A later lookup,
+     - The block tells lines apart by their tile coordinates (``x[13:2]``,
+       ``y[13:2]``), not by line address. A line that a quad
+       reaches through block column bx of 2\ :sup:`tau_pitch` or more in block
+       row by, and through block column bx - 2\ :sup:`tau_pitch` in block row
+       by + 1, counts as two lines for passes and lookups. It is looked up
+       twice, in one pass or in two, and read from the L2 once. A later lookup,
        on either port, of a line whose read is outstanding matches its miss
        entry, so the line is read from the L2 once and each quad that needs it
        receives its data.
@@ -667,7 +702,8 @@ Where requests meet
        the write's ``ctl_ack``. No quad is taken until the transfer is
        acknowledged.
    * - enable change against traffic
-     - Acceptance stops or starts when the copy is loaded. Quads in flight
+     - Acceptance stops at the edge after the capture and, with an enable copy
+       of 1, starts again at the edge after the copy is loaded. Quads in flight
        complete.
    * - register write against register write
      - The port carries one request at a time, so writes apply in order, each
@@ -737,9 +773,10 @@ and ``ctl_rdata`` at 0, and drops a request in progress without acknowledge. It
 never changes the ``clk`` copies, the caches or a quad in flight, so traffic on
 the other ports goes on with the enable and base that the ``clk`` domain holds.
 A transfer that the ``clk`` domain has already taken is completed there with the
-data that it took. A transfer is done completely or not at all. The ``clk``
-domain has its own synchronizer of ``ctl_rst_n`` and takes no new transfer
-while it sees that reset asserted.
+data that it took, except the reload after ``rst_n``, which then ends without
+loading the copies and is made again with the reset values. A transfer is done
+completely or not at all. The ``clk`` domain has its own synchronizer of
+``ctl_rst_n`` and takes no new transfer while it sees that reset asserted.
 
 After the reset ends, the control side waits 3 ``ctl_clk`` cycles and then until
 the ``clk`` domain is no longer busy with a transfer before it starts a new

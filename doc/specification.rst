@@ -273,10 +273,10 @@ clock gates, so that no hold select lies between the split and its registers.
 One pass enters T2 per clock. A quad whose footprints touch at most two lines
 needs at most two lookups, and it forms a single pass when its rows fall in
 distinct banks, as they do for neighbouring tiles, so such quads are taken at
-one per clock. A quad that hits is returned 9 clocks after it is taken,
-within the limit of 10. Quads are returned in any order. A quad with no active
-pixel takes a slot, forms no pass or merge, and is completed at T1, so it is
-still returned once.
+one per clock. A quad that hits and forms a single pass is returned 9 clocks
+after it is taken, within the limit of 10. Quads are returned in any order. A
+quad with no active pixel takes a slot, forms no pass or merge, and is completed
+at T1, so it is still returned once.
 
 Miss handling
 =============
@@ -443,17 +443,16 @@ insert that takes the target.
 An entry has 112 bits, 5,376 flip-flops for the 48 entries.
 
 The fill buffer has three entries, which are the registers of the ``l2_fill_``
-port. ``l2_fill_ready`` comes from a flip-flop and is 1 while an entry is
-free. The set and way of a fill are read from its miss entry in the cycle after
-the fill is taken, and the fill buffer keeps them until the fill completes. A
-fill is written row by row into banks that the data stage leaves idle, from the
-second cycle after it is taken. A row that has waited 8 cycles from then takes
-its bank and stalls the data stage for that cycle. Once all four rows are
-written, the line becomes valid and its miss entry frees. A deferred pass
-whose mask has cleared replays at T3 in a cycle in which the pass at T3 reads no
-bank (a pass entering the table, a feedback quad or a bubble), so each pass uses
-the data stage once. A replay that has waited 16 cycles goes ahead of the next
-all-hit pass.
+port. ``l2_fill_ready`` is 1 while an entry is free. The set and way of a fill
+are read from its miss entry in the cycle after the fill is taken, and the fill
+buffer keeps them until the fill completes. A fill is written row by row into
+banks that the data stage leaves idle, from the second cycle after it is taken.
+A row that has waited 8 cycles from then takes its bank and stalls the data
+stage for that cycle. Once all four rows are written, the line becomes valid and
+its miss entry frees. A deferred pass whose mask has cleared replays at T3 in a
+cycle in which the pass at T3 reads no bank (a pass entering the table, a
+feedback quad or a bubble), so each pass uses the data stage once. A replay that
+has waited 16 cycles goes ahead of the next all-hit pass.
 
 Ready entries are replayed in turn at two levels. The deferred table is split
 into six groups of eight entries, and each group has a registered flag that is
@@ -477,14 +476,15 @@ flip-flops. The data sits in two ``fakeregfile_64x64`` macros, region bytes 0 to
 
 Each distinct line of a quad takes one cycle of the merge loop. In one clock the
 loop reads the line, forwards the value written in the previous cycle to the
-same line, takes the minimum per region and writes the result. A newly
-allocated line starts at 0xFF in all bytes. A line displaced by another line,
-and each dirty line at a flush or base change, is written back as a 16-byte
-write whose byte enables are the touched mask. The L2 applies an unsigned byte
-minimum, so a line can be evicted and allocated again without losing a lower
-value. The map is cleared to 0xFF by software before use. A feedback quad is
-completed once its merges are done and is returned on the filter port without
-texel data.
+same line, takes the minimum per region and writes the result. A newly allocated
+line starts at 0xFF in all bytes. A line displaced by another line, and each
+dirty line at a flush or base change, is written back as a 16-byte write whose
+byte enables are the touched mask. The L2 applies an unsigned byte minimum, so a
+line can be evicted and allocated again without losing a lower value. A flush or
+base change leaves the feedback cache empty, because the flush scan writes back
+and invalidates every valid line. The map is cleared to 0xFF by software before
+use. A feedback quad is completed once its merges are done and is returned on
+the filter port without texel data.
 
 Write-backs wait in a queue of two entries whose head is the ``l2_wb_`` port
 register. A taken write-back leaves the head empty for one cycle, so at most one
@@ -508,12 +508,19 @@ acknowledge, and drops it when the request has fallen. It shows a busy level
 from the capture until its acknowledge falls, and the control side starts a
 transfer only when the synchronized busy level is 0.
 
-For a flush, or for a base that differs from the ``clk`` copy, the ``clk`` side
-holds ``tau_ready`` low from the capture, waits until no quad is in flight (T0
-empty and all slots free), invalidates all texture lines (flush only), writes
-back all dirty feedback lines and waits until each write-back has been taken
-by the L2. Only then does it load the copies and acknowledge. Write-backs of
-lines merged before a base change therefore use the old base.
+The ``clk`` side clears its accept enable at the capture of every transfer and
+loads it from the held enable when it loads the copies. ``tau_ready`` is
+registered from the accept enable, so it is low from the edge after the capture
+to the edge after the copies are loaded. A transfer with flush 0 and the base of
+the ``clk`` copy loads the copies at the end of the check cycle that follows the
+capture, so even a transfer that changes nothing holds ``tau_ready`` low for
+exactly one cycle. For a flush, or for a base that differs from the ``clk``
+copy, the ``clk`` side waits until no quad is in flight (T0 empty and all slots
+free), invalidates all texture lines (flush only), writes back all dirty
+feedback lines and waits until each write-back has been taken by the L2. Only
+then does it load the copies and acknowledge, so ``tau_ready`` stays low until
+the edge after the acknowledge rises. Write-backs of lines merged before a base
+change therefore use the old base.
 
 After a ``clk`` reset the copies are 0 and the ``clk`` side raises a
 need-configuration level. The control side, seeing it, transfers the current
@@ -521,9 +528,10 @@ enable and base without flush, and ``tau_ready`` stays 0 until the copies are
 loaded. A transfer whose request is still high at the ``clk`` reset is done
 again after it. A ``ctl_clk`` reset alone does not change the copies, the caches
 or a quad in flight. A transfer that the ``clk`` side has already captured is
-completed with the captured data, and the control side, once out of reset,
-waits 3 ``ctl_clk`` cycles, long enough for its busy synchronizer to show the
-state of the ``clk`` side, and then until busy is 0 before it starts a
+completed with the captured data, except a reload, which ends without loading
+the copies (section "Clocks, resets and modes"). The control side, once out of
+reset, waits 3 ``ctl_clk`` cycles, long enough for its busy synchronizer to show
+the state of the ``clk`` side, and then until busy is 0 before it starts a
 transfer.
 
 The counters count on ``clk`` and are reset by ``rst_n`` only. A counter read
@@ -639,9 +647,12 @@ The flow finds the macros by these instance paths, taken before flattening:
 Ports
 =====
 
-Each port is registered inside the block, and all handshake outputs come
-straight from a flip-flop. The signals are listed in *Hilltop-TC interface*,
-section "Ports".
+Each port is registered inside the block. Every output comes from flip-flops,
+except ``flt_valid``, ``l2_rd_valid`` and ``l2_fill_ready``, which are each a
+flip-flop ANDed with the unit's reset register, and ``l2_wb_valid``, which is
+the head flag of the write-back queue masked by the sampled take. These four are
+one gate after flip-flops, and no output depends on an input in the same cycle.
+The signals are listed in *Hilltop-TC interface*, section "Ports".
 
 .. list-table::
    :header-rows: 1
