@@ -49,7 +49,7 @@ placement after its hold stage is `runs/hold_rst11.png`.
 | cells | about 50,000 placed | 106,212 at synthesis and 172,640 after the hold stage on the RTL after the freeze (run p5); 1.0513e+05 by the sign-off count (buffers and ties aside) on the fourth full pass (over) | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/full_pass_4.rst`) |
 | `SLOTS` | 48 to 64, nearest 50,000 placed cells | 48 | `runs/slots_sizing.rst` |
 | quads per clock, workload | at least 0.8 | 0.869 (0.832 at an L2 of 60 clocks on the sizing run) | bench run test=workload on the RTL of commit 37488c4 (`signoff run --only design,bench`) |
-| hit latency | at most 10 clocks | 10 edges from acceptance to the filter's take for a quad of one pass | bench case hit_latency |
+| hit latency | at most 10 clocks | 10 edges from acceptance to the filter's take for a quad of one pass; a quad of n passes, whose lines contend for the lookup ports or a bank, n - 1 clocks more | bench case hit_latency |
 | bench, coverage, mutants | every run; 90% lines and branches; mutant bars | 16 of 16 items; 100% of lines and of branches; 28 of 30 and 20 of 20, survivors 10 and 24 | `signoff run --only lock,design,bench,coverage,mutants -j 3` on the RTL of commit 558ddfb (run rf13), and the fourth pass's whole sign-off run on the frozen RTL (`runs/mutants.rst`) |
 | gate-level simulation | every bench run on the final netlist | 24 of 24 | fourth pass's sign-off run (run `frz11_eec8581`) |
 | utilization at placement start | 48% | 47.9% over the core of the L (66,564.1 um2) for the frozen netlist | run `frz11_eec8581` |
