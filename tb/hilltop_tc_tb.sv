@@ -1086,6 +1086,60 @@ module hilltop_tc_tb;
     end_case();
   endtask
 
+  // quads sweep one row of tiles of a cold texture, half a texel per quad, so each reads one or two
+  // neighbouring lines (one pass) and a new line starts every eight quads
+  task automatic sweep_tile_row(int latency_min, int latency_max, output longint cycles);
+    logic [27:0] base;
+    quad_t quad;
+    real rate;
+    real in_flight = 0;
+
+    set_l2(latency_min, latency_max, 0);
+    base = {fresh_k(17), 1'b0};
+    for (int k = 0; k < 2048; k++) begin
+      quad = '0;
+      quad.base = base;
+      quad.pitch = 4;
+      quad.mask = 4'hF;
+      for (int p = 0; p < 4; p++) begin
+        quad.u[p] = 14'(k / 2 + (p & 1));
+        quad.v[p] = 14'(1 + (p >> 1));
+        quad.comp[p] = 3'd4;
+      end
+      u_quads.send(quad);
+    end
+    u_quads.restart_measure();
+    wait_idle(20000);
+
+    cycles = u_quads.last_accept - u_quads.first_accept + 1;
+    rate = real'(u_quads.accepted_total) / real'(cycles);
+    foreach (u_quads.latencies[i])
+      in_flight += real'(u_quads.latencies[i]) / real'(u_quads.latencies.size());
+    $display("  round trip %s: %0d quads in %0d cycles, %0.3f quads per clock, %0.1f cycles in flight",
+             latency_min == latency_max ? $sformatf("%0d", latency_min) : $sformatf("%0d to %0d", latency_min, latency_max),
+             u_quads.accepted_total, cycles, rate, in_flight);
+    if (u_quads.accepted_total != 2048 || u_quads.returned_total != 2048)
+      fail($sformatf("sweep took %0d quads and returned %0d of 2048", u_quads.accepted_total, u_quads.returned_total));
+  endtask
+
+  task automatic round_trip_sweep();
+    int round_trips[7] = '{4, 12, 20, 28, 33, 40, 48};
+    longint cycles;
+    begin_case("round_trip_sweep");
+
+    // only round trips up to 12 are held to one quad per clock; the longer ones are printed for information
+    foreach (round_trips[i]) begin
+      sweep_tile_row(round_trips[i], round_trips[i], cycles);
+      if (hung)
+        break;
+      if (round_trips[i] <= 12 && cycles > u_quads.accepted_total)
+        fail($sformatf("sweep at a round trip of %0d took %0d quads in %0d cycles", round_trips[i], u_quads.accepted_total, cycles));
+    end
+    if (!hung)
+      sweep_tile_row(40, 60, cycles);
+    end_case();
+  endtask
+
   task automatic hit_latency();
     logic [33:0] line;
     logic [33:0] other;
@@ -1816,6 +1870,9 @@ module hilltop_tc_tb;
     same_word_allocations();
     pending_words_one_half();
     fills_while_banks_busy();
+
+    // last, so that the random draws and lines of the cases above stay as they were
+    round_trip_sweep();
   endtask
 
   // clk reset run
