@@ -182,9 +182,12 @@ same way.
        quads per clock at a 64-clock round trip, and the floor at 60 clocks is
        0.8 x 75 = 60.
      - minor
-     - The specification states the rate ``SLOTS / (R + 15)`` of a stream in
-       which every quad waits, 0.64 quads per clock at 48 slots and 60 clocks.
-       ``SLOTS`` is set to 48 by the sizing rule, because the workload, in
-       which most quads hit, measures 0.832 at its longest round trip. No
-       queue is added.
-     - workload run at the longest L2 latency of the workload
+     - The specification gives the rate of a stream in which every quad
+       waits, measured by round trip: the internal hold is 21 to 28 clocks, so
+       one quad per clock holds only up to a round trip of 12 clocks and the
+       rate is 0.708 at 48 clocks. ``SLOTS`` is set to 48 by the sizing rule,
+       because the workload, in which most quads hit, measures 0.832 at its
+       longest round trip. No queue is added, and the requirement's rate up to
+       a round trip of ``SLOTS`` clocks is listed as missed.
+     - workload run at the longest L2 latency of the workload, ``hazards``:
+       ``round_trip_sweep``

@@ -948,14 +948,52 @@ other rows on the RTL of the sizing run.
      - 0.772
 
 A texture quad holds its slot from T1 until it is returned. A quad that waits
-for a fill holds it for the L2 round trip plus about 15 clocks, so with every
-quad waiting the rate is at most ``SLOTS / (R + 15)`` quads per clock for a
-round trip of R clocks. At 48 slots that is 0.64 quads per clock at a round
-trip of 60 clocks, and one quad per clock holds for round trips of up to 33
-clocks. The workload meets 0.8 because most of its quads hit, and no queue is
-added for a stream in which every quad misses. The 32 miss entries bound the
-rate of new lines separately, at about 32 / R lines per clock, which is 0.53
-at a round trip of 60 clocks.
+for a fill holds it for the L2 round trip plus 21 to 28 clocks, since a replay
+can also wait up to 16 cycles for a data-stage cycle that no hit uses. With
+every quad waiting, the rate is therefore at most about ``SLOTS / (R + 21)``
+quads per clock for a round trip of R clocks, and no queue decouples the slot
+from the wait for the fill. The requirement that one quad per clock holds for
+quads of at most two lines while the round trip stays within ``SLOTS`` clocks
+is not met: it holds up to a round trip of 12 clocks. The table gives the
+bench case ``round_trip_sweep`` (run ``hazards``), a cold stream of 2,048
+single-pass quads along one row of tiles with a new line every eight quads, so
+that every quad meets a line whose fill is pending.
+
+.. list-table:: Quad rate and time in flight against the L2 round trip (48 slots, RTL)
+   :header-rows: 1
+
+   * - Round trip
+     - Quads per clock
+     - Clocks in flight
+   * - 4
+     - 1.000
+     - 27.9
+   * - 12
+     - 1.000
+     - 34.0
+   * - 20
+     - 0.971
+     - 48.0
+   * - 28
+     - 0.981
+     - 49.0
+   * - 33
+     - 0.888
+     - 54.4
+   * - 40
+     - 0.790
+     - 61.4
+   * - 48
+     - 0.708
+     - 68.9
+   * - 40 to 60
+     - 0.662
+     - 73.9
+
+The case holds the rate to one quad per clock up to a round trip of 12 clocks
+and prints the rest. The workload meets 0.8 because most of its quads hit. The
+32 miss entries bound the rate of new lines separately, at about 32 / R lines
+per clock, which is 0.53 at a round trip of 60 clocks.
 
 Model check
 ===========
@@ -999,10 +1037,17 @@ self-checking testbench is selected by plusargs, and each case prints
      - the sustained workload below, printing ``FIGURE quads_per_clock`` for
        its sustained section, which must reach 0.8
    * - ``+test=hazards``
-     - ``same_set_two_misses``, ``same_set_hit_and_miss``,
+     - ``hit_latency``, ``same_set_two_misses``, ``same_set_hit_and_miss``,
        ``port_a_evicts_port_b_hit``, ``stalled_lookup_refill``,
        ``fill_at_secondary_lookup``, ``zero_mask_quads``,
-       ``replay_single_data_cycle``
+       ``replay_single_data_cycle``, ``replay_under_hits``,
+       ``fills_starved_by_hits``, ``stalled_reuse_of_miss``,
+       ``port_b_victim_in_free_half``, ``bank_conflict_passes``,
+       ``lookup_conflict_passes``, ``recent_line_survives``,
+       ``port_b_hit_survives``, ``reused_lines_pinned``,
+       ``tag_write_pressure``, ``queued_tag_words``, ``same_word_allocations``,
+       ``pending_words_one_half``, ``fills_while_banks_busy``, and
+       ``round_trip_sweep``, which prints the quad rate at each L2 round trip
    * - ``+test=reset_clk``
      - ``clk_reset_mid_traffic``, ``clk_reset_pinned_set``,
        ``clk_reset_reads_outstanding``, ``clk_reset_reload_copies``,

@@ -49,6 +49,7 @@ placement after its hold stage is `runs/hold_rst11.png`.
 | cells | about 50,000 placed | 106,212 at synthesis and 172,640 after the hold stage on the RTL after the freeze (run p5); 1.0513e+05 by the sign-off count (buffers and ties aside) on the fourth full pass (over) | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/full_pass_4.rst`) |
 | `SLOTS` | 48 to 64, nearest 50,000 placed cells | 48 | `runs/slots_sizing.rst` |
 | quads per clock, workload | at least 0.8 | 0.869 (0.832 at an L2 of 60 clocks on the sizing run) | bench run test=workload on the RTL of commit 37488c4 (`signoff run --only design,bench`) |
+| quad rate against the L2 round trip | one quad per clock for quads of at most two lines while the round trip stays within `SLOTS` (48) clocks | missed: 1.000 at round trips of 4 and 12 clocks, 0.971 at 20, 0.981 at 28, 0.888 at 33, 0.790 at 40, 0.708 at 48, 0.662 at 40 to 60, on a cold stream with a pending fill for every quad | bench case round_trip_sweep (run hazards) at commit c324cf2 (the RTL of commit 558ddfb less an unused module), `signoff run --only lock,design,bench` |
 | hit latency | at most 10 clocks | 10 edges from acceptance to the filter's take for a quad of one pass; a quad of n passes, whose lines contend for the lookup ports or a bank, n - 1 clocks more | bench case hit_latency |
 | bench, coverage, mutants | every run; 90% lines and branches; mutant bars | 16 of 16 items; 100% of lines and of branches; 28 of 30 and 20 of 20, survivors 10 and 24 | `signoff run --only lock,design,bench,coverage,mutants -j 3` on the RTL of commit 558ddfb (run rf13), and the fourth pass's whole sign-off run on the frozen RTL (`runs/mutants.rst`) |
 | gate-level simulation | every bench run on the final netlist | 24 of 24 | fourth pass's sign-off run (run `frz11_eec8581`) |
@@ -205,7 +206,12 @@ Open (each miss stands in `signoff/pending` or below):
   with their reasons in `runs/mutants.rst`.
 - The stream in which every quad misses a new line runs at 0.508 quads per clock (bench case
   replay_single_data_cycle, printed for information, the same on commits d0c04ad and e78e02b; this
-  README gave 0.58 from an older RTL). The stream with one new line per eight quads runs at 0.928.
+  README gave 0.58 from an older RTL). The stream with one new line per eight quads runs at 0.928 at a
+  round trip of 30 clocks.
+- One quad per clock holds only up to an L2 round trip of 12 clocks, against the `SLOTS` of 48 that
+  the requirements give (`quad-rate-round-trip`). A quad that waits for a fill holds its slot for
+  the round trip plus 21 to 28 clocks, and no queue decouples the slot from the wait; the rates by
+  round trip are in the targets table and in `doc/specification.rst`, "Sizing".
 - The locked limits set `cells` to 100,000 while the requirements plan about 50,000; the
   configuration tightens `size_ratio` to 0.75 so that the bar is 1.5 times 50,000. The locked limits
   also hold the feedback macros to 2.5 mW where the requirements give 2 mW, which is the stricter
