@@ -156,3 +156,4 @@ route,p5cf,,,,,382766,,,one iteration from the clock-first global route; 2119506
 final,p5cf,-564.3,-371157.5,-95.3,,,25683.5,172640,extracted; worst u_miss.table_pending[138]; worst hold u_data.buffer[1].data[159]; clknet_0_clk_regs routed 70.4 um against p5's 239.1 um; 668 s
 final_clocks,p5cf,,,,,,,,scripts/clock_stage_arrivals.tcl with the flow's SPEF at SS: 152 of 3497 port registers outside 46.9 ps (p5: 736); clk spread 153.1 ps (90.9 ps 1st to 99th) against 263.6 (163.9); mean 687.4 against 798.8 ps
 checks,p5cf,,,,,,,,make skew grade on the final database: clk skew 153.1 ps at SS and 128.7 ps at FF (p5 263.5 and 204.2); grade 2088 items out of limits (p5 2232); clock wire above the leaf 44.9 mm with 93.4% on M5 to M7 (p5 55.0 mm and 92.7%)
+bench,round_trip_sweep,,,,,,,,hazards run at commit c324cf2: quads per clock 1.000 at round trips of 4 and 12 clocks, 0.971 at 20, 0.888 at 33, 0.708 at 48, 0.662 at 40 to 60; bench 16 of 16
