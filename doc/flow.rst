@@ -90,7 +90,13 @@ Logs are written to ``build/flow/logs`` with the run time of each stage in
 ``times.txt``, and reports to ``build/flow/reports``. ``make place`` runs every
 stage up to placement. CI runs ``make global-place`` and then
 ``make check-floorplan-global``, which holds the global placement to the same
-targets, the legal placement's items aside.
+targets, the legal placement's items aside. Those are the placed notch item,
+the placed crossbar item and the halo item, each with a row in
+``signoff/pending``. CI lets such an item fail only while every one of its
+problem lines is a cell in the notch, a cell from outside the crossbar group in
+the crossbar region, or a cell in a macro halo. Any other failed item or line
+fails CI. ``python3 scripts/ci.py --floorplan-verdict FILE`` gives the same
+verdict on a saved output of the check.
 
 A stage stops with an error, and make with it, when:
 
@@ -542,8 +548,9 @@ Floorplan check
 
 ``scripts/check_floorplan.py`` runs in ``openroad -python`` on
 ``2_floorplan.odb`` and ``4_place.odb`` and reads the settings from
-``flow/config.tcl``. It ends with a line of passed and failed items and exits
-with 1 on any failure or when it cannot run.
+``flow/config.tcl``. Each failed item is followed by all of its problems, one
+to a line. It ends with a line of passed and failed items and exits with 1 on
+any failure or when it cannot run.
 
 .. list-table::
    :header-rows: 1

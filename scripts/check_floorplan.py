@@ -37,10 +37,9 @@ class Check:
         if problems:
             self.failed += 1
             print(f"FAIL {name}")
-            for problem in problems[:10]:
+            # every problem on a line of its own, since ci excuses an item only line by line
+            for problem in problems:
                 print(f"     {problem}")
-            if len(problems) > 10:
-                print(f"     and {len(problems) - 10} more")
         else:
             self.passed += 1
             print(f"pass {name}")

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import subprocess
 import sys
@@ -6,13 +7,16 @@ import time
 
 CONFIG = "signoff/hilltop_tc.toml"
 
-# items of the floorplan check that the global placement cannot meet before legalization; each
-# stands in signoff/pending under a key of the project's own
-KNOWN_MISSES = {
-    "notch empty and blocked (placed)": "floorplan-notch-placed",
-    "crossbar keep-out": "floorplan-crossbar-placed",
-    "macro halos free of cells": "floorplan-halos-placed",
-}
+# items of the floorplan check that the global placement cannot meet before legalization, each by
+# its whole name, the one kind of problem line that its row in signoff/pending stands for, and the row
+KNOWN_MISSES = [
+    (r"notch empty and blocked \(placed\)", r"\S+ lies in the notch", "floorplan-notch-placed"),
+    (r"crossbar keep-out of \d+ um2 at the bend holding \d+ cells \(placed\)",
+     r"\S+ lies inside the crossbar region", "floorplan-crossbar-placed"),
+    (r"macro halos free of cells", r"\S+ lies in the halo of \S+", "floorplan-halos-placed"),
+]
+PROBLEM_INDENT = "     "
+SHOWN_PROBLEMS = 10
 
 # coverage and mutants repeat the bench runs many times, about eleven minutes at four cores
 RTL_CHECKS = "lock,design,bench,coverage,mutants"
@@ -34,22 +38,80 @@ def pending_keys():
     return keys
 
 
+def read_floorplan(output):
+    items = []
+    summary = None
+    unparsed = []
+    for line in output.splitlines():
+        if summary is not None:
+            continue
+        counts = re.fullmatch(r"(\d+) passed, (\d+) failed", line)
+        if line.startswith(("pass ", "FAIL ")):
+            items.append((line[:4], line[5:], []))
+        elif line.startswith(PROBLEM_INDENT) and items and items[-1][0] == "FAIL":
+            items[-1][2].append(line[len(PROBLEM_INDENT):])
+        elif counts:
+            summary = (int(counts.group(1)), int(counts.group(2)))
+        elif items:
+            unparsed.append(line)
+    return items, summary, unparsed
+
+
+def known_miss(item):
+    for name, problem, key in KNOWN_MISSES:
+        if re.fullmatch(name, item):
+            return problem, key
+    return None, None
+
+
+# lines before the first item are make's and those after the summary its exit, but anything
+# else between them is a line the check did not mean to print, and fails
 def floorplan_verdict(output):
-    keys = pending_keys()
-    failed = [line[5:] for line in output.splitlines() if line.startswith("FAIL ")]
-    if not any(line.startswith("pass ") for line in output.splitlines()):
-        print("floorplan check: no item was reported")
+    try:
+        keys = pending_keys()
+    except OSError as error:
+        print(f"floorplan check: cannot read the pending rows ({error})")
         return False
-    unlisted = []
-    for item in failed:
-        key = next((key for text, key in KNOWN_MISSES.items() if item.startswith(text)), None)
+    items, summary, unparsed = read_floorplan(output)
+    passed = sum(1 for status, _, _ in items if status == "pass")
+    verdict = True
+    if not passed:
+        print("floorplan check: no item passed")
+        verdict = False
+    if summary is None:
+        print("floorplan check: no line of passed and failed items")
+        verdict = False
+    elif summary != (passed, len(items) - passed):
+        print(f"floorplan check: {summary[0]} passed, {summary[1]} failed by the summary, "
+              f"{passed} and {len(items) - passed} by the items")
+        verdict = False
+    for line in unparsed:
+        print(f"floorplan check: unparsed line: {line}")
+        verdict = False
+
+    for status, item, problems in items:
+        if status == "pass":
+            continue
+        pattern, key = known_miss(item)
+        if key is not None and key not in keys:
+            print(f"floorplan check: no row {key} in signoff/pending")
         if key in keys:
-            print(f"floorplan check: open, listed as {key}: {item}")
+            uncovered = [problem for problem in problems if not re.fullmatch(pattern, problem)]
         else:
-            unlisted.append(item)
-    for item in unlisted:
-        print(f"floorplan check: unlisted failure: {item}")
-    return not unlisted and re.search(r"^\d+ passed, \d+ failed$", output, re.M) is not None
+            uncovered = problems
+        if not problems:
+            print(f"floorplan check: unlisted failure: {item}: no problem line")
+        for problem in uncovered[:SHOWN_PROBLEMS]:
+            print(f"floorplan check: unlisted failure: {item}: {problem}")
+        if len(uncovered) > SHOWN_PROBLEMS:
+            print(f"floorplan check: unlisted failure: {item}: "
+                  f"and {len(uncovered) - SHOWN_PROBLEMS} more lines that no row covers")
+        if problems and not uncovered:
+            count = f"{len(problems)} problem line{'' if len(problems) == 1 else 's'}"
+            print(f"floorplan check: open, listed as {key}: {item}, {count}")
+        else:
+            verdict = False
+    return verdict
 
 
 def run(name, command):
@@ -60,7 +122,10 @@ def run(name, command):
     except OSError as error:
         print(f"{name}: cannot run ({error})")
         return False
-    print("\n".join(result.stdout.splitlines()[-40:]))
+    shown = result.stdout.splitlines()
+    if name == "floorplan check":
+        shown = [line for line in shown if not line.startswith(PROBLEM_INDENT)]
+    print("\n".join(shown[-40:]))
     verdict = result.returncode == 0
     # signoff exits 0 on PARTIAL and OPEN; only those and PASS count
     if command[0] == "signoff":
@@ -73,6 +138,23 @@ def run(name, command):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan-verdict", metavar="OUTPUT",
+                        help="judge a saved output of make check-floorplan-global instead of running ci")
+    arguments = parser.parse_args()
+
+    if arguments.floorplan_verdict is not None:
+        try:
+            with open(arguments.floorplan_verdict) as stream:
+                output = stream.read()
+        except (OSError, UnicodeDecodeError) as error:
+            print(f"floorplan check: cannot read {arguments.floorplan_verdict} ({error})")
+            verdict = False
+        else:
+            verdict = floorplan_verdict(output)
+        print(f"floorplan check: {'pass' if verdict else 'FAIL'}")
+        return 0 if verdict else 1
+
     passed = 0
     failed = 0
     for name, command in STEPS:
