@@ -233,7 +233,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make model` | both Murphi models |
 | `make global-place` | synthesis to global placement in `build/flow` |
 | `make place` | repair and legal placement, with the floorplan check by `make check-floorplan` |
-| `make repair`, `make cts`, `make stitch`, `make hold`, `make grt`, `make route`, `make final`, `make gds`, `make views` | later stages, run through to the GDS four times (`runs/full_pass.rst`, `runs/full_pass_2.rst`, `runs/full_pass_3.rst`, `runs/full_pass_4.rst`) |
+| `make repair`, `make cts`, `make stitch`, `make hold`, `make grt`, `make route`, `make final`, `make gds` | later stages, run through to the GDS five times (`runs/full_pass.rst` to `runs/full_pass_5.rst`) |
+| `make views` | hand-off views in `build/views`: the abstract LEF (the notch free on every layer), timing models at SS and FF, and constraints for the top on ports and clocks for func and shift at each corner (`doc/flow.rst`, "Hand-off views") |
 | `PATH_DB=build/flow/4_hold.odb openroad -exit -no_init scripts/hold_groups.tcl` | hold endpoints under 0 by start and end group, with each group's worst setup slack |
 | `PATH_DB=build/flow/4_hold.odb openroad -exit -no_init scripts/hold_cell_delays.tcl` | library delay of a sample of the hold stage's delay cells at each corner |
 | `scripts/unit_timing.sh UNIT`, `scripts/unit_timing_back.sh UNIT` | one unit synthesized alone and timed without wires |
