@@ -106,8 +106,8 @@ if {$corner eq "slow"} {
     } elseif {[string trim $line] eq "END"} {
       set in_obstruction 0
     }
-    if {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent left bottom right top]} {
-      foreach piece [outside_notch $left $bottom $right $top] {
+    if {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      foreach piece [outside_notch $x1 $y1 $x2 $y2] {
         puts $lef "${indent}RECT [join [lmap value $piece { format %.3f $value }]] ;"
       }
       continue
