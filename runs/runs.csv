@@ -157,3 +157,14 @@ final,p5cf,-564.3,-371157.5,-95.3,,,25683.5,172640,extracted; worst u_miss.table
 final_clocks,p5cf,,,,,,,,scripts/clock_stage_arrivals.tcl with the flow's SPEF at SS: 152 of 3497 port registers outside 46.9 ps (p5: 736); clk spread 153.1 ps (90.9 ps 1st to 99th) against 263.6 (163.9); mean 687.4 against 798.8 ps
 checks,p5cf,,,,,,,,make skew grade on the final database: clk skew 153.1 ps at SS and 128.7 ps at FF (p5 263.5 and 204.2); grade 2088 items out of limits (p5 2232); clock wire above the leaf 44.9 mm with 93.4% on M5 to M7 (p5 55.0 mm and 92.7%)
 bench,round_trip_sweep,,,,,,,,hazards run at commit c324cf2: quads per clock 1.000 at round trips of 4 and 12 clocks, 0.971 at 20, 0.888 at 33, 0.708 at 48, 0.662 at 40 to 60; bench 16 of 16
+synth,p6,,,,,,,106212,commit 1e11e37 from an empty build at 12 threads; 21442 flip-flops and 230 clock gates; the count of p5; 76 s
+place,p6,-334.3,-90086.7,,,,,,28809 buffers in 8632 nets; 2075 s
+repair,p6,-71.5,-1735.1,26.2,,,22983.3,153017,57.1%; 363 s
+cts,p6,-418.7,-92248.8,-125.7,,,24437.4,158942,198 enable buffers on 76 enables; clk spread 138.9 ps (62.8 ps 1st to 99th); 592 clock pins over 40 ps; 1137 s
+hold,p6,-267.1,-99994.6,-107.9,,,25831.6,174087,hold left at 1219 (SS) and 1635 (FF) endpoints; 790 delay cells taken off for setup; 1198 s
+grt,p6,-477.6,-240820.6,-74.1,68077,,25831.6,174087,clock-first global route; 2447994 um; 827 s
+route,p6,,,,,412832,,,one iteration; 2131519 um; 30.3 GB peak; 1992 s at 12 threads
+final,p6,-691.6,-340241.1,-117.3,,,25831.6,174087,extracted; worst u_miss.query_pinned[6] with 94.6 ps of skew against it; 247 of 3498 port registers outside 46.9 ps; clk spread 176.1 ps; 354 s
+checks,p6,,,,,,,,make -k checks: SLVT 5.6% and utilization 61.8% pass; xcheck and scan shift pass; clk skew 176.1 ps SS and 104.8 ps FF and grade (2192 items) fail
+grt_repair,g6,-477.6,-240820.6,-74.1,68077,,,,p6 hold database; clock-first global route at 3 threads; 29978 slew pins; repair_design in an incremental global route printed no progress in 70 min and was stopped
+views,p6,,,,,,,,make views at commit 21f0e31: abstract with the notch free on 16 layers; clk insertion 622.6 ps SS and 382.4 ps FF in the constraints for the top
