@@ -3,7 +3,8 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/clock_route.tcl
 # the grt stage with its repair on the global routes: repair_design, and with PROBE_SETUP=1 a setup
-# repair of PROBE_PASSES passes, from PROBE_DB into FLOW_DIR
+# repair of PROBE_PASSES passes, from PROBE_DB into FLOW_DIR. With PROBE_INCREMENTAL=0 the repair
+# reads the global-route parasitics once and the whole design is routed again after it.
 set_thread_count [expr {[info exists ::env(PROBE_THREADS)] ? $::env(PROBE_THREADS) : 3}]
 set setup_passes [expr {[info exists ::env(PROBE_PASSES)] ? $::env(PROBE_PASSES) : 2}]
 
@@ -22,8 +23,11 @@ clock_first_global_route $report_dir/probe_grt -congestion_iterations 5 -allow_c
 estimate_parasitics -global_routing
 figures routed
 
+set incremental [expr {[info exists ::env(PROBE_INCREMENTAL)] ? $::env(PROBE_INCREMENTAL) : 1}]
 free_scan_enable
-global_route -start_incremental
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
@@ -33,7 +37,11 @@ if {[info exists ::env(PROBE_SETUP)] && $::env(PROBE_SETUP)} {
   figures timing
 }
 legalize
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/probe_grt.repair.congestion.rpt
+if {$incremental} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/probe_grt.repair.congestion.rpt
+} else {
+  clock_first_global_route $report_dir/probe_grt.repair -congestion_iterations 5 -allow_congestion -verbose
+}
 estimate_parasitics -global_routing
 figures rerouted
 report_stage probe_grt
