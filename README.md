@@ -7,35 +7,33 @@ values in a small write cache, and reads and writes the L2 over one port. It is 
 level, `hilltop_tc`, in ASAP7 at 1.0667 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros in an L-shaped
 outline.
 
-**Status: not signed off.** The last full pass to a GDS is the fifth (run p5), which took the RTL
-after the freeze (commit 558ddfb) from synthesis to a GDS on the fixed outline with the flow of
-commit f43adec (`runs/full_pass_5.rst`). After extraction it ends at -649.8 ps of setup (TNS
--534.6 ns) and -166.2 ps of hold at SS, against -911.2 ps and -114.0 ps on the fourth pass. Its
-global routes overflow by 76,065, and the one detailed-routing iteration leaves 392,763
-violations. A partial `signoff run` on p5's final database passes rtl and equiv, so the final
-netlist matches the RTL after the freeze, and leaves slack and electrical open. The last whole `signoff run -j 8 --record` is the fourth pass's (run
-`frz11_eec8581`, the frozen RTL with the flow of commit 1c0ee13, run from commit b3da767, 11,711 s):
-SIGNOFF OPEN with 19 checks passed and size, rtl, routing, ir, drc, lvs, slack, clocks and
-electrical open on their pending rows; `runs/signoff.csv` holds its figures
-(`runs/full_pass_4.rst`). No whole run has been made on the RTL after the freeze. With the
-tree stage's enable chains (commit 67e096c) the miss entries' clock gate enables, which led every
-earlier pass, no longer head the setup report (`runs/enable_chains.rst`). The global router ripped the
-tree's first levels up round the crossbar's overflow (`clknet_0_clk_regs` was routed 242.8 um for
-a span of 69.7 um), which moved the port registers out of their band after the route
-(`runs/clock_after_route.rst`). Since commit ec5cda4 the clock nets above the leaf level are routed
-first on M6 and M7, with a track reserved along each while the signals route
-(`runs/clock_first_route.rst`). Run p5cf took p5's hold database through that global route to a
-GDS: overflow 59,780 in the signal route, 382,766 violations after the one detailed-routing
-iteration, and after extraction -564.3 ps of setup (TNS -371.2 ns) and -95.3 ps of hold at SS,
-with `clknet_0_clk_regs` routed 70.4 um long and 152 of 3,497 port registers outside the band
-(736 on p5) (`runs/full_pass_5.rst`). This README describes commit 0281ab0 and later; figures name
-their runs.
+**Status: not signed off.** The last full pass to a GDS is the sixth (run p6), which took the RTL
+after the freeze (commit 558ddfb; commit 1e11e37 only drops an unused module, and synthesis gives
+the same 106,212 cells) from an empty build folder to a GDS with the flow of the main line, at 12
+threads (`runs/full_pass_6.rst`). After extraction it ends at -691.6 ps of setup (TNS -340.2 ns)
+and -117.3 ps of hold at SS. Its global routes overflow by 68,077, and the one detailed-routing
+iteration leaves 412,832 violations. A partial `signoff run -j 6` on p6's final database passes 17
+checks (rtl, equiv, gatesim and crossings among them) and leaves size, slack, electrical, clocks
+(port skew 116.8 ps at SS, 206 of 3,498 port registers over) and ir (3.90% drop, an estimate)
+open. Routing, drc, lvs, faults and record were not run, nor coverage and mutants, which CI runs on
+this RTL. The best timing after extraction is still run
+p5cf's, p5's hold database taken through the clock-first global route: -564.3 ps of setup (TNS
+-371.2 ns) and -95.3 ps of hold (`runs/full_pass_5.rst`). The last whole `signoff run -j 8
+--record` is the fourth pass's (run `frz11_eec8581`, the frozen RTL with the flow of commit
+1c0ee13, 11,711 s): SIGNOFF OPEN with 19 checks passed and size, rtl, routing, ir, drc, lvs, slack,
+clocks and electrical open on their pending rows; `runs/signoff.csv` holds its figures
+(`runs/full_pass_4.rst`). No whole run has been made on the RTL after the freeze. The hand-off
+views of p6 (`make views`) give an abstract with the notch free on every layer and constraints for
+the top on ports and clocks only (`runs/hand_off_views.rst`). One quad per clock holds only up to
+an L2 round trip of 12 clocks, against the 48 that the requirements give
+(`runs/round_trip_sweep.rst`). This README describes commit 9f0def5 and later; figures name their
+runs.
 
-![Routed layout of run p5cf](runs/routed_p5cf.png)
+![Routed layout of run p6](runs/routed_p6.png)
 
-Metal of run p5cf, the fifth full pass with the clock-first global route, from its GDS, M2 blue,
+Metal of run p6, the sixth full pass, from its GDS, M2 blue,
 M3 green, M4 yellow, M5 red, M6 violet and M7 teal (`scripts/routed_picture.py`). No route crosses
-the notch (top right). Run p5 is `runs/routed_p5.png`, the fourth pass `runs/routed_frz11.png`, the third `runs/routed_r12.png` and the second `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
+the notch (top right). Run p5cf is `runs/routed_p5cf.png`, run p5 `runs/routed_p5.png`, the fourth pass `runs/routed_frz11.png`, the third `runs/routed_r12.png` and the second `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
 `scripts/layout_picture.py` (data banks blue, tag macros green, slot and feedback macros orange, cell
 density violet, pins red, the notch grey); run r17's is `runs/placement_r17.png`. Run rst11's legal
 placement after its hold stage is `runs/hold_rst11.png`.
@@ -46,21 +44,21 @@ placement after its hold stage is `runs/hold_rst11.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| cells | about 50,000 placed | 106,212 at synthesis and 172,640 after the hold stage on the RTL after the freeze (run p5); 1.0513e+05 by the sign-off count (buffers and ties aside) on the fourth full pass (over) | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/full_pass_4.rst`) |
+| cells | about 50,000 placed | 106,212 at synthesis and 174,087 after the hold stage on the RTL after the freeze (run p6); 1.0517e+05 by the sign-off count (buffers and ties aside) against the bar of 75,000 (over) | run p6 (`runs/full_pass_6.rst`) |
 | `SLOTS` | 48 to 64, nearest 50,000 placed cells | 48 | `runs/slots_sizing.rst` |
 | quads per clock, workload | at least 0.8 | 0.869 (0.832 at an L2 of 60 clocks on the sizing run) | bench run test=workload on the RTL of commit 37488c4 (`signoff run --only design,bench`) |
 | quad rate against the L2 round trip | one quad per clock for quads of at most two lines while the round trip stays within `SLOTS` (48) clocks | missed: 1.000 at round trips of 4 and 12 clocks, 0.971 at 20, 0.981 at 28, 0.888 at 33, 0.790 at 40, 0.708 at 48, 0.662 at 40 to 60, on a cold stream with a pending fill for every quad | bench case round_trip_sweep (run hazards) at commit c324cf2 (the RTL of commit 558ddfb less an unused module), `signoff run --only lock,design,bench` |
 | hit latency | at most 10 clocks | 10 edges from acceptance to the filter's take for a quad of one pass; a quad of n passes, whose lines contend for the lookup ports or a bank, n - 1 clocks more | bench case hit_latency |
 | bench, coverage, mutants | every run; 90% lines and branches; mutant bars | 16 of 16 items; 100% of lines and of branches; 28 of 30 and 20 of 20, survivors 10 and 24 | `signoff run --only lock,design,bench,coverage,mutants -j 3` on the RTL of commit 558ddfb (run rf13), and the fourth pass's whole sign-off run on the frozen RTL (`runs/mutants.rst`) |
-| gate-level simulation | every bench run on the final netlist | 24 of 24 | fourth pass's sign-off run (run `frz11_eec8581`) |
+| gate-level simulation | every bench run on the final netlist | 24 of 24 | partial sign-off run on run p6's final netlist |
 | utilization at placement start | 48% | 47.9% over the core of the L (66,564.1 um2) for the frozen netlist | run `frz11_eec8581` |
 | outline | 1.6:1 box, notch 40% x 45% | fixed at the RTL freeze: die 367.20 x 229.50 um, notch 146.88 x 103.14 um, L 69,123.2 um2 | run `frz11_eec8581`; `doc/specification.rst`, "Measured outline" |
-| setup at SS with the grade's derates | met; -47 ps at placement | run p5: -61.6 ps after setup repair at placement (TNS -0.9 ns), -389.3 ps after the tree, -262.3 ps after the hold stage, -502.8 ps at the global route and -649.8 ps after extraction (TNS -534.6 ns); -0.650 ns at SS by the sign-off (4,514 of 45,762 endpoints). Run p5cf (clock-first global route): -416.9 ps at the global route and -564.3 ps after extraction (TNS -371.2 ns). Frozen RTL: -92.5 ps after setup repair at placement on the frozen RTL (TNS -3.4 ns, 128 endpoints; -20.1 ps on run v10 before the reset rework); -394.9 ps after the tree and -249.4 ps after the hold stage (TNS -122.7 ns); -911.2 ps after extraction (TNS -599.5 ns); -804.7 ps after extraction with one buffer on each moved gate's enable (TNS -568.3 ns, run ena12) | runs p5 and p5cf (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/tree_hold_11.rst`, `runs/full_pass_4.rst`), run ena12 (`runs/enable_chains.rst`) |
-| hold at SS | met | run p5: 753 (SS, -75.9 ps) and 1,054 (FF, -74.6 ps) endpoints after the hold stage with placement parasitics; -166.2 ps at SS after extraction; -0.166 ns at SS and -0.150 ns at FF by the sign-off (1,616 and 3,861 endpoints, the data banks' write pins). Run p5cf: -95.3 ps at SS after extraction (TNS -31.3 ns), at data buffer registers. Run frz11: -114.0 ps at SS after extraction | runs p5 and p5cf (`runs/full_pass_5.rst`), run `frz11_eec8581` |
-| clock skew `clk` | 80 ps | run p5cf: 153.1 ps at SS and 128.7 ps at FF after extraction by `scripts/clock_skew.tcl`, 152 of 3,497 port registers more than 46.9 ps from the mean arrival. Run p5: register spread 116.5 ps (59.2 ps from the 1st to the 99th percentile) after the tree; after extraction 263.5 ps at SS by `scripts/clock_skew.tcl`, and 736 of 3,497 port registers more than 46.9 ps from the mean arrival. Run frz11: register spread 116.2 ps (64.7 ps from the 1st to the 99th percentile) after the tree, 242 clock pins over 40 ps; after extraction port-register skew 160.5 ps at SS against 47 ps (1,585 of 3,498 port registers over) by the sign-off, and 255.3 ps at SS by `scripts/clock_skew.tcl` | run p5 (`runs/full_pass_5.rst`), run `frz11_eec8581` |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the fourth full pass (19 pass; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical open); the rtl check passes since commit 558ddfb (runs rf13, rf13c), and on the fifth pass's final netlist with equiv in a partial run, which leaves slack and electrical open | run `frz11_eec8581` (`runs/full_pass_4.rst`, `runs/rtl_check.rst`), run p5 (`runs/full_pass_5.rst`) |
-| SLVT share | at most 35% | 5.8% (9,991 of 172,810 cells) on the final netlist of run p5; 5.4% on run frz11's | run p5, run `frz11_eec8581` |
-| transitions | 60 ps data, 40 ps clock | run p5: 45,484 pins over 60 ps at SS by the sign-off, worst 865.2 ps; clock slew up to 366.0 ps by the grade report. Run frz11: 45,522 pins, worst 1.17 ns on a moved clock gate's enable | run p5, run `frz11_eec8581` |
+| setup at SS with the grade's derates | met; -47 ps at placement | run p6: -71.5 ps after setup repair at placement (TNS -1.7 ns), -418.7 ps after the tree, -267.1 ps after the hold stage, -477.6 ps at the global route and -691.6 ps after extraction (TNS -340.2 ns); -0.692 ns at SS by the sign-off (3,685 of 45,763 endpoints). Run p5cf (p5's hold database through the clock-first global route): -564.3 ps after extraction (TNS -371.2 ns). Run p5: -649.8 ps (TNS -534.6 ns). Frozen RTL (run frz11): -911.2 ps | run p6 (`runs/full_pass_6.rst`), runs p5 and p5cf (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/full_pass_4.rst`) |
+| hold at SS | met | run p6: 1,219 (SS, -107.9 ps) and 1,635 (FF, -73.0 ps) endpoints after the hold stage with placement parasitics; -117.3 ps at SS after extraction; -0.125 ns at SS and -0.085 ns at FF by the sign-off (1,099 and 1,447 endpoints, data buffer registers loaded from `l2_fill_data`), in shift mode too. Run p5cf: -95.3 ps at SS after extraction. Run p5: -166.2 ps | run p6 (`runs/full_pass_6.rst`), runs p5 and p5cf (`runs/full_pass_5.rst`) |
+| clock skew `clk` | 80 ps | run p6: 176.1 ps at SS and 104.8 ps at FF after extraction by `scripts/clock_skew.tcl`, 247 of 3,498 port registers more than 46.9 ps from the mean arrival; register spread 138.9 ps (62.8 ps from the 1st to the 99th percentile) after the tree. Run p5cf: 153.1 ps at SS, 152 of 3,497 port registers outside. Run p5: 263.5 ps, 736 outside | run p6 (`runs/full_pass_6.rst`), runs p5 and p5cf (`runs/full_pass_5.rst`) |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the fourth full pass (19 pass; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical open). A partial run on the sixth pass's final database (run p6, the RTL after the freeze) passes 17 checks and leaves size, slack, electrical, clocks and ir open; routing, drc, lvs, faults and record not run | run `frz11_eec8581` (`runs/full_pass_4.rst`), run p6 (`runs/full_pass_6.rst`) |
+| SLVT share | at most 35% | 5.6% on the final netlist of run p6; 5.8% on run p5's | run p6, run p5 |
+| transitions | 60 ps data, 40 ps clock | run p6: 44,013 pins over 60 ps at SS by the sign-off, worst 808.0 ps on a hold delay cell, 66 pins over their load; clock slew up to 252.8 ps at SS by the grade report. Run p5: 45,484 pins | run p6, run p5 |
 
 The SRAM models have typical views only, so every timing, power and IR figure that rests on them is
 an estimate.
@@ -87,7 +85,17 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis, scan swap, floorplan, power grid, global placement,
   legal placement, setup repair, clock tree, scan stitching by leaf, hold stage, global and detailed
   routing, final database with extraction, and GDS, all from `make gds`, run through to a GDS on the
-  third, fourth and fifth full passes.
+  third to sixth full passes, the sixth from an empty build folder (run p6).
+- Hand-off views (`make views`, run p6): an abstract LEF whose obstructions cover only the L, so
+  the GPU top can place the texture filter in the notch and route over it, timing models written
+  one corner a session, and constraints for the top on ports and clocks only, with the measured
+  clock insertion as the clock latency, for func and shift at each corner
+  (`runs/hand_off_views.rst`). No top has read them yet.
+- CI's floorplan verdict excuses a failed item only by its whole name and only while each of its
+  problem lines is of the kind that its pending row covers (`runs/ci_floorplan_verdict.rst`).
+- On the sixth full pass (run p6) a partial sign-off run passes rtl, equiv, gatesim, bench,
+  structure, crossings, placement, grid, macros, corners, parasitics, power, sdc, constrained,
+  exceptions, design and goals (`runs/full_pass_6.rst`).
 - On the fifth full pass (run p5, the RTL after the freeze) the final netlist passes the rtl and
   equiv checks of a partial sign-off run (`runs/full_pass_5.rst`).
 - On the fourth full pass (run frz11) the final netlist is equivalent to the synthesized netlist,
@@ -103,9 +111,13 @@ Open (each miss stands in `signoff/pending` or below):
   drc (22 of 25 rules), routing (41 of 45 items) and size, most of them from the one-iteration
   route, and rtl, which passes since commit 558ddfb. Power on the workload is 218.5 mW (an
   estimate).
-- Routing: the detailed router runs one iteration, which leaves 382,766 violations on run p5cf,
-  392,763 on run p5 and
-  428,869 on run frz11 (398,268 on r12). The global routes overflow by 76,065 on p5, 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
+- Routing: the detailed router runs one iteration, which leaves 412,832 violations on run p6,
+  382,766 on run p5cf, 392,763 on run p5 and 428,869 on run frz11 (398,268 on r12). The global
+  routes overflow by 68,077 on p6, 76,065 on p5, 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
+  Nothing repairs the nets on the routed wires: on p6 the worst setup path after extraction has two
+  cells at 388 and 247 ps of slew, and 29,978 pins are over the slew limit at the global route.
+  `repair_design` inside an incremental global route printed no progress in 70 minutes on p6's
+  global routes and was stopped (`runs/full_pass_6.rst`).
   By `scripts/grt_probe.tcl` on frz11's databases the overflow is 10,127 on the global placement,
   36,414 after the placement stage's repair (most in the crossbar region), 59,843 after the tree and
   64,213 after the stitch; the tree and hold stages add theirs mostly in the bank channels, which
