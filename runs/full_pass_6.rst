@@ -117,6 +117,37 @@ The port register count is ``scripts/clock_stage_arrivals.tcl`` with the flow's 
 came out with a wider spread than p5's (138.9 ps against 116.5 ps), so the clock-first route
 starts from a worse tree here than on p5cf.
 
+Sign-off checks on run p6
+-------------------------
+
+``signoff run signoff/hilltop_tc.toml -j 6`` with every check but routing, drc, lvs, coverage,
+mutants, faults and record, on p6's final database (a partial run, so no sign-off; 4,156 s)::
+
+  SIGNOFF PARTIAL hilltop_tc (not signed off): 17 passed; open: size, ir, slack, clocks,
+    electrical; not applicable: lock, frozen, antenna, rebuilt, levels; not run: coverage,
+    mutants, routing, drc, lvs, faults, record
+  fail setup/func/SS: -0.69161 ns (at least 0), u_miss.deferred[29].stored_pass[64]_reg/QN to
+    u_miss.query_pinned[6]_reg/D; 3685 of 45763 endpoints miss, by 334.4 ns in all
+  fail hold/func/SS: -0.12484 ns (at least 0), l2_fill_data[428] to u_data.buffer[0].data[428]_reg/D;
+    1099 of 45730 endpoints miss, by 24.8 ns in all
+  fail hold/func/FF: -0.084915 ns (at least 0), l2_fill_data[430] to u_data.buffer[0].data[430]_reg/D;
+    1447 of 45730 endpoints miss, by 31.66 ns in all
+  fail port_skew/func/SS/clk: 0.11682 ns (at most 0.046875), u_data.buffer[0].data[249]_reg/CLK at
+    0.7654, mean 0.6486; 206 of 3498 port registers over
+  fail slew/func/TT: 225.98 ps (at most 40), u_miss.deferred[28].stored_pass[79]_reg/CLK; 776 of
+    21442 pins over
+  fail slew/func/SS: 44013 pins over; worst hold_delay_5736/Y 0.808 ns (at most 0.06)
+  fail drop/VDD: 3.8984 % (at most 3), 27.3 mV at u_slot.ram[5].u_ram.u_macro (250.906, 100.32)
+  fail cells: 1.0517e+05 cells (at most 75000), buffers and ties aside; 100000 planned
+
+The passing checks are rtl, equiv, gatesim (24 of 24), bench, structure, crossings, placement,
+grid, macros, corners, parasitics, power, sdc, constrained, exceptions, design and goals. Hold
+misses now lead on data buffer registers loaded straight from ``l2_fill_data``, in shift mode as in
+func, where p5 missed on the banks' write pins. The project's grade report gives shift-mode hold
++11.3 ps at SS on the same database; why it differs from the sign-off's shift result was not
+traced. Paths through the SRAMs, power and the drop are estimates, since the SRAM views are
+typical only.
+
 Project checks
 --------------
 
