@@ -193,8 +193,12 @@ Open (each miss stands in `signoff/pending` or below):
   tree cell do-not-touch through the hold stage's repairs (run ck14; on ena12 those repairs swapped
   39 tree buffers to SLVT) left 127 and 892 endpoints at -46.7 and -44.6 ps, but setup after the
   stage at -316.3 ps against -234.5 ps; it was not taken (`runs/clock_after_route.rst`).
-- The project's own checks (`make -k checks`) on the fifth pass's final database (run p5) give the
-  same verdicts: SLVT share 5.8%, utilization 61.6% at the end, reset simulation and scan shift
+- The project's own checks (`make -k checks`) on the sixth pass's final database (run p6): SLVT share
+  5.6%, utilization 61.8% at the end, reset simulation and scan shift pass; clock skew (`clk` 176.1
+  ps at SS, 104.8 ps at FF) and the grade report (2,192 items out of limits) fail
+  (`runs/full_pass_6.rst`). The grade report gives shift-mode hold +11.3 ps at SS where the
+  sign-off gives -0.125 ns on the same database, which was not traced. On the fifth pass's (run p5)
+  they give the same verdicts: SLVT share 5.8%, utilization 61.6% at the end, reset simulation and scan shift
   pass; clock skew (`clk` 263.5 ps at SS, 204.2 ps at FF) and the grade report (2,232 items out of
   limits, 92.7% of the clock length above the leaf level on M5 to M7) fail; on run p5cf they fail
   too, with `clk` at 153.1 ps at SS and 2,088 items out of limits (`runs/full_pass_5.rst`). On the fourth pass's (run frz11):
