@@ -10,24 +10,23 @@ outline.
 **Status: not signed off.** The last full pass to a GDS is the sixth (run p6), which took the RTL
 after the freeze (commit 558ddfb; commit 1e11e37 only drops an unused module, and synthesis gives
 the same 106,212 cells) from an empty build folder to a GDS with the flow of the main line, at 12
-threads (`runs/full_pass_6.rst`). After extraction it ends at -691.6 ps of setup (TNS -340.2 ns)
-and -117.3 ps of hold at SS. Its global routes overflow by 68,077, and the one detailed-routing
+threads (`runs/full_pass_6.rst`). After extraction it ends at -691.6 ps of setup (TNS -340.2 ns) and
+-117.3 ps of hold at SS. Its global routes overflow by 68,077, and the one detailed-routing
 iteration leaves 412,832 violations. A partial `signoff run -j 6` on p6's final database passes 17
 checks (rtl, equiv, gatesim and crossings among them) and leaves size, slack, electrical, clocks
-(port skew 116.8 ps at SS, 206 of 3,498 port registers over) and ir (3.90% drop, an estimate)
-open. Routing, drc, lvs, faults and record were not run, nor coverage and mutants, which CI runs on
-this RTL. The best timing after extraction is still run
-p5cf's, p5's hold database taken through the clock-first global route: -564.3 ps of setup (TNS
--371.2 ns) and -95.3 ps of hold (`runs/full_pass_5.rst`). The last whole `signoff run -j 8
---record` is the fourth pass's (run `frz11_eec8581`, the frozen RTL with the flow of commit
-1c0ee13, 11,711 s): SIGNOFF OPEN with 19 checks passed and size, rtl, routing, ir, drc, lvs, slack,
-clocks and electrical open on their pending rows; `runs/signoff.csv` holds its figures
-(`runs/full_pass_4.rst`). No whole run has been made on the RTL after the freeze. The hand-off
-views of p6 (`make views`) give an abstract with the notch free on every layer and constraints for
-the top on ports and clocks only (`runs/hand_off_views.rst`). One quad per clock holds only up to
-an L2 round trip of 12 clocks, against the 48 that the requirements give
-(`runs/round_trip_sweep.rst`). This README describes commit 9f0def5 and later; figures name their
-runs.
+(port skew 116.8 ps at SS, 206 of 3,498 port registers over) and ir (3.90% drop, an estimate) open.
+Routing, drc, lvs, faults and record were not run, nor coverage and mutants, which CI runs on this
+RTL. The best timing after extraction is still run p5cf's, p5's hold database taken through the
+clock-first global route: -564.3 ps of setup (TNS -371.2 ns) and -95.3 ps of hold
+(`runs/full_pass_5.rst`). The last whole `signoff run -j 8 --record` is the fourth pass's (run
+`frz11_eec8581`, the frozen RTL with the flow of commit 1c0ee13, 11,711 s): SIGNOFF OPEN with 19
+checks passed and size, rtl, routing, ir, drc, lvs, slack, clocks and electrical open on their
+pending rows; `runs/signoff.csv` holds its figures (`runs/full_pass_4.rst`). No whole run has been
+made on the RTL after the freeze. The hand-off views of p6 (`make views`) give an abstract with the
+notch free on every layer and constraints for the top on ports and clocks only
+(`runs/hand_off_views.rst`). One quad per clock holds only up to an L2 round trip of 12 clocks,
+against the 48 that the requirements give (`runs/round_trip_sweep.rst`). This README describes
+commit 9f0def5 and later; figures name their runs.
 
 ![Routed layout of run p6](runs/routed_p6.png)
 
@@ -71,7 +70,8 @@ Closed:
 - Two Murphi models (`make model`, outside CI): the L2 messages and the T1 to T3 pipeline, each with
   its faults shown by `make model-faults`.
 - The full RTL in `rtl/` with every unit and all 22 macros. Every bench run passes on the RTL and
-  on the fourth pass's final netlist (the frozen RTL, gatesim 24 of 24 in run frz11's sign-off run), coverage reaches 100% of lines and
+  on the final netlists of the fourth pass (the frozen RTL, run frz11's sign-off run) and of the
+  sixth (run p6's partial sign-off run), gatesim 24 of 24 on each; coverage reaches 100% of lines and
   branches, and the mutants pass their bars (survivors are listed with their reasons in
   `runs/mutants.rst`). CI runs the RTL part.
 - `SLOTS` is 48 by the sizing rule, with the workload measured at each value (`runs/slots_sizing.rst`).
