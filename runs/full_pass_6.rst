@@ -144,8 +144,11 @@ The passing checks are rtl, equiv, gatesim (24 of 24), bench, structure, crossin
 grid, macros, corners, parasitics, power, sdc, constrained, exceptions, design and goals. Hold
 misses now lead on data buffer registers loaded straight from ``l2_fill_data``, in shift mode as in
 func, where p5 missed on the banks' write pins. The project's grade report gives shift-mode hold
-+11.3 ps at SS on the same database; why it differs from the sign-off's shift result was not
-traced. Paths through the SRAMs, power and the drop are estimates, since the SRAM views are
++11.3 ps at SS on the same database. The likely cause is that OpenSTA passes no clock edge through
+a clock gate whose SE is held at 1, so in shift mode the grade report leaves every register behind
+a gate untimed, the data buffer registers behind ``u_data.buffer[0].u_gate`` among them, while the
+sign-off times them. That was read from the sign-off's shift report, not shown by a run, and it is
+a weakness of the grade report's shift mode. Paths through the SRAMs, power and the drop are estimates, since the SRAM views are
 typical only.
 
 Project checks

@@ -197,7 +197,9 @@ Open (each miss stands in `signoff/pending` or below):
   5.6%, utilization 61.8% at the end, reset simulation and scan shift pass; clock skew (`clk` 176.1
   ps at SS, 104.8 ps at FF) and the grade report (2,192 items out of limits) fail
   (`runs/full_pass_6.rst`). The grade report gives shift-mode hold +11.3 ps at SS where the
-  sign-off gives -0.125 ns on the same database, which was not traced. On the fifth pass's (run p5)
+  sign-off gives -0.125 ns on the same database, most likely because the timer passes no edge
+  through a clock gate whose SE is held at 1, so the grade report's shift mode leaves gated
+  registers untimed (a weakness of that report, not confirmed by a run). On the fifth pass's (run p5)
   they give the same verdicts: SLVT share 5.8%, utilization 61.6% at the end, reset simulation and scan shift
   pass; clock skew (`clk` 263.5 ps at SS, 204.2 ps at FF) and the grade report (2,232 items out of
   limits, 92.7% of the clock length above the leaf level on M5 to M7) fail; on run p5cf they fail
