@@ -166,5 +166,6 @@ Repair on the global routes
 ``scripts/grt_repair_probe.tcl`` took p6's hold database through the clock-first global route at
 3 threads (1,870 s, the same -477.6 ps, -240.8 ns and 68,077 as the stage) and counted 29,978
 pins over the slew limit on global-route parasitics. ``repair_design`` inside an incremental
-global route then printed no progress line after its first in 70 minutes, on 177,067 nets, and
-was stopped, as on the third pass. Its effect is not known.
+global route had not ended after 70 minutes on 177,067 nets and was stopped, as on the third pass
+(it prints only a first and a final line, as at the placement stage, so its progress is not
+known). Its effect is not known.

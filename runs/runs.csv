@@ -166,6 +166,6 @@ grt,p6,-477.6,-240820.6,-74.1,68077,,25831.6,174087,clock-first global route; 24
 route,p6,,,,,412832,,,one iteration; 2131519 um; 30.3 GB peak; 1992 s at 12 threads
 final,p6,-691.6,-340241.1,-117.3,,,25831.6,174087,extracted; worst u_miss.query_pinned[6] with 94.6 ps of skew against it; 247 of 3498 port registers outside 46.9 ps; clk spread 176.1 ps; 354 s
 checks,p6,,,,,,,,make -k checks: SLVT 5.6% and utilization 61.8% pass; xcheck and scan shift pass; clk skew 176.1 ps SS and 104.8 ps FF and grade (2192 items) fail
-grt_repair,g6,-477.6,-240820.6,-74.1,68077,,,,p6 hold database; clock-first global route at 3 threads; 29978 slew pins; repair_design in an incremental global route printed no progress in 70 min and was stopped
+grt_repair,g6,-477.6,-240820.6,-74.1,68077,,,,p6 hold database; clock-first global route at 3 threads; 29978 slew pins; repair_design in an incremental global route had not ended after 70 min and was stopped
 views,p6,,,,,,,,make views at commit 21f0e31: abstract with the notch free on 16 layers; clk insertion 622.6 ps SS and 382.4 ps FF in the constraints for the top
 signoff,p6,-691.6,-334400.0,-124.8,,,,,partial signoff run -j 6 (all but routing drc lvs coverage mutants faults record; 4156 s): 17 pass; size slack electrical clocks (port skew 116.8 ps SS; 206 of 3498) ir (3.90%) open

@@ -116,7 +116,7 @@ Open (each miss stands in `signoff/pending` or below):
   routes overflow by 68,077 on p6, 76,065 on p5, 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
   Nothing repairs the nets on the routed wires: on p6 the worst setup path after extraction has two
   cells at 388 and 247 ps of slew, and 29,978 pins are over the slew limit at the global route.
-  `repair_design` inside an incremental global route printed no progress in 70 minutes on p6's
+  `repair_design` inside an incremental global route had not ended after 70 minutes on p6's
   global routes and was stopped (`runs/full_pass_6.rst`).
   By `scripts/grt_probe.tcl` on frz11's databases the overflow is 10,127 on the global placement,
   36,414 after the placement stage's repair (most in the crossbar region), 59,843 after the tree and
