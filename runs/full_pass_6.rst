@@ -168,4 +168,7 @@ Repair on the global routes
 pins over the slew limit on global-route parasitics. ``repair_design`` inside an incremental
 global route had not ended after 70 minutes on 177,067 nets and was stopped, as on the third pass
 (it prints only a first and a final line, as at the placement stage, so its progress is not
-known). Its effect is not known.
+known). With ``PROBE_INCREMENTAL=0`` at 6 threads, which reads the global-route parasitics once
+and routes the design again after the repair, the global route took 1,145 s and ``repair_design``
+had not ended after 61 minutes either, and was stopped. Its effect is not known, and a repair on
+the routed wires needs a cheaper form than ``repair_design`` over all 177,067 nets.

@@ -169,3 +169,4 @@ checks,p6,,,,,,,,make -k checks: SLVT 5.6% and utilization 61.8% pass; xcheck an
 grt_repair,g6,-477.6,-240820.6,-74.1,68077,,,,p6 hold database; clock-first global route at 3 threads; 29978 slew pins; repair_design in an incremental global route had not ended after 70 min and was stopped
 views,p6,,,,,,,,make views at commit 21f0e31: abstract with the notch free on 16 layers; clk insertion 622.6 ps SS and 382.4 ps FF in the constraints for the top
 signoff,p6,-691.6,-334400.0,-124.8,,,,,partial signoff run -j 6 (all but routing drc lvs coverage mutants faults record; 4156 s): 17 pass; size slack electrical clocks (port skew 116.8 ps SS; 206 of 3498) ir (3.90%) open
+grt_repair,g6b,-477.6,-240820.6,-74.1,68077,,,,p6 hold database; PROBE_INCREMENTAL=0 at 6 threads; global route 1145 s; repair_design on global-route parasitics had not ended after 61 min and was stopped

@@ -117,7 +117,8 @@ Open (each miss stands in `signoff/pending` or below):
   Nothing repairs the nets on the routed wires: on p6 the worst setup path after extraction has two
   cells at 388 and 247 ps of slew, and 29,978 pins are over the slew limit at the global route.
   `repair_design` inside an incremental global route had not ended after 70 minutes on p6's
-  global routes and was stopped (`runs/full_pass_6.rst`).
+  global routes and was stopped, and outside an incremental route after 61 minutes
+  (`runs/full_pass_6.rst`).
   By `scripts/grt_probe.tcl` on frz11's databases the overflow is 10,127 on the global placement,
   36,414 after the placement stage's repair (most in the crossbar region), 59,843 after the tree and
   64,213 after the stitch; the tree and hold stages add theirs mostly in the bank channels, which
