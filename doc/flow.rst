@@ -783,9 +783,15 @@ routing stage starts. Filler and decap cells go in before detailed routing, in
 each flavour that the placement holds (LVT, SLVT, and RVT beside the clock
 gates), since the filler of one flavour cannot close a gap beside another
 (DPL-0050). Detailed routing runs on the layers of ``set_routing_layers``, M2
-to M7, on 8 threads. The number of detailed routing iterations is set by
-``route_iterations`` (0 runs the first iteration only), and repair on the
-global routes by ``route_repair``.
+to M7, on the flow's thread count. It runs three iterations
+(``detail_iterations`` 2 in ``flow/route.tcl``; the count starts at 0): the
+first routes every net once, and the next two rip up and route again round each
+of its markers. After each iteration the router writes its database
+(``drt_iterN.odb``) and, from the second on, its report into
+``build/flow/route_iterations``, so that a stopped route can still be judged.
+The report holds at most 10,000 markers of each kind. Repair on the global
+routes is set by ``route_repair``. The ECO stage's own routing keeps
+``route_iterations`` of ``flow/backend.tcl``.
 M8 and M9 carry only the power grid.
 
 The ECO stage repairs hold on extracted parasitics, takes the wires off every
@@ -804,6 +810,29 @@ counts them from the DEF's folder, and replaces each cell abstract by the kit's
 layout. The fake SRAMs have no layout and stay empty cells
 (``GDS_ALLOW_EMPTY``). A stream of the power grid database gave a die of
 380.16 by 237.6 um, equal to the DEF's.
+
+Metal spacing on the whole die
+------------------------------
+
+The kit's design rules set a minimum spacing between any two edges of a metal
+layer: 18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6 and M7 and 40 nm on
+M8 and M9, with larger values where edges are short. The sign-off's drc check
+runs the flow's KLayout deck on a sample of 10 um windows (a fifth of them on
+this die). By the deck's rule text, M1.S.1 to M3.S.1 drop every marker that
+touches an edge of 36 nm or less, the rules for short edges on M2 and M3
+(S.2 to S.5) drop a marker that also touches a long edge, and those on M1 are
+among the rules that the sign-off does not judge, since stock blocks break
+them. A wire end under 18 nm from the side of another shape on M1 to M3, and
+any short-edge gap on M1, is then not shown. ``make spacing``
+(``scripts/metal_spacing.py``, part of ``make checks``) reads the whole GDS,
+merges each layer and measures every gap under the layer's minimum with the
+Euclidean metric of the deck's space checks and no filter on edge length. It
+prints the gaps of each layer by size, names the cells and vias of the first
+markers, writes every marker to ``build/checks/spacing/markers.txt`` and fails
+on any gap, on a missing layer and on a file that it cannot read. It takes
+about seven minutes on the full die. ``scripts/router_sample.py`` asks the
+detailed router's own checker (``drt::check_drc``) about a sample of those
+markers.
 
 Hand-off views
 ==============

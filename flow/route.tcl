@@ -13,8 +13,19 @@ global_connect
 check_placement -verbose
 
 # detailed routing
-detailed_route -output_drc $report_dir/5_2_route.drc.rpt -droute_end_iter $route_iterations \
-  -verbose 1 -drc_report_iter_step 4
+# The first iteration routes every net once and leaves its markers, among them M1 and M3 gaps under
+# the kit's 18 nm at wire ends; the iterations after it rip up and route again round each marker.
+# Iterations count from 0, so 2 runs three. The router writes its database and its report after
+# each iteration into route_iterations/, so that a run stopped early can still be judged.
+set detail_iterations 2
+set snapshots $build_dir/route_iterations
+file mkdir $snapshots
+detailed_route_debug -snapshot_dir $snapshots
+set_debug_level DRT snapshot 1
+detailed_route -output_drc $snapshots/5_2_route.drc.rpt -droute_end_iter $detail_iterations \
+  -verbose 1 -drc_report_iter_step 1
+set_debug_level DRT snapshot 0
+file copy -force $snapshots/5_2_route.drc.rpt $report_dir/5_2_route.drc.rpt
 
 # antennas
 # Each round of diodes needs another detailed route. The kit's technology LEF gives no antenna rules,
@@ -22,7 +33,7 @@ detailed_route -output_drc $report_dir/5_2_route.drc.rpt -droute_end_iter $route
 for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
   repair_antennas
   global_connect
-  detailed_route -output_drc $report_dir/5_2_route.drc.rpt -droute_end_iter $route_iterations \
+  detailed_route -output_drc $report_dir/5_2_route.drc.rpt -droute_end_iter $detail_iterations \
     -verbose 1
 }
 check_antennas -report_file $report_dir/5_2_route.antenna.rpt

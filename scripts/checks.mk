@@ -10,11 +10,12 @@ CHECK_NETLIST ?= $(CHECK_FLOW)/6_final.v
 CHECK_FLOORPLAN ?= $(CHECK_FLOW)/2_floorplan.odb
 CHECK_OUTLINE ?= $(CHECK_FLOW)/outline.json
 CHECK_CHAINS ?= $(CHECK_FLOW)/scan_chains.json
+CHECK_GDS ?= $(CHECK_FLOW)/6_final.gds
 CHECK_OPENROAD ?= openroad -exit -no_init -no_splash
 
-.PHONY: checks grade skew slvt utilization xcheck scanshift check-netlist
+.PHONY: checks grade skew slvt utilization xcheck scanshift spacing check-netlist
 
-checks: grade skew slvt utilization xcheck scanshift
+checks: grade skew slvt utilization xcheck scanshift spacing
 
 # each target keeps its table in CHECK_DIR/NAME.txt
 grade:
@@ -42,6 +43,11 @@ scanshift:
 	mkdir -p $(CHECK_DIR)
 	set -o pipefail; python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains "$(CHECK_CHAINS)" --jobs $(CHECK_JOBS) \
 	    --out $(CHECK_DIR)/scanshift | tee $(CHECK_DIR)/scanshift.txt
+
+# every metal gap under the layer's minimum spacing on the whole GDS, short edges included
+spacing:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; $(PYTHON_EXE) scripts/metal_spacing.py $(CHECK_GDS) --out $(CHECK_DIR)/spacing | tee $(CHECK_DIR)/spacing.txt
 
 # netlist of a database that the flow wrote none for, as CHECK_DIR/NAME.v
 check-netlist:
