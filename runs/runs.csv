@@ -170,3 +170,9 @@ grt_repair,g6,-477.6,-240820.6,-74.1,68077,,,,p6 hold database; clock-first glob
 views,p6,,,,,,,,make views at commit 21f0e31: abstract with the notch free on 16 layers; clk insertion 622.6 ps SS and 382.4 ps FF in the constraints for the top
 signoff,p6,-691.6,-334400.0,-124.8,,,,,partial signoff run -j 6 (all but routing drc lvs coverage mutants faults record; 4156 s): 17 pass; size slack electrical clocks (port skew 116.8 ps SS; 206 of 3498) ir (3.90%) open
 grt_repair,g6b,-477.6,-240820.6,-74.1,68077,,,,p6 hold database; PROBE_INCREMENTAL=0 at 6 threads; global route 1145 s; repair_design on global-route parasitics had not ended after 61 min and was stopped
+synth,p7,,,,,,,106210,commit 787212f from an empty build folder at 12 threads; run p6 gave 106212 on another machine
+grt,p7,-395.5,-334937.4,-52.7,79826,,,,952 s; hold stage -216.8 ps setup and -60.3 ps hold
+route,p7,,,,,378556,,,three detailed-routing iterations: 429139 then 364625 then 378556 violations (31 32 34 min); 2188550 um; 33.1 GB peak; 6552 s
+final,p7,-542.0,-498410.3,-90.8,,,,,extracted; 460 s
+spacing,p7_iter0,,,,,44333,,,make spacing on the first iteration's database streamed: gaps under the minimum M1 740 M2 8217 M3 20639 M4 8041 M5 2802 M6 3522 M7 372
+spacing,p7,,,,,38278,,,make spacing on the final GDS: M1 647 M2 6293 M3 18156 M4 6462 M5 3553 M6 2501 M7 666; 21 of 21 sampled markers are router violations (drt::check_drc)

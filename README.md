@@ -7,32 +7,37 @@ values in a small write cache, and reads and writes the L2 over one port. It is 
 level, `hilltop_tc`, in ASAP7 at 1.0667 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros in an L-shaped
 outline.
 
-**Status: not signed off.** The last full pass to a GDS is the sixth (run p6), which took the RTL
-after the freeze (commit 558ddfb; commit 1e11e37 only drops an unused module, and synthesis gives
-the same 106,212 cells) from an empty build folder to a GDS with the flow of the main line, at 12
-threads (`runs/full_pass_6.rst`). After extraction it ends at -691.6 ps of setup (TNS -340.2 ns) and
--117.3 ps of hold at SS. Its global routes overflow by 68,077, and the one detailed-routing
-iteration leaves 412,832 violations. A partial `signoff run -j 6` on p6's final database passes 17
-checks (rtl, equiv, gatesim and crossings among them) and leaves size, slack, electrical, clocks
-(port skew 116.8 ps at SS, 206 of 3,498 port registers over) and ir (3.90% drop, an estimate) open.
-Routing, drc, lvs, faults and record were not run, nor coverage and mutants, which CI runs on this
-RTL. The best timing after extraction is still run p5cf's, p5's hold database taken through the
-clock-first global route: -564.3 ps of setup (TNS -371.2 ns) and -95.3 ps of hold
-(`runs/full_pass_5.rst`). The last whole `signoff run -j 8 --record` is the fourth pass's (run
-`frz11_eec8581`, the frozen RTL with the flow of commit 1c0ee13, 11,711 s): SIGNOFF OPEN with 19
-checks passed and size, rtl, routing, ir, drc, lvs, slack, clocks and electrical open on their
-pending rows; `runs/signoff.csv` holds its figures (`runs/full_pass_4.rst`). No whole run has been
-made on the RTL after the freeze. The hand-off views of p6 (`make views`) give an abstract with the
-notch free on every layer and constraints for the top on ports and clocks only
-(`runs/hand_off_views.rst`). One quad per clock holds only up to an L2 round trip of 12 clocks,
-against the 48 that the requirements give (`runs/round_trip_sweep.rst`). This README describes
-commit 9f0def5 and later; figures name their runs.
+**Status: not signed off.** The last full pass to a GDS is the seventh (run p7), which took the
+flow of commit 787212f, whose route stage runs three detailed-routing iterations, from an empty
+build folder to a GDS at 12 threads (`runs/full_pass_7.rst`). After extraction it ends at -542.0 ps
+of setup (TNS -498.4 ns) and -90.8 ps of hold at SS. Its global routes overflow by 79,826, and the
+three iterations leave 429,139, 364,625 and 378,556 violations. The layout breaks the kit's minimum
+metal spacing at 38,278 places (M3 18,156, M4 6,462, M2 6,293, M1 647 among them), measured on the
+whole die by `make spacing`; every sampled one is an unresolved marker of the detailed router. The
+sign-off's drc check cannot show most of them, since it reads a fifth of the die's windows and its
+deck drops M1 to M3 gaps at edges of 36 nm or less (`metal-gaps`, a 'tool:' row). The sixth pass
+(run p6, the same RTL and flow with one routing iteration, `runs/full_pass_6.rst`) ended at -691.6 ps
+of setup (TNS -340.2 ns) and -117.3 ps of hold, with 412,832 violations; a partial
+`signoff run -j 6` on its final database passes 17 checks (rtl, equiv, gatesim and crossings among
+them) and leaves size, slack, electrical, clocks (port skew 116.8 ps at SS, 206 of 3,498 port
+registers over) and ir (3.90% drop, an estimate) open. Routing, lvs, faults and record were not run
+on p6 or p7, nor coverage and mutants, which CI runs on this RTL. The last whole
+`signoff run -j 8 --record` is the fourth pass's (run `frz11_eec8581`, the frozen RTL with the flow
+of commit 1c0ee13, 11,711 s): SIGNOFF OPEN with 19 checks passed and size, rtl, routing, ir, drc,
+lvs, slack, clocks and electrical open on their pending rows; `runs/signoff.csv` holds its figures
+(`runs/full_pass_4.rst`). No whole run has been made on the RTL after the freeze. The hand-off views
+of p6 (`make views`) give an abstract with the notch free on every layer and constraints for the top
+on ports and clocks only (`runs/hand_off_views.rst`). One quad per clock holds only up to an L2
+round trip of 12 clocks, against the 48 that the requirements give (`runs/round_trip_sweep.rst`).
+This README describes commit 787212f and later; figures name their runs.
 
-![Routed layout of run p6](runs/routed_p6.png)
+![Routed layout of run p7](runs/routed_p7.png)
 
-Metal of run p6, the sixth full pass, from its GDS, M2 blue,
+Metal of run p7, the seventh full pass, from its GDS, M2 blue,
 M3 green, M4 yellow, M5 red, M6 violet and M7 teal (`scripts/routed_picture.py`). No route crosses
-the notch (top right). Run p5cf is `runs/routed_p5cf.png`, run p5 `runs/routed_p5.png`, the fourth pass `runs/routed_frz11.png`, the third `runs/routed_r12.png` and the second `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
+the notch (top right). Two of its spacing gaps close up, drawn by `scripts/gap_picture.py`, are
+`runs/gap_m1_p7.png` (M1 at an `OAI22x1` pin) and `runs/gap_m3_p7.png` (M3 beside a supply via
+stack). Run p6 is `runs/routed_p6.png`, run p5cf is `runs/routed_p5cf.png`, run p5 `runs/routed_p5.png`, the fourth pass `runs/routed_frz11.png`, the third `runs/routed_r12.png` and the second `runs/routed_r3.png`. The legal placement of run tf10 after repair is below, drawn by
 `scripts/layout_picture.py` (data banks blue, tag macros green, slot and feedback macros orange, cell
 density violet, pins red, the notch grey); run r17's is `runs/placement_r17.png`. Run rst11's legal
 placement after its hold stage is `runs/hold_rst11.png`.
@@ -52,11 +57,12 @@ placement after its hold stage is `runs/hold_rst11.png`.
 | gate-level simulation | every bench run on the final netlist | 24 of 24 | partial sign-off run on run p6's final netlist |
 | utilization at placement start | 48% | 47.9% over the core of the L (66,564.1 um2) for the frozen netlist | run `frz11_eec8581` |
 | outline | 1.6:1 box, notch 40% x 45% | fixed at the RTL freeze: die 367.20 x 229.50 um, notch 146.88 x 103.14 um, L 69,123.2 um2 | run `frz11_eec8581`; `doc/specification.rst`, "Measured outline" |
-| setup at SS with the grade's derates | met; -47 ps at placement | run p6: -71.5 ps after setup repair at placement (TNS -1.7 ns), -418.7 ps after the tree, -267.1 ps after the hold stage, -477.6 ps at the global route and -691.6 ps after extraction (TNS -340.2 ns); -0.692 ns at SS by the sign-off (3,685 of 45,763 endpoints). Run p5cf (p5's hold database through the clock-first global route): -564.3 ps after extraction (TNS -371.2 ns). Run p5: -649.8 ps (TNS -534.6 ns). Frozen RTL (run frz11): -911.2 ps | run p6 (`runs/full_pass_6.rst`), runs p5 and p5cf (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/full_pass_4.rst`) |
-| hold at SS | met | run p6: 1,219 (SS, -107.9 ps) and 1,635 (FF, -73.0 ps) endpoints after the hold stage with placement parasitics; -117.3 ps at SS after extraction; -0.125 ns at SS and -0.085 ns at FF by the sign-off (1,099 and 1,447 endpoints, data buffer registers loaded from `l2_fill_data`), in shift mode too. Run p5cf: -95.3 ps at SS after extraction. Run p5: -166.2 ps | run p6 (`runs/full_pass_6.rst`), runs p5 and p5cf (`runs/full_pass_5.rst`) |
+| setup at SS with the grade's derates | met; -47 ps at placement | run p7 (three routing iterations): -41.9 ps after repair, -395.5 ps at the global route and -542.0 ps after extraction (TNS -498.4 ns). Run p6: -71.5 ps after setup repair at placement (TNS -1.7 ns), -418.7 ps after the tree, -267.1 ps after the hold stage, -477.6 ps at the global route and -691.6 ps after extraction (TNS -340.2 ns); -0.692 ns at SS by the sign-off (3,685 of 45,763 endpoints). Run p5cf (p5's hold database through the clock-first global route): -564.3 ps after extraction (TNS -371.2 ns). Run p5: -649.8 ps (TNS -534.6 ns). Frozen RTL (run frz11): -911.2 ps | run p6 (`runs/full_pass_6.rst`), runs p5 and p5cf (`runs/full_pass_5.rst`), run `frz11_eec8581` (`runs/full_pass_4.rst`), run p7 (`runs/full_pass_7.rst`) |
+| hold at SS | met | run p7: -90.8 ps at SS after extraction. Run p6: 1,219 (SS, -107.9 ps) and 1,635 (FF, -73.0 ps) endpoints after the hold stage with placement parasitics; -117.3 ps at SS after extraction; -0.125 ns at SS and -0.085 ns at FF by the sign-off (1,099 and 1,447 endpoints, data buffer registers loaded from `l2_fill_data`), in shift mode too. Run p5cf: -95.3 ps at SS after extraction. Run p5: -166.2 ps | run p6 (`runs/full_pass_6.rst`), runs p5 and p5cf (`runs/full_pass_5.rst`), run p7 (`runs/full_pass_7.rst`) |
 | clock skew `clk` | 80 ps | run p6: 176.1 ps at SS and 104.8 ps at FF after extraction by `scripts/clock_skew.tcl`, 247 of 3,498 port registers more than 46.9 ps from the mean arrival; register spread 138.9 ps (62.8 ps from the 1st to the 99th percentile) after the tree. Run p5cf: 153.1 ps at SS, 152 of 3,497 port registers outside. Run p5: 263.5 ps, 736 outside | run p6 (`runs/full_pass_6.rst`), runs p5 and p5cf (`runs/full_pass_5.rst`) |
 | whole `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on the fourth full pass (19 pass; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical open). A partial run on the sixth pass's final database (run p6, the RTL after the freeze) passes 17 checks and leaves size, slack, electrical, clocks and ir open; routing, drc, lvs, faults and record not run | run `frz11_eec8581` (`runs/full_pass_4.rst`), run p6 (`runs/full_pass_6.rst`) |
 | SLVT share | at most 35% | 5.6% on the final netlist of run p6; 5.8% on run p5's | run p6, run p5 |
+| metal spacing | the kit's minimum between any two edges: 18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6 and M7, 40 nm on M8 and M9 | missed: 38,278 gaps on the whole die (M1 647, M2 6,293, M3 18,156, M4 6,462, M5 3,553, M6 2,501, M7 666), 44,333 after the first routing iteration; 21 of 21 sampled are the detailed router's own markers | run p7, `make spacing` (`runs/full_pass_7.rst`) |
 | transitions | 60 ps data, 40 ps clock | run p6: 44,013 pins over 60 ps at SS by the sign-off, worst 808.0 ps on a hold delay cell, 66 pins over their load; clock slew up to 252.8 ps at SS by the grade report. Run p5: 45,484 pins | run p6, run p5 |
 
 The SRAM models have typical views only, so every timing, power and IR figure that rests on them is
@@ -85,12 +91,18 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis, scan swap, floorplan, power grid, global placement,
   legal placement, setup repair, clock tree, scan stitching by leaf, hold stage, global and detailed
   routing, final database with extraction, and GDS, all from `make gds`, run through to a GDS on the
-  third to sixth full passes, the sixth from an empty build folder (run p6).
+  third to seventh full passes, the sixth and seventh from an empty build folder (runs p6 and p7).
 - Hand-off views (`make views`, run p6): an abstract LEF whose obstructions cover only the L, so
   the GPU top can place the texture filter in the notch and route over it, timing models written
   one corner a session, and constraints for the top on ports and clocks only, with the measured
   clock insertion as the clock latency, for func and shift at each corner
   (`runs/hand_off_views.rst`). No top has read them yet.
+- A whole-die metal spacing check (`make spacing`, `scripts/metal_spacing.py`, in `make checks`)
+  stands in where the sign-off's drc check reads a sample of windows and its deck drops gaps at
+  short edges: every gap under each layer's minimum, on M1 to M9, with no filter on edge length. It
+  fails on its bad input (`tests/cases/spacing_break.py`) and on a missing layer or file. The route
+  stage runs three detailed-routing iterations and saves the router's database after each one
+  (`runs/full_pass_7.rst`).
 - CI's floorplan verdict excuses a failed item only by its whole name and only while each of its
   problem lines is of the kind that its pending row covers (`runs/ci_floorplan_verdict.rst`).
 - On the sixth full pass (run p6) a partial sign-off run passes rtl, equiv, gatesim, bench,
@@ -111,9 +123,17 @@ Open (each miss stands in `signoff/pending` or below):
   drc (22 of 25 rules), routing (41 of 45 items) and size, most of them from the one-iteration
   route, and rtl, which passes since commit 558ddfb. Power on the workload is 218.5 mW (an
   estimate).
-- Routing: the detailed router runs one iteration, which leaves 412,832 violations on run p6,
+- Metal spacing (`metal-gaps`): the final GDS of run p7 has 38,278 gaps under the kit's minimum
+  spacing (M1 647, most at `OAI22x1` input pins where a via pad and an M1 extension of the router's
+  come 17 nm from the next pin; M2 6,293; M3 18,156, many beside the supply via stacks under the M5
+  straps and between wire ends; M4 6,462; M5 3,553; M6 2,501; M7 666). All 21 sampled markers are
+  violations of the detailed router's own checker, so they stay while the route does not converge.
+  The sign-off's drc check does not show most of them; its deck's blind spot is read from the rule
+  text, not tried (`runs/full_pass_7.rst`).
+- Routing: the detailed router runs three iterations on run p7 (429,139, then 364,625, then 378,556
+  violations); before, one iteration left 412,832 violations on run p6,
   382,766 on run p5cf, 392,763 on run p5 and 428,869 on run frz11 (398,268 on r12). The global
-  routes overflow by 68,077 on p6, 76,065 on p5, 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
+  routes overflow by 79,826 on p7, 68,077 on p6, 76,065 on p5, 89,860 on frz11 (55,793 on r12, 98,839 on rst11).
   Nothing repairs the nets on the routed wires: on p6 the worst setup path after extraction has two
   cells at 388 and 247 ps of slew, and 29,978 pins are over the slew limit at the global route.
   `repair_design` inside an incremental global route had not ended after 70 minutes on p6's
@@ -252,7 +272,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make model` | both Murphi models |
 | `make global-place` | synthesis to global placement in `build/flow` |
 | `make place` | repair and legal placement, with the floorplan check by `make check-floorplan` |
-| `make repair`, `make cts`, `make stitch`, `make hold`, `make grt`, `make route`, `make final`, `make gds` | later stages, run through to the GDS five times (`runs/full_pass.rst` to `runs/full_pass_5.rst`) |
+| `make repair`, `make cts`, `make stitch`, `make hold`, `make grt`, `make route`, `make final`, `make gds` | later stages, run through to the GDS seven times (`runs/full_pass.rst` to `runs/full_pass_7.rst`) |
 | `make views` | hand-off views in `build/views`: the abstract LEF (the notch free on every layer), timing models at SS and FF, and constraints for the top on ports and clocks for func and shift at each corner (`doc/flow.rst`, "Hand-off views") |
 | `PATH_DB=build/flow/4_hold.odb openroad -exit -no_init scripts/hold_groups.tcl` | hold endpoints under 0 by start and end group, with each group's worst setup slack |
 | `PATH_DB=build/flow/4_hold.odb openroad -exit -no_init scripts/hold_cell_delays.tcl` | library delay of a sample of the hold stage's delay cells at each corner |
@@ -263,6 +283,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `DB=DB NETS="NET ..." openroad -exit -no_init scripts/clock_net_lengths.tcl` | routed length of named nets and its share on M5 to M7 |
 | `PATH_DB=... openroad -exit -no_init scripts/instance_counts.tcl` | instances of a database with tap cells, and the SLVT share |
 | `make checks` | the project's own checks on the final layout |
+| `make spacing` | every metal gap under the kit's minimum spacing on the whole GDS (`CHECK_GDS`), markers in `build/checks/spacing/markers.txt` |
+| `python3 scripts/router_sample.py tcl MARKERS DB DIR`, then `match` | the detailed router's own checker on a sample of those markers |
 | `make signoff` | the whole flow and `signoff run`, then the project's checks |
 
 `build/` holds every result and is rebuilt from committed files. CI runs `.ci/run`, which calls
