@@ -188,6 +188,17 @@ nearest M3 markers lie 2.8 and 6.3 um away and the nearest M1 marker 65 um away.
 iteration, p7 had gaps of the same kind nearby: M1 gaps of 17 nm at ``OAI22x1`` pins at (3.412,
 204.291) and (6.112, 205.641) um, and 58 M3 gaps west of x = 4 um.
 
+Sign-off drc
+------------
+
+``signoff run signoff/hilltop_tc.toml --only drc --seed 1 -j 8`` on run p7's final database and GDS
+(1,180 s) ran the deck on 171 of the die's 851 windows and ends OPEN on the pending drc row: the GDS
+matches the database (gds/wires, gds/cells) and 17 rules fail with 28,750 markers, among them
+M4.S.2 9,239, M5.S.2 5,297, V4.S.1-2-3 3,689, M4.AUX.3 2,254, M4.S.1 1,782 and M6.S.2 1,728;
+213,509 more markers lie in the 18 rules that it does not judge. M1.S.1 and M3.S.1 are not among
+the failing rules, while ``make spacing`` finds 647 M1 and 18,156 M3 gaps under 18 nm on the same
+GDS; the one M3 spacing rule reported is M3.S.6 (one corner-to-corner marker).
+
 Result
 ------
 

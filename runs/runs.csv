@@ -176,3 +176,4 @@ route,p7,,,,,378556,,,three detailed-routing iterations: 429139 then 364625 then
 final,p7,-542.0,-498410.3,-90.8,,,,,extracted; 460 s
 spacing,p7_iter0,,,,,44333,,,make spacing on the first iteration's database streamed: gaps under the minimum M1 740 M2 8217 M3 20639 M4 8041 M5 2802 M6 3522 M7 372
 spacing,p7,,,,,38278,,,make spacing on the final GDS: M1 647 M2 6293 M3 18156 M4 6462 M5 3553 M6 2501 M7 666; 21 of 21 sampled markers are router violations (drt::check_drc)
+signoff,p7_drc,,,,,28750,,,signoff run --only drc --seed 1 -j 8 on p7 (1180 s; 171 of 851 windows): OPEN; 17 rules fail (M4.S.2 9239 M5.S.2 5297 V4.S.1-2-3 3689); no M1.S.1 or M3.S.1 marker; 213509 stock markers not judged

@@ -15,13 +15,14 @@ three iterations leave 429,139, 364,625 and 378,556 violations. The layout break
 metal spacing at 38,278 places (M3 18,156, M4 6,462, M2 6,293, M1 647 among them), measured on the
 whole die by `make spacing`; every sampled one is an unresolved marker of the detailed router. The
 sign-off's drc check cannot show most of them, since it reads a fifth of the die's windows and its
-deck drops M1 to M3 gaps at edges of 36 nm or less (`metal-gaps`, a 'tool:' row). The sixth pass
+deck drops M1 to M3 gaps at edges of 36 nm or less (`metal-gaps`, a 'tool:' row): on p7 with
+`--seed 1` it fails 17 rules with 28,750 markers, none of them M1.S.1 or M3.S.1. The sixth pass
 (run p6, the same RTL and flow with one routing iteration, `runs/full_pass_6.rst`) ended at -691.6 ps
 of setup (TNS -340.2 ns) and -117.3 ps of hold, with 412,832 violations; a partial
 `signoff run -j 6` on its final database passes 17 checks (rtl, equiv, gatesim and crossings among
 them) and leaves size, slack, electrical, clocks (port skew 116.8 ps at SS, 206 of 3,498 port
 registers over) and ir (3.90% drop, an estimate) open. Routing, lvs, faults and record were not run
-on p6 or p7, nor coverage and mutants, which CI runs on this RTL. The last whole
+on p6 or p7, nor drc on p6, nor coverage and mutants, which CI runs on this RTL. The last whole
 `signoff run -j 8 --record` is the fourth pass's (run `frz11_eec8581`, the frozen RTL with the flow
 of commit 1c0ee13, 11,711 s): SIGNOFF OPEN with 19 checks passed and size, rtl, routing, ir, drc,
 lvs, slack, clocks and electrical open on their pending rows; `runs/signoff.csv` holds its figures
