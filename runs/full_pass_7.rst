@@ -14,27 +14,25 @@ Why the check
 The kit's design rules set a minimum spacing between any two edges of a metal layer: 18 nm on M1 to
 M3 (M1.S.1 to M3.S.1), 24 nm on M4 and M5, 32 nm on M6 and M7, 40 nm on M8 and M9. The sign-off's
 drc check runs the flow's KLayout deck on a fifth of the die's 10 um windows (171 of 851). The
-deck's rule text for M1.S.1 to M3.S.1 reads::
-
-  m3.space(18.nm).polygons.not_interacting(m3.edges.with_length(0..36.nm))
-
-so a marker that touches any edge of 36 nm or less is dropped, and every wire end of the 18 nm
-wires is such an edge. The rules for short edges on M2 and M3 (S.2 to S.5) drop a marker that also
+deck's M1.S.1 to M3.S.1 take each space marker under 18 nm as a polygon and keep only those that
+touch no edge of the layer of 36 nm or less, so a marker that touches any short edge is dropped,
+and every end of an 18 nm wire is such an edge. The rules for short edges on M2 and M3 (S.2 to S.5) drop a marker that also
 touches an edge over 24 or 36 nm, so a wire end under 18 nm from the side of a long shape is
 reported by none of them. On M1 the short-edge rules (M1.S.2, M1.S.4-5, M1.S.6) are among those
 that the sign-off does not judge, since stock blocks break them. This was read from the deck and
 not tried on it. The check measures each layer merged, with the Euclidean metric of the deck's
 space checks and no filter on edge length, on the whole GDS.
 
-The check failed on its bad input, ``tests/cases/spacing_break.py`` (``make spacing
-CHECK_GDS=build/cases/spacing/broken.gds``)::
+The check failed on its bad input, drawn by ``tests/cases/spacing_break.py``
+(``$PYTHON_EXE scripts/metal_spacing.py build/cases/spacing/broken.gds --layers M1,M3``)::
 
   M1: 2 gaps under 18 nm (10 nm x 1, 12 nm x 1); 4 shapes
   M3: 1 gaps under 18 nm (14 nm x 1); 2 shapes
   metal_spacing: FAIL
 
-and passed on ``clean.gds``, the same shapes with each gap at 18 nm. It also fails on a layer that
-the GDS lacks and on a file that it cannot read (both seen).
+and passed on ``clean.gds``, the same shapes with each gap at 18 nm. ``make spacing
+CHECK_GDS=build/cases/spacing/broken.gds``, on all nine layers, fails with the same gaps and a line
+for each layer that the file lacks. It also fails on a file that it cannot read (seen).
 
 Stages
 ------
